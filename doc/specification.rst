@@ -1,0 +1,600 @@
+Makiling-CMB specification
+==========================
+
+Makiling-CMB is the controller memory buffer of one controller in a dual-port NVMe SSD. Two PCIe functions,
+one per host, and the controller's submission-queue fetch engine share 64 KB of SRAM. The SRAM is split into
+eight banks of 8 KB, and each bank is a hardened partition (``cmb_bank``, instances ``u_bank0`` to
+``u_bank7``) with its own request queues, arbiter, error correction and write-epoch counters. The top level
+(``cmb_top``) holds the host address windows, the request and response crossbar, the flush logic and the
+APB registers. The block is built in ASAP7 and runs at 1.0 GHz.
+
+What you see at the ports and registers is specified in *Makiling-CMB interface*, and the findings of the
+design review with their fixes are in *Makiling-CMB design review*.
+
+Design
+------
+
+Data flow
+~~~~~~~~~
+
+Each of the three ports (host 0, host 1, fetch) is a valid and ready request link and a valid and ready
+response link, one 128-bit beat per cycle. Source numbers are the same everywhere: 0 is host 0 (PCIe
+function 0), 1 is host 1 (function 1) and 2 is the fetch engine.
+
+A host request passes through the port register, the window check and translation, and the distribution
+stages of the spine. The last distribution stage of each spine half broadcasts the request to the four banks
+of that half, with one valid per bank. The bank queues it, arbitrates, and accesses its SRAM. A read result
+waits in the bank's response queue for that port until the return allocator grants it, then travels on the
+bank's return bus to the port's output buffer.
+
+The 16-bit buffer offset selects a byte with bits 3:0, the bank with bits 6:4 and one of 512 words in the
+bank with bits 15:7. Consecutive 16-byte words therefore go to consecutive banks. This is the interleaving
+of *Interconnect analysis and system integration for a RISC-V based System on Chip* (section 4.3, figure
+4.4), at the granularity of one word. A stream of consecutive words from one port visits every bank in turn,
+so three streams that start on different banks never meet on a bank.
+
+Bank partition
+~~~~~~~~~~~~~~
+
+A bank holds 512 words in two halves. Each half is a ``fakeram_256x128`` data macro beside a
+``fakeram7_256x32`` that holds the check bits, the owner function and the private bit of each word. The four
+macros sit behind the SRAM wrapper ``cmb_sram``. Word bit 8 selects the half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - request queues
+     - three FIFOs (``req0``, ``req1``, ``req2``), ``QUEUE_DEPTH`` entries each (default 4, range 2 to 6), about
+       167 bits per entry
+   * - arbiter
+     - weighted round robin over the three queue heads, 4-bit weights from registers (0 acts as 1), one grant
+       every cycle while any head is eligible
+   * - error correction
+     - SEC-DED (72,64) on each 64-bit lane, the upper lane's code also covering the owner and private bits
+   * - read-modify-write
+     - a write with any byte enable low reads the word, merges its bytes and writes it back three cycles later
+   * - epoch counters
+     - for each host function and each of two epochs, the number of accepted shared host writes not yet
+       written or dropped
+   * - response queues
+     - one per port, 5 entries of 140 bits (data, tag, status)
+   * - sweep and region clear
+     - writes every word after each core reset, and a chosen range of words on request
+   * - error events
+     - one event register (corrected, uncorrectable, isolated read, isolated write) with source and word
+
+The pipeline is fixed. In the arbitration cycle the granted head drives the SRAM inputs through one register.
+The SRAM is read or written at the next edge, the read data is registered, and the following cycle decodes
+and corrects it and writes the response queue. A partial write takes two SRAM slots, its read and its
+write-back in the third slot after its grant, and the arbiter reserves that slot when it grants the partial
+write. A partial write counts as two grants against its source's weight. Decode, merge and re-encode share
+one cycle. That cone is the slowest in the partition (about 990 ps in RVT cells at the slow corner, a
+planned estimate), so it takes faster cells. If it still fails to close, the write-back moves one cycle
+later, and the hazard rules below already cover every pending write-back.
+
+Two hazard rules apply to a word with a pending write-back, and no access ever stalls for a hazard:
+
+1. A read takes the newest merged word instead of the SRAM data.
+2. A write, partial or full, is executed as a read-modify-write with its own byte enables. It merges onto
+   the newest merged word and writes back after the older write-back. A full write converted in this way
+   replaces data, metadata and error state and skips the isolation check, so the conversion keeps only the
+   order.
+
+A read is eligible for a grant only while its port's response queue has more free entries than reads of
+that port in flight. A read granted at edge 4 enters the response queue at edge 7 and leaves at edge 8 at
+the earliest. When a port reads one bank back to back, the queue holds one entry and three reads are in
+flight at each grant, and the rule needs more free entries than that, so the depth is five. With five entries
+a single port reading a single bank is granted every cycle.
+
+Arbitration between requesters of one shared memory follows the round-robin scheme of *A Survey of Cluster
+Based Multi-Processor system design with IP-Cores* (section 2.2), with weights added per source.
+
+Top level
+~~~~~~~~~
+
+Each port has a port register in the spine where its row channel meets it. For a host, the window check and
+translation are registered in the next stage. Each function has eight windows with base, limit, target and
+enable, read, write and private bits. The lowest-numbered enabled window that contains the address and
+permits the operation is used. A host read or write that no window permits is denied at the top and never
+reaches a bank. The fetch port is trusted. It gives the buffer offset directly and names the function on
+whose behalf it acts and the private bit of its writes.
+
+The translated request goes through valid and ready stages whose every ready is a register (two-entry skid
+buffers). The last stage of each port in each spine half broadcasts to that half's four banks. A port
+accepts requests in order, so it waits while the bank at the head of its stream is full, and a full bank
+stalls only the ports that address it.
+
+The return allocator near the spine centre keeps, for each port and bank, the count of responses that are in
+the bank's response queue or on their way, from the ``rsp_read`` pulse that the bank sends when it reads the
+SRAM for a read. Every cycle it matches at most one bank to each port and one port to each bank, round
+robin, and only for a port whose output buffer (5 entries) has more free entries than grants to that port in
+flight. Because a port takes at most one bank per cycle, the return buses of each half's four banks are
+combined for each port by AND and OR with that port's grant before they run along the spine. Responses that
+the top makes itself (denied reads, reserved operations, flush completions, the fetch port's flushes) enter
+the output buffer on a local path that never collides with a granted bank response.
+
+Flush and epochs
+~~~~~~~~~~~~~~~~
+
+Each host has an open epoch bit, and every shared write that the host issues carries it. A flush closes the
+open epoch, so later shared writes carry the other one. The flush travels as a marker down the host's stream
+behind every write accepted before it and enters the distribution stages of both halves. When the marker has
+left both, every earlier write sits in a bank queue and has been counted. The top then waits the fixed
+latency of the ``epoch_zero`` report, waits until all eight banks report the closed epoch's count at zero for
+that host, and sends the flush response. A second flush from the same host waits in the port register until
+the first completes.
+
+The counters are kept per function, so the other host's traffic never holds a flush back beyond the share of
+bank slots that the weighted arbiter gives it. Private host writes and fetch writes are not counted, so a
+flush covers only the host's own shared writes.
+
+Isolation
+~~~~~~~~~
+
+Every write sets the word's owner to the writer's function and its private bit to the request's. A read of
+a word that is private to the other function returns zero data with status isolated. The fetch port is held
+to the same rule with the function it names. A partial write checks the metadata that it reads, or takes
+from a pending write-back, and is dropped as an isolated write if the word is private to the other
+function. A full write is never checked, because it cannot read the word first, and the window tables keep
+one function's full writes out of the other's private regions.
+
+Before a region moves from one host to the other, firmware stops the old host's port, discards its
+responses, waits for its outstanding count to reach zero, and clears the region. The procedure is given in
+*Makiling-CMB interface* (Region handover).
+
+Error correction
+~~~~~~~~~~~~~~~~
+
+Each 64-bit lane has its own 8-bit SEC-DED code. A single-bit error is corrected and counted, and the read
+returns okay. A read with an uncorrectable lane returns zero data with status uncorrectable, unless the upper
+lane decodes and shows the word private to the other function, in which case isolated wins. A partial write
+that reads an uncorrectable lane merges its bytes and writes the word back so that the bad lane still decodes
+as uncorrectable. A full write always replaces data, metadata and error state, so it repairs a poisoned word.
+An injection register flips one or two chosen bits of the codeword stored by the next full write of a chosen
+bank.
+
+Resets
+~~~~~~
+
+The block has two reset domains, ``rst_n`` for the core and ``apb_presetn`` for the APB slave. Each is
+synchronized on assertion and on release by ``cmb_reset_sync`` (three stages), and the clocks run during
+reset. The request ports' ready signals fall from the second stage and the logic resets from the third, so
+no port accepts a transfer while the logic behind it is in reset. Every flop has a synchronous reset or
+none, because no ASAP7 scan flop has an asynchronous one.
+
+The macros power up with random contents. Every core reset therefore starts a sweep that writes every word
+of every bank in parallel with zero data, valid check bits, owner 0 and shared (512 cycles). No request port
+is ready until the sweep ends. A reset of the APB domain alone leaves the core registers and traffic
+untouched.
+
+Test
+~~~~
+
+Every flop is scanned. Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``cmb_clock_gate``, with test enable
+driven by ``scan_en``. Synchronizers are behind ``cmb_sync`` (two flops). Scan is inserted after synthesis,
+and the scan outputs are tied low in the RTL. The chain plan is in `Test plan`_.
+
+Read latency
+------------
+
+The requirement is at most 12 cycles from the edge at which a port accepts a read to the first edge with
+``rsp_valid`` high, without contention. The plan takes 9 and leaves 3 for stages that timing may add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Event
+   * - 0
+     - request accepted into the port register
+   * - 1
+     - window check and translation registered
+   * - 2
+     - distribution stage of the bank's half of the spine
+   * - 3
+     - request written into the bank queue
+   * - 4
+     - arbitration, SRAM input register
+   * - 5
+     - SRAM read, ``rsp_read`` pulse
+   * - 6
+     - read data register, allocator grant
+   * - 7
+     - decode and correction, response queue written, ``rsp_grant`` reaches the bank
+   * - 8
+     - bank return register
+   * - 9
+     - port output register, ``rsp_valid`` high
+
+Floorplan
+---------
+
+Die and placement
+~~~~~~~~~~~~~~~~~
+
+The die is a rectangle of about 250 x 500 um, narrow from west to east, in the slot between the PCIe
+controllers on the west and the flash fabric on the east. The eight partitions stand in two columns of four,
+with a vertical spine between the columns that holds all of the top's logic, and 10 um plain channels
+between the rows. Counting rows 1 to 4 from the north, bank 2r + c sits in row r + 1, with c = 0 in the west
+column and c = 1 in the east column. Banks 0 to 3 form the north half of the spine and banks 4 to 7 the south
+half.
+
+Every partition faces the spine with the edge that holds all its signal pins. The master has its pins on
+its east edge. The west column is placed R0 and the east column MY, so one master serves every placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Size
+   * - partition outline
+     - about 105 x 115 um (derived below)
+   * - spine
+     - about 40 um wide, full height
+   * - row channels
+     - 10 um, three between the four rows
+   * - die width
+     - 2 x 105 + 40 = 250 um
+   * - die height
+     - 4 x 115 + 3 x 10 + 2 x 5 (north and south margins) = 500 um
+
+Partition core
+~~~~~~~~~~~~~~
+
+The four macros stand in one row along the west side of the partition, away from the spine, each data macro
+beside its check macro. A macro has all its pins on its left edge on M4 and blocks M1 to M4, so every macro
+is placed MY with its pins facing east, and a 4 um pin-access channel free of cells lies beside each pin edge.
+The pins rise there to M5 and M6, which pass over the next macro to reach the logic. Every other macro edge
+has a 1 um halo. The pockets north and south of the 42 um check macros are blocked for placement, because
+rows that narrow beside a macro get no well taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Quantity
+     - Value
+   * - macro area
+     - 2 x 16.72 x 84 + 2 x 8.36 x 42 = 3,511 um2
+   * - macro row width
+     - 1 + 2 x (16.72 + 4) + 2 x (8.36 + 4) = 67.2 um
+   * - macro row height
+     - 84 + 2 x 1 = 86 um
+   * - area blocked by the macro row
+     - 67.2 x 86 = 5,776 um2
+   * - standard-cell area (queues included)
+     - about 3,600 um2 (21,000 cells and 1,000 to 1,800 hold buffers on the 360 SRAM input pins), a planned
+       estimate
+   * - placeable area at 56%
+     - 3,600 / 0.56 = 6,430 um2
+   * - core area
+     - 5,776 + 6,430 = 12,206 um2
+
+Utilization is standard-cell area over the placeable area, the core less the macro row with its halos and
+channels. The core's height H and width W follow from the die's aspect. The die is 2W + 40 wide and about
+4H + 40 tall, so an aspect of 1:2 gives H = W + 10. With W(W + 10) = 12,206 um2 the core is 105.6 x 115.6
+um, which the floorplan rounds to about 105 x 115 um. The macro row's 86 um then leaves 29 um of rows north
+and south of it, and the 38 um east of it holds the queues between the macros and the spine edge. The flow's
+own figure (cells and macros over the core) comes to (3,600 + 3,511) / 12,075 = 59%. The floorplan
+generator recomputes the core from the synthesized area, so these sizes move with the netlist.
+
+Spine
+~~~~~
+
+The spine is sized by the wires that cross it just beside its centre. Host 0's port meets the spine in the
+north half and host 1's in the south half, and the fetch port at the centre, so at that cut three request
+buses cross toward the far half and three combined return buses cross back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Wires at the cut beside the centre
+     - Count
+   * - requests, 3 x 170 (valid, write, word, data, byte enables, tag, function, private, epoch, bank within
+       the half)
+     - 510
+   * - returns after combining, 3 x 140 (data, tag, status)
+     - 420
+   * - control of four banks (ready, ``rsp_read``, ``rsp_grant``, busy, epoch and error reports, 30 per bank)
+       and shared configuration (about 50)
+     - about 170
+   * - total
+     - about 1,100
+
+The vertical layers give 27.8 (M3), 20.8 (M5) and 15.6 (M7) tracks per um, 64 in all. About three quarters
+of the M5 and M7 tracks are usable, and about half of M3 because the spine's own cells use it, which leaves
+about 38 tracks per um. The cut alone needs 1,100 / 38 = 29 um. The branches to each partition's pins, the
+clock and the supply straps need the rest, so the spine is 40 um wide. Its area (about 19,600 um2) also holds
+the top's standard cells, about 6,000 flops and 18,000 to 20,000 cells (a planned estimate that the first
+synthesis of ``cmb_top`` replaces).
+
+Channels and port pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+Over a partition the top has only M7, which runs north and south and can drop to a pin only in the spine or a
+channel, so every east and west wire crosses a column in a row channel. A 10 um channel has 27.8 (M2), 20.8
+(M4) and 15.6 (M6) horizontal tracks per um, about 640 tracks. Each port gets its own channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Channel
+     - Ports
+     - Wires
+     - Share of 640 tracks
+   * - west, rows 1 and 2
+     - host 0
+     - 332
+     - 52%
+   * - west, rows 2 and 3
+     - ``clk``, ``rst_n``, ``scan_en``
+     - 3
+     - below 1%
+   * - west, rows 3 and 4
+     - host 1
+     - 332
+     - 52%
+   * - east, rows 2 and 3
+     - fetch, APB
+     - 318 + 84
+     - 63%
+
+Each port's pins lie on the die edge within its channel, on M2, M4 and M6. The port register and window logic
+sit where the channel meets the spine, so only translated requests and responses run along the spine. The
+scan ports of banks 0 to 3 and of top chains 96 to 103 leave the north end of the spine, and those of banks 4
+to 7 and top chains 104 to 111 the south end (112 pins at each end, on M3, M5 and M7).
+
+Partition pins
+~~~~~~~~~~~~~~
+
+All 750 signal pins of ``cmb_bank`` lie on its east edge, ordered by the data flow from north to south:
+``req0``, ``req1``, ``req2``, ``rsp``, ``cfg``, ``epoch``, ``err``, ``scan``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - Pins
+   * - ``clk``, ``rst_n``
+     - 2
+   * - three request groups of 169
+     - 507
+   * - ``rsp_read``, ``rsp_grant``, ``rsp_data``, ``rsp_tag``, ``rsp_status``
+     - 146
+   * - ``cfg_*`` (weights, injection, clear, busy)
+     - 50
+   * - ``epoch_zero``, ``epoch_retired``
+     - 6
+   * - ``err_*``
+     - 14
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 25
+   * - total
+     - 750
+
+The 115 um edge has 2,395 M4 and 1,796 M6 tracks. The pins alternate between the two layers at an average
+pitch of 0.29 um on each, so one pin in six M4 tracks and one in four or five M6 tracks.
+
+Power grid and supply entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route on M1 to M6 and bring their supply pins out on M6. The top routes signals up to M7 and its
+grid on M8 (horizontal) and M9 (vertical), with VDD and VSS stripes 2 um wide at a 10 um pitch for each net.
+A via stack from each M9 stripe to every M6 supply stripe of a partition that it crosses feeds the partition
+every 10 um.
+
+Supply enters on M9 at a regular array of bump sites at a 50 um pitch, at x = 25 + 50i (i = 0 to 4) and
+y = 25 + 50j (j = 0 to 9), in um from the die's south-west corner. A site carries VDD where i + j is even and
+VSS where it is odd, 25 sites each. The feed point of a site is on the nearest M9 stripe of its net.
+
+The static drop limit of 3% per rail is shared between the levels, because their drops add: 1% (7 mV of the
+0.7 V typical supply) inside a partition from its M6 pins, and 2% (14 mV) in the top from the bumps to the
+partition pins and the top's own cells. The budget of the top is derived from a planned estimate of the
+power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Quantity
+     - Value
+   * - macros of one partition
+     - 2 x 3 mW + 2 x 1 mW = 8 mW
+   * - logic of one partition
+     - about 6 mW (estimate)
+   * - eight partitions and the top (about 20 mW)
+     - about 140 mW, 200 mA at 0.7 V
+   * - current per VDD site (25 sites)
+     - 8 mA
+   * - effective sheet resistance of one net's grid
+     - 0.4 ohm/sq x 10 / 2 = 2 ohm/sq
+   * - area served by one VDD site
+     - 5,000 um2, a disc of radius 40 um
+   * - drop in the M8 and M9 grid
+     - 4 mV
+   * - left for the via stacks, M7 landings and the spine's lower grid
+     - 10 mV
+
+The grid drop uses a disc of radius R = 40 um with uniform load, fed at its centre over r = 5 um, which gives
+a drop of (I x Rs / 2 pi) x (ln(R / r) - 1/2) = (8 mA x 2 ohm / 6.28) x 1.58 = 4 mV. The sheet resistance of
+M8 and M9 is taken as 0.4 ohm/sq, the value of M7 in the kit's RC settings, because the kit states none for
+the upper layers. A partition is fed every 10 um along each of its M6 stripes, so its own 7 mV covers only the
+path from M6 down to the cell rails and the macro pins (about 20 mA per partition). Every figure in this
+section rests on the abstract SRAM models and on planned power, so it is an estimate until the power-grid
+analysis of the routed design replaces it.
+
+Clocking and constraints
+------------------------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Clock
+     - Mode
+     - Definition
+   * - ``clk``
+     - ``func``
+     - 1,000 ps, setup at SS 0.63 V 100 C, hold at SS and FF
+   * - ``apb_pclk``
+     - ``func``
+     - 10,000 ps, asynchronous to ``clk``
+   * - ``clk``, ``apb_pclk``
+     - ``shift``
+     - 10,000 ps each, ``scan_en`` at 1
+
+Setup uncertainty is 30 ps and hold uncertainty 10 ps on every clock, and the sign-off analysis adds 5% OCV.
+In ``func`` ``scan_en`` is held at 0 by case analysis and in ``shift`` at 1. Every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output loads 10 fF.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Crossing
+     - Scheme
+   * - APB transfer into ``clk``
+     - request level through ``cmb_sync``. Address, write data and direction are held stable from before the
+       request until the acknowledge returns, and the core domain captures them when it sees the request.
+   * - acknowledge and read data into ``apb_pclk``
+     - acknowledge level through ``cmb_sync``. Read data are held stable in the core domain until the next
+       request, and ``apb_pready`` follows the synchronized acknowledge.
+   * - core reset state into ``apb_pclk``
+     - level through ``cmb_sync``, so that transfers during a core reset end with ``apb_pslverr``
+   * - ``rst_n``, ``apb_presetn`` pins
+     - asynchronous, into ``cmb_reset_sync`` of their own domain
+
+The held buses and the synchronizer inputs are bounded with ``set_max_delay -ignore_clock_latency`` to one
+``clk`` period, so that a bundle settles before the synchronized request or acknowledge can use it, and their
+hold checks are removed with ``set_false_path -hold``. The reset pins get the same treatment. There is no
+clock group and no blanket false path.
+
+Port budgets outside the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Mode
+     - Time outside the block (input and output delay)
+   * - ``host0_*``, ``host1_*``
+     - ``func``
+     - 400 ps of 1,000 ps (adjacent transaction layers)
+   * - ``fetch_*``
+     - ``func``
+     - 500 ps of 1,000 ps (across the fabric)
+   * - ``apb_*``
+     - ``func``
+     - 4.5 ns of 10 ns
+   * - every port
+     - ``shift``
+     - 4 ns of 10 ns
+
+The minimum delay is 0 on every port. Inputs go straight to registers and outputs come straight from
+registers, so each port keeps the rest of the cycle inside the block.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition input arrives 400 ps after the clock edge, and every partition output must reach the
+partition edge 400 ps after the clock edge, leaving 600 ps outside. The minimum is 0 both ways. The figures
+come from the distances in the floorplan and a planning figure of about 1 ps per um of repeated wire on M5
+and M7 at the slow corner, which the first placement of the top checks. Every path across the boundary runs
+from a register to a register, because every partition output and every top signal into a partition comes
+from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 12 28
+
+   * - Path
+     - Distance
+     - Outside
+     - Budget
+   * - ``rsp_grant`` from the allocator near the centre to a row 1 or row 4 partition
+     - up to 245 um along the spine
+     - 345 ps
+     - input at 400 ps
+   * - ``reqN_*`` from a half's last stage to its four banks
+     - up to 125 um, fan-out of four
+     - 245 ps
+     - input at 400 ps
+   * - ``cfg_*`` from the register file to all eight banks
+     - up to 245 um, fan-out of eight
+     - 365 ps
+     - input at 400 ps
+   * - ``rsp_read`` to the allocator
+     - up to 245 um, then the match logic
+     - 545 ps
+     - 600 ps after output
+   * - ``rsp_data``, ``rsp_tag``, ``rsp_status`` through the half's AND-OR to the farther port's output
+       register
+     - up to 370 um (about 300 um from the middle of a far partition's edge)
+     - 530 ps
+     - 600 ps after output
+   * - ``reqN_ready`` to the half's last stage
+     - up to 125 um, then the stage's ready logic
+     - 285 ps
+     - 600 ps after output
+
+The input figures add 60 ps of clock-to-output at the launching register and 40 to 60 ps for the fan-out to
+the wire. The output figures add the receiving logic (the allocator's match about 240 ps, AND-OR and buffer
+select about 100 ps) and 60 ps of setup and uncertainty. The tightest are ``rsp_read`` into the allocator and
+the return data to the farther host, which is why the allocator sits near the spine centre and the AND-OR of
+each half near the centre of its half.
+
+Inside the partition an input keeps about 540 ps after setup and uncertainty for the wire from the spine edge
+to its first register and, for ``rsp_grant``, the select of a response queue head into the return register.
+An output keeps 400 ps for clock-to-output and up to 105 um of wire to the edge. The top's clock tree must
+balance each partition's ``clk`` pin against the top's registers, counting the partition's own insertion
+delay, because every budget is taken from one clock edge on both sides.
+
+Test plan
+---------
+
+Each chain holds at most 500 flops of one clock domain. A partition has about 5,400 flops at a queue depth of
+4 (request queues 2,000, response queues 2,100, pipeline 1,100, control 200, a planned estimate), so 12 chains
+of at most 450 flops carry it. Each step of queue depth adds about 500 flops. Depth 5 still fits 12 chains
+(5,900 flops), but depth 6 (6,400) would need 13. The top has about 6,250 flops in the ``clk`` domain on 15 chains and its APB
+slave on one chain of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Scan bits
+     - Domain
+     - Chains
+   * - 12b to 12b + 11
+     - ``clk``
+     - the 12 chains of bank b (b = 0 to 7)
+   * - 96 to 110
+     - ``clk``
+     - the top's own logic
+   * - 111
+     - ``apb_pclk``
+     - the APB slave
+   * - total
+     -
+     - 112 ``scan_in`` and 112 ``scan_out`` ports
+
+In ``shift`` both clocks run at 100 MHz, every port takes 4 ns of the 10 ns period outside the block, and
+``scan_en`` is held at 1. Every clock gate passes the clock while ``scan_en`` is high. The flops are
+swapped to their scan versions after the floorplan and stitched by location after the first global
+placement, and a shift simulation through every chain checks the stitching.
