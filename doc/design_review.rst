@@ -1,0 +1,177 @@
+Makiling-CMB design review
+==========================
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it
+and recomputing its budgets. Every finding below was shown with a failing case, and the plan was changed.
+A later change of the architecture was reviewed in the same way, and its five cases follow the first
+eleven.
+
+The last column names the test or run that covers each case. Bench runs are named by what they exercise. A
+case counts as covered once that test passes on the design, and the run records say which have.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A partial write P to a word reserves its write-back. A full write F to the same word is granted one
+       cycle later and written first, then P's write-back overwrites it with the old word merged with P's
+       bytes. F is lost, even after a flush that followed it.
+     - high
+     - A write granted while a write-back to its word is pending is executed as a read-modify-write onto the
+       newest merged word, and a read takes the newest merged word. No access stalls for a hazard.
+     - ``make model`` (bank pipeline model), hazards run (P then F one, two and three cycles apart, from one
+       port and from two, then a flush and a read)
+   * - DR-02
+     - A port streams reads to one bank with ``rsp_ready`` low. The bank stops granting when its response
+       queue is full, but reads already granted still arrive and are lost, and the allocator later grants
+       entries that the queue never held.
+     - high
+     - A bank grants a port's read only while that port's response queue has more free entries than reads in
+       flight. The allocator grants a port only while its output buffer has more free entries than grants
+       in flight.
+     - response stall run (one port reads one bank while ``rsp_ready`` toggles, every tag answered exactly
+       once), workload run
+   * - DR-03
+     - Host 1 writes a secret to a word through a private window. Host 0, or the fetch port naming function
+       0, writes one byte of it through a shared window. The read-modify-write makes the word host 0's and
+       shared, and host 0 reads 15 bytes of the secret with status okay.
+     - high
+     - A partial write checks the metadata that it reads or takes from a pending write-back, and is dropped,
+       counted and logged if the word is private to the other function. A write with no byte enable is
+       dropped at the top. Full writes are not checked, and the windows keep them out.
+     - isolation run (partial writes by host 0 and by the fetch port into host 1's private word, then reads
+       by both functions)
+   * - DR-04
+     - After power-up every word holds random bits, and most lanes fail to decode. A host's first partial
+       write finds the word uncorrectable and writes it back poisoned, so the host's later read returns
+       uncorrectable. The kit's simulation models start unknown and OR new data into old.
+     - high
+     - Every core reset sweeps all 512 words of every bank with zero data, valid check bits, owner 0 and
+       shared, with every request port not ready and a status bit showing it. The SRAM wrapper has its own
+       simulation models with plain writes.
+     - reset run (a partial write as the first access after each core reset), four-state simulation (no
+       unknown control output after reset)
+   * - DR-05
+     - Host 0 holds ``rsp_ready`` low in a failover, so its reads and a later write W wait in a bank.
+       Firmware remaps the region to host 1 as private, and host 1 writes it. Host 0 recovers, and W
+       overwrites host 1's data and marks it shared.
+     - medium
+     - Each host has a port enable, a response discard control and a count of accepted requests not yet
+       retired. Firmware stops the port, sets discard, and waits for the count to reach zero before the
+       remap.
+     - failover run (host 1's data survives the remap)
+   * - DR-06
+     - ``rst_n`` falls just before an edge at which ``req_ready`` is still high. The host completes a
+       transfer, and the port register resets at the same edge, so the request is lost without a response.
+     - medium
+     - Each reset is synchronized on assertion and release, ready falls one stage before the logic resets,
+       and the interface states that a request accepted before ready falls may get no response.
+     - reset run (each reset alone in mid-traffic, no handshake once the reset is sampled, an access in the
+       first cycle after ready rises)
+   * - DR-07
+     - About 1,190 wires cross the spine beside its centre (510 request, 560 return, control). A 20 um spine
+       has about 960 usable vertical tracks before its own cells, and M7 over a partition cannot reach the
+       spine except through a row channel.
+     - high
+     - The return buses are combined for each port by AND and OR within each half, and the spine is sized
+       from that cut and its cells, about 40 um.
+     - first global route of ``cmb_top`` (congestion map and overflow count)
+   * - DR-08
+     - A 97 x 97 um core with 3,300 um2 of cells reads 56% only against the core less the bare macros.
+       Counting halos and pin-access channels the placeable area is full to 95%.
+     - high
+     - Utilization is measured against the placeable area (the core less the macros with halos and
+       channels), and the core is derived from it, about 105 x 115 um.
+     - first floorplan and placement of ``cmb_bank``, floorplan check in CI (utilization and keep-outs)
+   * - DR-09
+     - Both host buses (about 664 wires) need the middle west channel, which has about 640 tracks. Spread
+       over three channels, they run along the spine and add about 350 wires to the cut of DR-07.
+     - high
+     - Each port has its own channel, with its port register and window logic in the spine where the channel
+       meets it.
+     - first global route of ``cmb_top``, floorplan check in CI (pin sides)
+   * - DR-10
+     - Port registers, translation, distribution stages, window tables and output buffers come to about
+       6,250 flops, more than the area that the top's 14,000 cells were given.
+     - medium
+     - The top is sized from its own structure count (18,000 to 20,000 cells), and the number of stages is
+       set by timing within the latency budget.
+     - first synthesis of ``cmb_top`` (cell count)
+   * - DR-11
+     - The partition holds about 5,000 flops, and its 360 SRAM input pins need several hold buffers each at
+       the fast corner. Nine chains of 500 flops cannot hold 5,000 flops.
+     - medium
+     - The partition area counts about 5,000 flops (5,400 with the five-entry response queues of DR-13) and
+       1,000 to 1,800 hold buffers, and the chain count follows the flop count (12 per partition).
+     - first synthesis of ``cmb_bank`` (cell count), scan insertion report, shift simulation of every chain
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - A partial write P is pending on a word that is private to the other function or poisoned, and a full
+       write F to that word is converted to a read-modify-write. F is then dropped by the isolation check
+       or written back poisoned, although a full write must always land and repair the word.
+     - high
+     - A converted full write skips the isolation check and replaces data, metadata and error state. It
+       keeps only the order of the write-backs.
+     - ``make model``, hazards run (a full write after a partial write to a word private to the other function
+       and to a poisoned word, then reads by both functions)
+   * - DR-13
+     - With four entries, the credit rules of the response queue and of the output buffer allow a grant only
+       while three are free, so one port reading one bank is granted three cycles in four.
+     - medium
+     - Both buffers hold five entries, which covers one entry held and three in flight at each grant.
+     - single-bank sustained read of each port in the workload run (must reach 100%)
+   * - DR-14
+     - After a handover the region still holds the old host's words. The new owner reads the old owner's data
+       with status okay, and its partial writes into words that the old owner left private are dropped as
+       isolated.
+     - high
+     - A region clear rewrites a range of words in every bank as zero, owner 0, shared, with valid check bits.
+       Each clear write acts as a full write on a fourth arbitration source, and the handover procedure
+       clears the region before the new window is enabled.
+     - failover run (the new owner reads zero, and its partial writes take effect after the clear)
+   * - DR-15
+     - The fetch engine writes into a host's private region on that host's behalf. Every write sets the private
+       bit from the request, and the fetch port has none, so its writes make the words shared and readable by
+       the other host.
+     - high
+     - The fetch port carries ``fetch_req_private``, written as the private bit of each fetch write.
+     - isolation run (fetch writes with the private bit 0 and 1, then reads by both functions)
+   * - DR-16
+     - With two-stage reset synchronizers, the request ports' ready registers take their reset from the first
+       stage, which can be metastable, and it can reach the ready registers of every port.
+     - medium
+     - Each reset passes three stages. The first feeds only the second, ready falls from the second, and the
+       logic resets from the third.
+     - reset run, clock-domain-crossing check of sign-off
+
+Cases that held
+---------------
+
+The review also worked these through and found no fault: the partition pins on the spine edge (750 with the
+present port list),
+one-cycle paths across the partition boundary at the slow corner (the tightest is ``rsp_read`` to the
+allocator's grant), the SRAM read into its register, a read latency of 10 to 11 cycles with any added stage,
+back-to-back partial writes followed by a read, a flush with writes still in the distribution stages, both
+hosts flushing at once, and the partition's own IR drop. Decode, merge and re-encode in one cycle was
+estimated at about 990 ps in RVT cells at the slow corner, so that cone takes faster cells or one more cycle.
