@@ -1,0 +1,147 @@
+Makiling-CMB integration notes
+==============================
+
+Makiling-CMB is delivered as one hardened block, ``cmb_top``, about 250 x 500 um, that contains eight
+copies of the hardened partition ``cmb_bank``. It sits in the slot between the two PCIe controllers on the
+west and the flash fabric on the east. This note lists what you need to place it in the chip. The ports and
+registers are specified in *Makiling-CMB interface*, and the floorplan and budgets are derived in
+*Makiling-CMB specification*.
+
+Status
+------
+
+The block is not yet signed off. Until one sign-off run passes at both levels, every open item stands in
+``signoff/pending`` with its best figure, and ``runs/`` holds the record of each run. Take the views below as
+working views until then.
+
+Hand-off views
+--------------
+
+The Makefile builds the following views for each level from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - View
+     - ``cmb_bank``
+     - ``cmb_top``
+   * - GDS
+     - the partition, with the SRAM macros
+     - the whole block, with the eight partitions merged
+   * - LEF
+     - abstract with every signal pin on the east edge, M1 to M6 used
+     - abstract with the ports on the edges below, M1 to M9 used
+   * - Liberty
+     - slow (SS 0.63 V 100 C) and fast (FF) corners
+     - slow and fast corners
+   * - netlist
+     - gate level with scan chains
+     - gate level, partitions as instances ``u_bank0`` to ``u_bank7``
+   * - SPEF
+     - extracted at each corner
+     - extracted at each corner, for the top's own nets
+   * - SDC
+     - ``func`` and ``shift``, with the partition budgets
+     - ``func`` and ``shift``
+
+The hand-off also carries the flat timing reports of both levels with extracted parasitics, the pin
+assignment written by the floorplan scripts, and the constraints under ``constraints/``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Pin
+     - What the chip must provide
+   * - ``clk``
+     - 1.0 GHz in functional mode, 100 MHz in scan shift
+   * - ``apb_pclk``
+     - 100 MHz, with no phase relation to ``clk`` required, and 100 MHz in scan shift
+   * - ``rst_n``
+     - active low, asserted and released at any time, with ``clk`` running
+   * - ``apb_presetn``
+     - active low, asserted and released at any time, with ``apb_pclk`` running
+   * - ``scan_en``
+     - 0 in functional mode, 1 during shift
+
+Both resets are synchronized inside the block, each in its own domain, so they need no timing relation to
+either clock. If the chip derives ``apb_pclk`` from ``clk``, deliver the divided clock itself at the
+``apb_pclk`` pin. The block treats the two clocks as asynchronous in every case. After ``rst_n`` is
+released the request ports stay not ready for about 520 ``clk`` cycles while the banks initialize their
+SRAM.
+
+Ports and budgets
+-----------------
+
+Every input goes to a register and every output comes from a register. The constraints drive each input
+with ``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. Positions are in um from the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 25 35
+
+   * - Ports
+     - Edge
+     - Position
+     - Time outside the block
+   * - ``host0_*``
+     - west
+     - y 370 to 380
+     - 400 ps of 1,000 ps
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - west
+     - y 245 to 255
+     -
+   * - ``host1_*``
+     - west
+     - y 120 to 130
+     - 400 ps of 1,000 ps
+   * - ``fetch_*``
+     - east
+     - y 245 to 255
+     - 500 ps of 1,000 ps
+   * - ``apb_*``
+     - east
+     - y 245 to 255
+     - 4.5 ns of 10 ns
+   * - scan of banks 0 to 3 and top chains 96 to 103
+     - north
+     - x 105 to 145
+     - 4 ns of 10 ns in shift
+   * - scan of banks 4 to 7 and top chains 104 to 111
+     - south
+     - x 105 to 145
+     - 4 ns of 10 ns in shift
+
+In shift every port takes 4 ns of the 10 ns period outside the block. The minimum delay is 0 on every port.
+
+Scan
+----
+
+The block has 112 scan chains, each with its own ``scan_in`` and ``scan_out`` bit, and each holds at most 500
+flops of one clock domain. Bits 12b to 12b + 11 are the chains of bank b, bits 96 to 110 the top's ``clk``
+domain and bit 111 its ``apb_pclk`` domain. In shift both clocks run at 100 MHz and ``scan_en`` is held at 1,
+which also opens every clock gate. The chain lengths are in the scan insertion report of each level.
+
+Supply
+------
+
+VDD and VSS enter on M9 at 50 bump sites on a 50 um grid, at x = 25 + 50i (i = 0 to 4) and y = 25 + 50j
+(j = 0 to 9). A site carries VDD where i + j is even and VSS where it is odd. The chip must feed every site.
+The static drop limit of 3% per rail is counted from the bump sites down, 2% in the top's grid and 1% inside
+each partition. The planned power is about 140 mW at 0.7 V, or 8 mA per VDD site, and the macros count 3 mW
+per ``fakeram_256x128`` and 1 mW per ``fakeram7_256x32``.
+
+Estimates
+---------
+
+The SRAM macros are the kit's abstract ``fakeram_256x128`` and ``fakeram7_256x32``. Their Liberty views are
+characterized at the typical corner only (0.7 V, 25 C), and the partition's constraints derate their delays
+by 10% early and late. Every figure that rests on them is an estimate: timing of paths into and out of the macros,
+the macros' power and the IR drop that follows from it, and the macro area and pin positions. The run
+records mark each such figure, and a real memory compiler's views must replace the abstract ones before tape
+out.
