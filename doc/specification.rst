@@ -31,7 +31,9 @@ The 16-bit buffer offset selects a byte with bits 3:0, the bank with bits 6:4 an
 bank with bits 15:7. Consecutive 16-byte words therefore go to consecutive banks. This is the interleaving
 of *Interconnect analysis and system integration for a RISC-V based System on Chip* (section 4.3, figure
 4.4), at the granularity of one word. A stream of consecutive words from one port visits every bank in turn,
-so three streams that start on different banks never meet on a bank.
+so three streams that start on different banks never meet on a bank. The sustained workload and the
+fairness test take their cases from the same thesis (section 5.2, table 5.2): one requester against three
+contenders, on the same bank and on different banks.
 
 Bank partition
 ~~~~~~~~~~~~~~
