@@ -1,0 +1,98 @@
+# Tool commands and stage rules for each level
+
+THREADS ?= 8
+PYTHON ?= python3
+BUILD ?= build
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+OPENROAD ?= openroad
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+STAGE = $(PYTHON) flow/common/stage.py
+
+# Slow-corner Liberty of the cells for a list of thresholds
+slow_libs = $(foreach vt,$(1),\
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+cell_lefs = $(foreach vt,$(1),$(ASAP7)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+
+# Rules of one level: $(1) is the level, whose variables are $(1)_TOP, _RTL,
+# _SDC, _PARAMETERS, _VT, _MACROS, _DONT_USE and _CONFIG.
+define level_rules
+$(1)_BUILD = $(BUILD)/$(1)
+$(1)_NETLIST = $$($(1)_BUILD)/synth/netlist.v
+$(1)_ORFS = $(abspath $(BUILD))/$(1)/orfs
+$(1)_RESULTS = $$($(1)_ORFS)/results/asap7/$$($(1)_TOP)/base
+$(1)_LIBS = $$(call slow_libs,$$($(1)_VT))
+$(1)_MACRO_LIBS = $$(foreach macro,$$($(1)_MACROS),$(ASAP7)/lib/NLDM/$$(macro).lib)
+$(1)_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $$(call cell_lefs,$$($(1)_VT)) $$(foreach macro,$$($(1)_MACROS),$(ASAP7)/lef/$$(macro).lef)
+$(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $$($(1)_CONFIG)) WORK_HOME=$$($(1)_ORFS) LEVEL_BUILD=$(abspath $$($(1)_BUILD)) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS="$$($(1)_DONT_USE)"
+$(1)_FLOW_INPUTS = $$($(1)_CONFIG) $$($(1)_SDC) $$(wildcard flow/$(1)/*.tcl flow/$(1)/*.py) $$(wildcard flow/common/*.tcl)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-def $(1)-picture $(1)-eqcheck
+
+# synthesis
+$(1)-synth:
+	@$$(STAGE) --name $(1)-synth --stamp $$($(1)_BUILD)/stamps/synth \
+	  --inputs $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl --outputs $$($(1)_NETLIST) -- \
+	  env SYNTH_TOP=$$($(1)_TOP) SYNTH_OUT=$$($(1)_BUILD)/synth SYNTH_THREADS=$(THREADS) \
+	  SYNTH_LIBS="$$($(1)_LIBS)" SYNTH_MACRO_LIBS="$$($(1)_MACRO_LIBS)" SYNTH_LEFS="$$($(1)_LEFS)" \
+	  SYNTH_DONT_USE="$$($(1)_DONT_USE)" SYNTH_PARAMETERS="$$($(1)_PARAMETERS)" \
+	  SYNTH_RTL="$$($(1)_RTL)" SYNTH_SDC=$$($(1)_SDC) \
+	  $(GATESYN) tools/synth.tcl
+
+# floorplan: generator, then the flow's floorplan steps
+$(1)-floorplan: $(1)-synth
+	@$$(STAGE) --name $(1)-floorplan --stamp $$($(1)_BUILD)/stamps/floorplan \
+	  --inputs $$($(1)_BUILD)/stamps/synth $$($(1)_FLOW_INPUTS) \
+	  --outputs $$($(1)_RESULTS)/2_floorplan.odb -- \
+	  sh -c 'set -e; \
+	    $(PYTHON) flow/$(1)/floorplan.py --netlist $$($(1)_NETLIST) --lef $$($(1)_LEFS) --out $$($(1)_BUILD)/floorplan; \
+	    mkdir -p $$($(1)_RESULTS); \
+	    cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v; \
+	    cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc; \
+	    $$($(1)_FLOW) do-1_synth do-floorplan'
+
+# placement with scan stitching and setup repair
+$(1)-place: $(1)-floorplan
+	@$$(STAGE) --name $(1)-place --stamp $$($(1)_BUILD)/stamps/place \
+	  --inputs $$($(1)_BUILD)/stamps/floorplan $$($(1)_FLOW_INPUTS) \
+	  --outputs $$($(1)_RESULTS)/3_place.odb -- \
+	  $$($(1)_FLOW) do-place
+
+# placed DEF and netlist for other tools
+$(1)-def: $(1)-place
+	@$$(STAGE) --name $(1)-def --stamp $$($(1)_BUILD)/stamps/def \
+	  --inputs $$($(1)_BUILD)/stamps/place tools/write_views.tcl \
+	  --outputs $$($(1)_BUILD)/placed.def $$($(1)_BUILD)/placed.v -- \
+	  env VIEW_DB=$$($(1)_RESULTS)/3_place.odb VIEW_OUT=$$($(1)_BUILD)/placed \
+	  VIEW_LEFS="$$($(1)_LEFS)" $(LAYPNR) -threads $(THREADS) -exit tools/write_views.tcl
+
+# picture of the placed partition
+$(1)-picture: $(1)-def
+	@$$(STAGE) --name $(1)-picture --stamp $$($(1)_BUILD)/stamps/picture \
+	  --inputs $$($(1)_BUILD)/stamps/def flow/common/picture.tcl \
+	  --outputs $$($(1)_BUILD)/placed.png -- \
+	  env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_BUILD)/placed.def \
+	  PICTURE_LEFS="$$($(1)_LEFS)" PICTURE_OUT=$$($(1)_BUILD)/placed.png \
+	  $(OPENROAD) -no_init -exit flow/common/picture.tcl
+
+# equivalence of the placed netlist, with scan held off
+$(1)-eqcheck: $(1)-def
+	@$$(STAGE) --name $(1)-eqcheck --stamp $$($(1)_BUILD)/stamps/eqcheck \
+	  --inputs $$($(1)_BUILD)/stamps/def $$($(1)_RTL) tools/eqcheck.sh \
+	  --outputs $$($(1)_BUILD)/eqcheck/report.json -- \
+	  env EQ_TOP=$$($(1)_TOP) EQ_RTL="$$($(1)_RTL)" EQ_NETLIST=$$($(1)_BUILD)/placed.v \
+	  EQ_LIBS="$$($(1)_LIBS)" EQ_MACRO_LIBS="$$($(1)_MACRO_LIBS)" EQ_PARAMETERS="$$($(1)_PARAMETERS)" \
+	  EQ_DIR=$$($(1)_BUILD)/eqcheck EQ_THREADS=$(THREADS) \
+	  GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) sh tools/eqcheck.sh
+endef
+
+include flow/bank/level.mk
+$(eval $(call level_rules,bank))
