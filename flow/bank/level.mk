@@ -1,0 +1,14 @@
+# Bank partition level
+
+bank_TOP = cmb_bank
+bank_RTL = rtl/common/cmb_pkg.sv $(filter-out rtl/common/cmb_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) $(sort $(wildcard rtl/bank/*.sv))
+bank_SDC = constraints/cmb_bank_func.sdc
+bank_PARAMETERS =
+bank_VT = RVT LVT
+bank_MACROS = fakeram_256x128 fakeram7_256x32
+bank_CONFIG = flow/bank/config.mk
+
+# Cells that layout and synthesis leave alone: the platform's small and
+# congesting cells, flops without a scan twin, and clock gates other than the
+# wrapper's.
+bank_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx[2-8]* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
