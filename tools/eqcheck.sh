@@ -25,13 +25,24 @@ cd "$(realpath "$EQ_DIR")"
 
 # netlist copy with scan_out turned into an inner wire
 echo "eqcheck: copying the netlist without scan_out"
-sed -e 's/^\(\s*\)output \(\[[0-9]*:0\] \)\?scan_out;/\1wire \2scan_out;/' \
-    -e '/^module /,/);/s/\(\s\)scan_out\(,\|)\)/\1\2/' \
-    "$OLDPWD/$EQ_NETLIST" > inputs/netlist.v
+python3 - "$OLDPWD/$EQ_NETLIST" inputs/netlist.v <<'PYTHON'
+import re
+import sys
+text = open(sys.argv[1]).read()
+header, rest = text.split(");", 1)
+ports = [port.strip() for port in header.split("(", 1)[1].split(",")]
+header = header.split("(", 1)[0] + "(" + ",\n    ".join(port for port in ports if port != "scan_out")
+rest = re.sub(r"^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;", r"\1wire\2 scan_out;", rest, count=1, flags=re.M)
+open(sys.argv[2], "w").write(header + ");" + rest)
+PYTHON
 if grep -q "output.*scan_out" inputs/netlist.v; then
   echo "eqcheck: scan_out is still a port of the netlist copy" >&2
   exit 1
 fi
+
+# synthesis stages guide the search
+rm -rf inputs/stages
+cp -r "$OLDPWD/$EQ_STAGES" inputs/stages
 
 # job
 liberty=""
@@ -39,7 +50,9 @@ for lib in $EQ_LIBS $EQ_MACRO_LIBS; do
   liberty="$liberty'$lib', "
 done
 cat > job.yaml <<JOB
-input_paths: [['inputs/reference.v', 'inputs/reference.v.boxes'], ['inputs/netlist.v', 'inputs/reference.v.boxes']]
+input_paths:
+  - ['inputs/reference.v', 'inputs/reference.v.boxes']
+  - ['inputs/netlist.v', 'inputs/reference.v.boxes']
 verilog_design1_top: '$EQ_TOP'
 verilog_design2_top: '$EQ_TOP'
 liberty_files: [${liberty%, }]
@@ -48,6 +61,9 @@ golden_x: free
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
+reset: {$EQ_RESET: 0}
+reset_cycles: 2
+hints: ['inputs/stages']
 threads: $EQ_THREADS
 budget_wall_s: 3600
 report_json: 'report.json'

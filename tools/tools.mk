@@ -90,7 +90,8 @@ $(1)-eqcheck: $(1)-def
 	  --outputs $$($(1)_BUILD)/eqcheck/report.json -- \
 	  env EQ_TOP=$$($(1)_TOP) EQ_RTL="$$($(1)_RTL)" EQ_NETLIST=$$($(1)_BUILD)/placed.v \
 	  EQ_LIBS="$$($(1)_LIBS)" EQ_MACRO_LIBS="$$($(1)_MACRO_LIBS)" EQ_PARAMETERS="$$($(1)_PARAMETERS)" \
-	  EQ_DIR=$$($(1)_BUILD)/eqcheck EQ_THREADS=$(THREADS) \
+	  EQ_DIR=$$($(1)_BUILD)/eqcheck EQ_THREADS=$(THREADS) EQ_RESET=rst_n \
+	  EQ_STAGES=$$($(1)_BUILD)/synth/stages \
 	  GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) sh tools/eqcheck.sh
 endef
 
