@@ -1,0 +1,53 @@
+# Top level synthesis and layout through placement
+
+TOP_BUILD ?= build/top
+TOP_THREADS ?= 4
+LAYOUT_TOOL := /usr/local/bin/laypnr
+TOP_ORFS = $(abspath $(TOP_BUILD))/orfs
+TOP_RESULTS = $(TOP_ORFS)/results/asap7/cmb_top/base
+
+# synthesis inputs
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TOP_VT ?= RVT LVT
+export TOP_LIBS = $(foreach vt,$(TOP_VT),$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+export TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx[2-8]* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+export TOP_BANK_LIB = $(TOP_BUILD)/abstract/cmb_bank_slow.lib
+export TOP_RTL ?= rtl/common/cmb_pkg.sv $(filter-out rtl/common/cmb_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+    rtl/top/cmb_top_pkg.sv $(filter-out rtl/top/cmb_top_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) \
+    rtl/bank/cmb_bank_pkg.sv rtl/bank/cmb_bank.sv
+export TOP_SDC = constraints/cmb_top_func.sdc
+export TOP_THREADS
+
+.PHONY: top-synth top-floorplan top-place top-def top-picture top-congestion
+
+top-synth: $(TOP_BUILD)/synth/cmb_top.v
+
+$(TOP_BUILD)/synth/cmb_top.v: $(TOP_RTL) $(TOP_SDC) tools/top_synth.tcl $(wildcard $(TOP_BANK_LIB))
+	mkdir -p $(@D)
+	gatesyn tools/top_synth.tcl $(@D) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	grep -E "FLOW-040|cmb_bank" $(@D)/synth.log | head -5
+
+# The flow takes the netlist and constraints as its own synthesis results.
+# Each make call of the flow would redo synthesis unless those two files are
+# named as old, so they are listed with -o.
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_ORFS) LEVEL_BUILD=$(abspath $(TOP_BUILD)) \
+    OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+    -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+# floorplan: generator, then the flow's floorplan steps
+top-floorplan: $(TOP_BUILD)/synth/cmb_top.v
+	python3 flow/top/floorplan.py --lef $(TOP_BUILD)/abstract/cmb_bank.lef --out $(TOP_BUILD)/floorplan
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/synth/cmb_top.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth do-floorplan
+
+# placement with the partitions fixed
+top-place:
+	$(TOP_FLOW) do-place
+
+# placed DEF for the pictures and the congestion run
+top-def:
+	env VIEW_DB=$(TOP_RESULTS)/3_place.odb VIEW_OUT=$(TOP_BUILD)/placed \
+	  $(LAYOUT_TOOL) -threads $(TOP_THREADS) -exit tools/write_views.tcl
