@@ -11,4 +11,4 @@ bank_CONFIG = flow/bank/config.mk
 # Cells that layout and synthesis leave alone: the platform's small and
 # congesting cells, flops without a scan twin, and clock gates other than the
 # wrapper's.
-bank_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx[2-8]* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+bank_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*

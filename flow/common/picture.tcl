@@ -5,9 +5,9 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# draw cells, pins and macros without the grid
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.1 $::env(PICTURE_OUT)
+# draw cells, pins and macros without the supply grid
+save_image -resolution 0.2 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PICTURE_OUT)
 puts "picture: wrote $::env(PICTURE_OUT)"
