@@ -1,0 +1,71 @@
+// Two-entry skid buffer
+module cmb_skid_buffer #(
+  parameter int WIDTH = 8
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic in_valid,
+  output logic in_ready,
+  input  logic [WIDTH-1:0] in_data,
+  output logic out_valid,
+  input  logic out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  logic skid_valid;
+  logic [WIDTH-1:0] skid_data;
+  logic push;
+  logic pop;
+  logic main_load;
+  logic skid_load;
+  logic main_clk;
+  logic skid_clk;
+
+  assign in_ready = !skid_valid;
+  assign push = in_valid && !skid_valid;
+  assign pop = out_valid && out_ready;
+  assign main_load = skid_valid ? pop : push && (!out_valid || pop);
+  assign skid_load = push && out_valid && !pop;
+
+  // track the occupancy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (skid_valid) begin
+      if (pop) begin
+        skid_valid <= 1'b0;
+      end
+    end else if (!out_valid || pop) begin
+      out_valid <= push;
+    end else if (push) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // Load the data registers through clock gates, so that they need no
+  // enable multiplexers and hold still while the stage is idle.
+  cmb_clock_gate u_main_gate (
+    .clk(clk),
+    .enable(main_load),
+    .test_enable(scan_en),
+    .gated_clk(main_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
+    out_data <= skid_valid ? skid_data : in_data;
+  end
+
+  cmb_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
+  end
+
+endmodule
