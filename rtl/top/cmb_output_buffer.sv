@@ -1,0 +1,102 @@
+// Port output buffer, five entries
+module cmb_output_buffer
+  import cmb_top_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic push_valid,
+  input  response_t push_response,
+  input  logic discard,
+  output logic rsp_valid,
+  input  logic rsp_ready,
+  output response_t rsp_response,
+  output logic popped
+);
+
+  localparam int QUEUE_DEPTH = 4;
+
+  logic head_valid;
+  logic discarding;
+  logic pop;
+  logic queue_empty;
+  logic head_free;
+  logic load_push;
+  logic load_queue;
+  logic head_clk;
+  logic [1:0] write_pointer;
+  logic [1:0] read_pointer;
+  logic [2:0] queue_count;
+  logic [QUEUE_DEPTH-1:0] entry_clk;
+  response_t entry [QUEUE_DEPTH];
+
+  // The head register drives the port, and four queue entries sit behind
+  // it. The allocator's credits keep all five from overflowing.
+  assign pop = head_valid && (rsp_ready || discarding);
+  assign rsp_valid = head_valid && !discarding;
+  assign queue_empty = queue_count == '0;
+  assign head_free = !head_valid || pop;
+  assign load_queue = head_free && !queue_empty;
+  assign load_push = head_free && queue_empty && push_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      queue_count <= '0;
+      popped <= 1'b0;
+    end else begin
+      head_valid <= !head_free || load_queue || load_push;
+      if (push_valid && !load_push) begin
+        write_pointer <= write_pointer + 1'b1;
+      end
+      if (load_queue) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+      queue_count <= queue_count + 3'(push_valid && !load_push) - 3'(load_queue);
+      popped <= pop;
+    end
+  end
+
+  // Copy the discard control beside the port, where it gates rsp_valid on
+  // the way out.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discarding <= 1'b0;
+    end else begin
+      discarding <= discard;
+    end
+  end
+
+  // load the head register
+  cmb_clock_gate u_head_gate (
+    .clk(clk),
+    .enable(load_queue || load_push),
+    .test_enable(scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    rsp_response <= load_queue ? entry[read_pointer] : push_response;
+  end
+
+  // write the queue entries, each behind its own clock gate
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_entry
+    cmb_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(push_valid && !load_push && write_pointer == i[1:0]),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[i])
+    );
+
+    response_t value;
+
+    always_ff @(posedge entry_clk[i]) begin
+      value <= push_response;
+    end
+
+    assign entry[i] = value;
+  end
+
+endmodule
