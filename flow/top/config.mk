@@ -1,0 +1,49 @@
+# Top level layout settings
+
+export DESIGN_NAME = cmb_top
+export DESIGN_NICKNAME = cmb_top
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_BUILD ?= $(PROJECT_DIR)/build/top
+TOP_FLOORPLAN = $(LEVEL_BUILD)/floorplan
+TOP_ABSTRACT = $(LEVEL_BUILD)/abstract
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/cmb_top.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/cmb_top_func.sdc
+
+# libraries, corner and the partition's abstract
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(TOP_ABSTRACT)/cmb_bank.lef
+export ADDITIONAL_LIBS = $(TOP_ABSTRACT)/cmb_bank_slow.lib
+
+# floorplan from the generator
+include $(TOP_FLOORPLAN)/size.mk
+export MACRO_PLACEMENT_TCL = $(TOP_FLOORPLAN)/macros.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/top/pdn.tcl
+
+# Cut the rows 1 um short of each partition, which leaves the pin edge free
+# for the wires that land on its M4 and M6 pins.
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# The same halo for the placer, which would otherwise keep 10 um of the
+# spine free beside every partition.
+export MACRO_PLACE_HALO = 1 1
+
+# routing layers
+# Signals stay on M7 and below. Over a partition only M7 is free.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# port pins in their channels and at the spine's ends
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOORPLAN)/pins.tcl
+export IO_PLACER_H = M2 M4 M6
+export IO_PLACER_V = M3 M5 M7
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# placement
+export PLACE_DENSITY = 0.50
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,288 @@
+#!/usr/bin/env python3
+"""Top floorplan: die, partition slots, spine, channels, port pins and bumps."""
+
+import argparse
+import json
+import math
+import os
+import sys
+
+# Targets from the specification
+SPINE_WIDTH = 40.0
+CHANNEL_HEIGHT = 10.0
+EDGE_MARGIN = 5.0
+ROWS = 4
+COLUMNS = 2
+
+# Grids of the kit
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
+
+# Keep pins this far inside a channel, off the partitions' corners
+PIN_INSET = 0.5
+
+# Bump sites: 50 um pitch from (25, 25), VDD where i + j is even
+BUMP_PITCH = 50.0
+BUMP_OFFSET = 25.0
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
+def read_block_size(path, name):
+    macro = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:2] == ["MACRO", name]:
+                macro = name
+            elif macro and words[:1] == ["SIZE"]:
+                return float(words[1]), float(words[3])
+    raise SystemExit(f"floorplan: no SIZE for {name} in {path}")
+
+
+def plan(width, height):
+    """Place rows 1 to 4 from the north, west column R0, east column MY."""
+    pitch = snap_down(height + CHANNEL_HEIGHT, ROW_HEIGHT)
+    channel = pitch - height
+    bottom = snap_up(EDGE_MARGIN, ROW_HEIGHT)
+    die_width = snap_up(COLUMNS * width + SPINE_WIDTH, SITE_WIDTH)
+    die_height = snap_up(bottom + (ROWS - 1) * pitch + height + EDGE_MARGIN, ROW_HEIGHT)
+    slots = []
+    for row in range(ROWS):
+        y = bottom + (ROWS - 1 - row) * pitch
+        for column in range(COLUMNS):
+            x = 0.0 if column == 0 else die_width - width
+            slots.append({
+                "bank": COLUMNS * row + column,
+                "row": row + 1,
+                "column": "west" if column == 0 else "east",
+                "orientation": "R0" if column == 0 else "MY",
+                "box": [x, y, x + width, y + height],
+            })
+    spine = [width, 0.0, die_width - width, die_height]
+    channels = []
+    for row in range(1, ROWS):
+        upper = bottom + (ROWS - row) * pitch
+        channels.append({"between": [row, row + 1], "y": [upper - channel, upper]})
+    return [0.0, 0.0, die_width, die_height], slots, spine, channels
+
+
+def pin_groups(die, spine, channels):
+    """Each port enters through its own channel; scan leaves at the spine's ends."""
+    def side_range(between):
+        low, high = next(c["y"] for c in channels if c["between"] == between)
+        return [low + PIN_INSET, high - PIN_INSET]
+
+    north_scan = [f"scan_in[{bit}]" for bit in list(range(0, 48)) + list(range(96, 104))]
+    north_scan += [f"scan_out[{bit}]" for bit in list(range(0, 48)) + list(range(96, 104))]
+    south_scan = [f"scan_in[{bit}]" for bit in list(range(48, 96)) + list(range(104, 112))]
+    south_scan += [f"scan_out[{bit}]" for bit in list(range(48, 96)) + list(range(104, 112))]
+    spine_span = [spine[0] + PIN_INSET, spine[2] - PIN_INSET]
+    return [
+        {"name": "host 0", "edge": "left", "range": side_range([1, 2]), "patterns": ["host0_*"]},
+        {"name": "clock and reset", "edge": "left", "range": side_range([2, 3]),
+         "patterns": ["clk", "rst_n", "scan_en"]},
+        {"name": "host 1", "edge": "left", "range": side_range([3, 4]), "patterns": ["host1_*"]},
+        {"name": "fetch and APB", "edge": "right", "range": side_range([2, 3]),
+         "patterns": ["fetch_*", "apb_*"]},
+        {"name": "north scan", "edge": "top", "range": spine_span, "names": north_scan},
+        {"name": "south scan", "edge": "bottom", "range": spine_span, "names": south_scan},
+    ]
+
+
+def plain_bands(die, slots, channels):
+    """Margins and channels hold rows only inside the spine."""
+    bands = [[slots[0]["box"][3], die[3]], [die[1], slots[-1]["box"][1]]]
+    bands += [channel["y"] for channel in channels]
+    return bands
+
+
+def bumps(die):
+    sites = []
+    columns = int((die[2] - BUMP_OFFSET) // BUMP_PITCH) + 1
+    rows = int((die[3] - BUMP_OFFSET) // BUMP_PITCH) + 1
+    for i in range(columns):
+        for j in range(rows):
+            net = "VDD" if (i + j) % 2 == 0 else "VSS"
+            sites.append({"net": net, "x": BUMP_OFFSET + BUMP_PITCH * i,
+                          "y": BUMP_OFFSET + BUMP_PITCH * j})
+    return sites
+
+
+def write_size(path, die):
+    with open(path, "w") as handle:
+        handle.write("export DIE_AREA = {:.3f} {:.3f} {:.3f} {:.3f}\n".format(*die))
+        handle.write("export CORE_AREA = {:.3f} {:.3f} {:.3f} {:.3f}\n".format(*die))
+
+
+def write_macros(path, slots, spine, bands):
+    lines = [
+        "# Partition slots and plain channels",
+        "",
+        "set block [ord::get_db_block]",
+        "set dbu [$block getDbUnitsPerMicron]",
+        "",
+        "# Find each partition by its master, and its bank by its name.",
+        "set banks {}",
+        "foreach inst [$block getInsts] {",
+        "  if {[[$inst getMaster] getName] eq \"cmb_bank\"} {",
+        "    if {![regexp {(\\d+)$} [$inst getName] -> bank]} {",
+        "      error \"top floorplan: no bank number in [$inst getName]\"",
+        "    }",
+        "    dict set banks $bank $inst",
+        "  }",
+        "}",
+        f"if {{[dict size $banks] != {len(slots)}}} {{",
+        f"  error \"top floorplan: expected {len(slots)} partitions, found [dict size $banks]\"",
+        "}",
+        "",
+    ]
+    for slot in slots:
+        left, bottom = slot["box"][:2]
+        lines += [
+            f"# place bank {slot['bank']} in row {slot['row']}, {slot['column']} column",
+            f"set inst [dict get $banks {slot['bank']}]",
+            f"place_macro -macro_name [$inst getName] -location {{{left:.3f} {bottom:.3f}}}"
+            f" -orientation {slot['orientation']} -exact",
+            "$inst setPlacementStatus FIRM",
+            "",
+        ]
+    lines += [
+        "# Cut the rows of the margins and channels to the spine. The channels",
+        "# stay plain, so that the port buses get every horizontal track there,",
+        "# and all of the top's cells stand in the spine.",
+        f"set spine_left [expr {{round({spine[0]:.3f} * $dbu)}}]",
+        f"set spine_right [expr {{round({spine[2]:.3f} * $dbu)}}]",
+        "set bands {" + " ".join(f"{{{low:.3f} {high:.3f}}}" for low, high in bands) + "}",
+        "set cut 0",
+        "foreach band $bands {",
+        "  lassign $band low high",
+        "  set low [expr {round($low * $dbu)}]",
+        "  set high [expr {round($high * $dbu)}]",
+        "  foreach row [$block getRows] {",
+        "    set box [$row getBBox]",
+        "    if {[$box yMin] < $low || [$box yMax] > $high} {",
+        "      continue",
+        "    }",
+        "    set name [$row getName]",
+        "    set site [$row getSite]",
+        "    set orient [$row getOrient]",
+        "    set spacing [$row getSpacing]",
+        "    set start [expr {[$box xMin] + int(ceil(double($spine_left - [$box xMin]) / $spacing)) * $spacing}]",
+        "    set sites [expr {($spine_right - $start) / $spacing}]",
+        "    set bottom [$box yMin]",
+        "    odb::dbRow_destroy $row",
+        "    odb::dbRow_create $block $name $site $start $bottom $orient HORIZONTAL $sites $spacing",
+        "    incr cut",
+        "  }",
+        "}",
+        "",
+        f"puts \"top floorplan: placed {len(slots)} partitions, cut $cut rows to the spine\"",
+        "",
+    ]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def write_pins(path, groups):
+    lines = [
+        "# Top port pins",
+        "",
+        "# Expand a list of port patterns into port names.",
+        "proc port_names {patterns} {",
+        "  set names {}",
+        "  foreach pattern $patterns {",
+        "    set ports [get_ports -quiet $pattern]",
+        "    if {![llength $ports]} {",
+        "      error \"top pins: no port matches $pattern\"",
+        "    }",
+        "    foreach port $ports {",
+        "      lappend names [get_name $port]",
+        "    }",
+        "  }",
+        "  return $names",
+        "}",
+        "",
+        "set constrained {}",
+    ]
+    for group in groups:
+        low, high = group["range"]
+        names = group.get("patterns", group.get("names"))
+        lines += [
+            "",
+            f"# put {group['name']} on the {group['edge']} edge",
+            f"set names [port_names {{{' '.join(names)}}}]",
+            f"set_io_pin_constraint -pin_names $names -region {group['edge']}:{low:.3f}-{high:.3f}",
+            "set constrained [concat $constrained $names]",
+        ]
+    lines += [
+        "",
+        "# check that every port has a region",
+        "foreach port [all_inputs] {",
+        "  if {[get_name $port] ni $constrained} {",
+        "    error \"top pins: [get_name $port] is in no region\"",
+        "  }",
+        "}",
+        "foreach port [all_outputs] {",
+        "  if {[get_name $port] ni $constrained} {",
+        "    error \"top pins: [get_name $port] is in no region\"",
+        "  }",
+        "}",
+        "puts \"top pins: [llength $constrained] ports in [llength {" +
+        " ".join(f"{{{g['name']}}}" for g in groups) + "}] regions\"",
+        "",
+    ]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lef", required=True, help="abstract of cmb_bank")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    # size the die around the partition
+    width, height = read_block_size(args.lef, "cmb_bank")
+    die, slots, spine, channels = plan(width, height)
+    print(f"floorplan: partition {width:.3f} x {height:.3f} um, die {die[2]:.3f} x {die[3]:.3f} um")
+    print(f"floorplan: spine {spine[2] - spine[0]:.3f} um wide, channels "
+          + ", ".join(f"{c['y'][1] - c['y'][0]:.3f}" for c in channels) + " um")
+    if any(c["y"][1] - c["y"][0] > CHANNEL_HEIGHT + 1e-6 for c in channels):
+        print("floorplan: a channel is wider than the limit", file=sys.stderr)
+        return 1
+
+    # plan pins, blockages and bumps
+    groups = pin_groups(die, spine, channels)
+    bands = plain_bands(die, slots, channels)
+    sites = bumps(die)
+    print(f"floorplan: {len(groups)} pin regions, {len(sites)} bump sites")
+
+    # write the results
+    write_size(os.path.join(args.out, "size.mk"), die)
+    write_macros(os.path.join(args.out, "macros.tcl"), slots, spine, bands)
+    write_pins(os.path.join(args.out, "pins.tcl"), groups)
+    record = {
+        "die": die,
+        "partition": [width, height],
+        "slots": slots,
+        "spine": spine,
+        "channels": channels,
+        "pin_groups": groups,
+        "plain_bands": bands,
+        "bumps": sites,
+    }
+    with open(os.path.join(args.out, "floorplan.json"), "w") as handle:
+        json.dump(record, handle, indent=2)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
