@@ -10,6 +10,7 @@ TOP_RESULTS = $(TOP_ORFS)/results/asap7/cmb_top/base
 NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 TOP_VT ?= RVT LVT
 export TOP_LIBS = $(foreach vt,$(TOP_VT),$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+TOP_ROUTE_LIBS = $(TOP_LIBS) $(TOP_BANK_LIB)
 export TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx[2-8]* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 export TOP_BANK_LIB = $(TOP_BUILD)/abstract/cmb_bank_slow.lib
 export TOP_RTL ?= rtl/common/cmb_pkg.sv $(filter-out rtl/common/cmb_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
@@ -51,3 +52,9 @@ top-place:
 top-def:
 	env VIEW_DB=$(TOP_RESULTS)/3_place.odb VIEW_OUT=$(TOP_BUILD)/placed \
 	  $(LAYOUT_TOOL) -threads $(TOP_THREADS) -exit tools/write_views.tcl
+
+# timing at placement and global route
+top-route:
+	env ROUTE_DB=$(TOP_RESULTS)/3_place.odb ROUTE_SDC=$(TOP_RESULTS)/3_place.sdc \
+	  ROUTE_LIBS="$(TOP_ROUTE_LIBS)" ROUTE_OUT=$(TOP_BUILD)/route PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(LAYOUT_TOOL) -threads $(TOP_THREADS) -exit flow/top/global_route.tcl 2>&1 | tee $(TOP_BUILD)/route.log
