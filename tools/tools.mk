@@ -35,7 +35,7 @@ $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS="$$($(1)_DONT_USE)"
 $(1)_FLOW_INPUTS = $$($(1)_CONFIG) $$($(1)_SDC) $$(wildcard flow/$(1)/*.tcl flow/$(1)/*.py) $$(wildcard flow/common/*.tcl)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-def $(1)-picture $(1)-eqcheck
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-def $(1)-picture $(1)-eqcheck $(1)-check
 
 # synthesis
 $(1)-synth:
@@ -82,6 +82,11 @@ $(1)-picture: $(1)-def
 	  env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_BUILD)/placed.def \
 	  PICTURE_LEFS="$$($(1)_LEFS)" PICTURE_OUT=$$($(1)_BUILD)/placed.png \
 	  $(OPENROAD) -no_init -exit flow/common/picture.tcl
+
+# floorplan and scan targets on the placed design
+$(1)-check: $(1)-def
+	$(PYTHON) flow/check_floorplan.py --def $$($(1)_BUILD)/placed.def --config $$($(1)_CONFIG) \
+	  --netlist $$($(1)_NETLIST) --lef $$($(1)_LEFS)
 
 # equivalence of the placed netlist, with scan held off
 $(1)-eqcheck: $(1)-def
