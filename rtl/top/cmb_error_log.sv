@@ -35,11 +35,15 @@ module cmb_error_log
   logic [1:0] event_source;
   logic [31:0] event_address;
 
-  // Add a bounded count to a 32-bit counter that sticks at its maximum.
+  // Add a count of at most 15 to a 32-bit counter that sticks at its
+  // maximum. The upper bits take the low nibble's carry through a
+  // precomputed increment, which keeps the adder short.
   function automatic logic [31:0] saturate(input logic [31:0] count, input logic [3:0] increment);
-    logic [32:0] sum;
-    sum = {1'b0, count} + 33'(increment);
-    return sum[32] ? '1 : sum[31:0];
+    logic [4:0] low;
+    logic [27:0] high;
+    low = {1'b0, count[3:0]} + {1'b0, increment};
+    high = low[4] ? count[31:4] + 1'b1 : count[31:4];
+    return low[4] && count[31:4] == '1 ? '1 : {high, low[3:0]};
   endfunction
 
   // count the events of one cycle

@@ -22,9 +22,12 @@ module cmb_local_responses
   logic [1:0] read_pointer;
   logic [2:0] count;
   logic [2:0] count_next;
+  logic [2:0] count_held;
 
-  // queue the denied responses
+  // Judge the space as if a push took place this cycle, so that ready does
+  // not wait for the window lookup behind push_valid.
   assign count_next = count + 3'(push_valid) - 3'(local_grant);
+  assign count_held = count - 3'(local_grant);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -40,7 +43,7 @@ module cmb_local_responses
         read_pointer <= read_pointer + 1'b1;
       end
       count <= count_next;
-      push_ready <= count_next != 3'(DEPTH);
+      push_ready <= count_held < 3'(DEPTH - 1);
     end
   end
 

@@ -77,8 +77,10 @@ module cmb_output_buffer
     .gated_clk(head_clk)
   );
 
+  // Select the source by the queue count alone, so that rsp_ready reaches
+  // only the clock gate and not the 140 data multiplexers.
   always_ff @(posedge head_clk) begin
-    rsp_response <= load_queue ? entry[read_pointer] : push_response;
+    rsp_response <= queue_empty ? push_response : entry[read_pointer];
   end
 
   // write the queue entries, each behind its own clock gate

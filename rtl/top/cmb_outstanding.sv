@@ -16,6 +16,8 @@ module cmb_outstanding
   logic popped_seen;
   logic [BANKS-1:0] retired_seen;
   logic [3:0] retire_total;
+  logic accepted_counted;
+  logic [3:0] retired_counted;
 
   // sample the events
   always_ff @(posedge clk) begin
@@ -32,7 +34,7 @@ module cmb_outstanding
     end
   end
 
-  // add up the retirements
+  // add up the retirements, then update the count a cycle later
   always_comb begin
     retire_total = 4'(dropped_seen) + 4'(popped_seen);
     for (int b = 0; b < BANKS; b++) begin
@@ -42,9 +44,13 @@ module cmb_outstanding
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      accepted_counted <= 1'b0;
+      retired_counted <= '0;
       count <= '0;
     end else begin
-      count <= count + 16'(accepted_seen) - 16'(retire_total);
+      accepted_counted <= accepted_seen;
+      retired_counted <= retire_total;
+      count <= count + 16'(accepted_counted) - 16'(retired_counted);
     end
   end
 

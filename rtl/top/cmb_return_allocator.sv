@@ -26,6 +26,7 @@ module cmb_return_allocator
   logic [SOURCES-1:0] offer [BANKS];
   logic [CANDIDATES-1:0] candidates [SOURCES];
   logic [CANDIDATES-1:0] accept [SOURCES];
+  logic [SOURCES-1:0] local_pushed;
 
   // Pick the first request at or above the priority mask, wrapping around.
   function automatic logic [CANDIDATES-1:0] round_robin(
@@ -79,6 +80,16 @@ module cmb_return_allocator
     end
   end
 
+  // Count a local response one cycle after it is queued, which keeps the
+  // window lookup out of the allocator's paths.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      local_pushed <= '0;
+    end else begin
+      local_pushed <= local_push;
+    end
+  end
+
   // update the counts and credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,7 +105,7 @@ module cmb_return_allocator
         for (int b = 0; b < BANKS; b++) begin
           response_count[p][b] <= response_count[p][b] + 3'(read_pulse[b][p]) - 3'(accept[p][b]);
         end
-        local_count[p] <= local_count[p] + 3'(local_push[p]) - 3'(accept[p][LOCAL]);
+        local_count[p] <= local_count[p] + 3'(local_pushed[p]) - 3'(accept[p][LOCAL]);
         credit[p] <= credit[p] + 3'(popped[p]) - 3'(accept[p] != '0);
       end
     end
