@@ -33,6 +33,7 @@ export MACRO_PLACEMENT_TCL = $(BANK_FLOORPLAN)/macros.tcl
 export FOOTPRINT_TCL = $(BANK_FLOORPLAN)/pins.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/bank/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/bank/pdn.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 
 # routing layers

@@ -1,6 +1,7 @@
 # Bank setup repair after placement
 
 # repair setup on the legal placement
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -skip_last_gasp -verbose
 detailed_placement
