@@ -58,6 +58,9 @@ REPORT_SHARES = 4
 REPORT_INFO = 5
 
 PORT_NAMES = ("host0", "host1", "fetch")
+
+# clk cycles after a core reset release before the first APB transfer
+CORE_RELEASE_SETTLE = 100
 OP_NAMES = ("read", "write", "flush", "reserved")
 
 # host address map used by every case
@@ -105,6 +108,7 @@ class Case:
         self.lines = []
         self.model = CmbModel()
         self.tags = [0, 0, 0]
+        self.request_lines = [{}, {}, {}]
         self.say(title)
 
     # output
@@ -164,6 +168,7 @@ class Case:
         comment = f"{PORT_NAMES[port]} {OP_NAMES[op]} {address:08x} tag {tag}"
         if response is not None:
             comment += f" -> status {status}"
+        self.request_lines[port][tag] = len(self.lines)
         self.emit(comment, command=CMD_REQ, port=port, op=op, func=func, private=private, tag=tag,
                   be=be, status=status, alt_status=alt_status, flags=flags, arg0=address,
                   arg1=at, wdata=wdata & DATA_MASK, data=data, alt_data=alt_data)
@@ -186,8 +191,9 @@ class Case:
         self.emit(f"wait {cycles}", command=CMD_WAIT, arg0=cycles)
 
     def wait_response(self, port, tag, timeout):
+        """Wait until the request with this tag, the port's latest, has been answered."""
         self.emit(f"wait for {PORT_NAMES[port]} tag {tag}", command=CMD_WAIT_RSP, port=port,
-                  tag=tag, arg0=timeout)
+                  tag=tag, arg0=timeout, arg1=self.request_lines[port][tag])
 
     def watchdog(self, cycles):
         self.emit(f"watchdog {cycles}", command=CMD_WATCHDOG, arg0=cycles)
@@ -270,8 +276,10 @@ class Case:
         self.model.core_in_reset = True
 
     def core_reset_release(self):
+        """Release the core reset and wait until APB transfers reach the core again."""
         self.emit("core reset released", command=CMD_CORE_RESET_RELEASE)
         self.model.core_in_reset = False
+        self.wait(CORE_RELEASE_SETTLE)
 
     def apb_reset_assert(self):
         self.emit("apb reset asserted", command=CMD_APB_RESET_ASSERT)

@@ -177,7 +177,7 @@ class CmbModel:
         self.counts = {name: 0 for name in COUNTERS.values()}
         self.first_error = None
         self.inject = Inject()
-        self.armed = None
+        self.armed = {}
         self.clear_first = 0
         self.clear_last = 0
         self.open_epoch = [0, 0]
@@ -233,17 +233,15 @@ class CmbModel:
             if self.translate(host, address, op) is None:
                 raise Unspecified("write without byte enables outside every window")
             return None
+        if op == OP_RESERVED:
+            return self.respond(host, Response(STATUS_DENIED))
         hit = self.translate(host, address, op)
         if hit is None:
             if op == OP_WRITE:
                 self.record(KIND_DENIED_WRITE, host, address)
                 return None
-            if op == OP_RESERVED:
-                raise Unspecified("reserved op accounting")
             self.record(KIND_DENIED_READ, host, address)
             return self.respond(host, Response(STATUS_DENIED))
-        if op == OP_RESERVED:
-            raise Unspecified("reserved op accounting")
         offset, private = hit
         if op == OP_READ:
             return self.respond(host, self.bank_read(host, host, offset))
@@ -253,7 +251,7 @@ class CmbModel:
     def fetch_request(self, op, address, wdata, be, func, private):
         offset = (address >> 4) & 0xFFF
         if op in (OP_FLUSH, OP_RESERVED):
-            raise Unspecified("fetch flush or reserved op accounting")
+            return Response(STATUS_DENIED)
         if op == OP_READ:
             return self.bank_read(FETCH, func, offset)
         if be == 0:
@@ -275,18 +273,13 @@ class CmbModel:
         meta = word.lane_state(1)
         lower = word.lane_state(0)
         address = offset << 4
+        # one error per access: isolated, then uncorrectable, then corrected
         if meta != "uncorrectable" and word.private and word.owner != func:
-            if meta == "corrected" or lower == "corrected":
-                raise Unspecified("corrected error on an isolated read")
             self.record(KIND_ISOLATED_READ, source, address)
             return Response(STATUS_ISOLATED)
         if "uncorrectable" in (meta, lower):
-            if "corrected" in (meta, lower):
-                raise Unspecified("corrected and uncorrectable lanes in one read")
             self.record(KIND_UNCORRECTABLE, source, address)
             return Response(STATUS_UNCORRECTABLE)
-        if meta == "corrected" and lower == "corrected":
-            raise Unspecified("two corrected lanes in one read")
         if "corrected" in (meta, lower):
             self.record(KIND_CORRECTED, source, address)
         return Response(STATUS_OKAY, word.data)
@@ -295,12 +288,13 @@ class CmbModel:
         bank = offset & 7
         if be == FULL_BE:
             flips = frozenset()
-            if self.armed == bank:
-                flips = frozenset({self.inject.first, self.inject.second} if self.inject.two
-                                  else {self.inject.first})
-                if self.inject.two and self.inject.first == self.inject.second:
+            armed = self.armed.pop(bank, None)
+            if armed is not None:
+                if max(armed.first, armed.second if armed.two else 0) > 143:
+                    raise Unspecified("reserved injection position")
+                if armed.two and armed.first == armed.second:
                     raise Unspecified("two-bit injection on one bit")
-                self.armed = None
+                flips = frozenset({armed.first, armed.second} if armed.two else {armed.first})
             self.memory[offset] = Word(wdata, func, private, flips, (False, False))
             return
         self.partial_write(source, func, offset, wdata, be, private)
@@ -311,15 +305,9 @@ class CmbModel:
         lower = word.lane_state(0)
         address = offset << 4
         if meta != "uncorrectable" and word.private and word.owner != func:
-            if "corrected" in (meta, lower):
-                raise Unspecified("corrected error on an isolated write")
             self.record(KIND_ISOLATED_WRITE, source, address)
             return
         states = (lower, meta)
-        if "uncorrectable" in states and "corrected" in states:
-            raise Unspecified("corrected and uncorrectable lanes in one read-modify-write")
-        if states == ("corrected", "corrected"):
-            raise Unspecified("two corrected lanes in one read-modify-write")
         if "uncorrectable" in states:
             self.record(KIND_UNCORRECTABLE, source, address)
         elif "corrected" in states:
@@ -392,7 +380,7 @@ class CmbModel:
         if address == REG_CLEAR_LAST:
             return self.clear_last << 4, 0
         if address == REG_CLEAR_START:
-            raise Unspecified("read of a write-only register")
+            return 0, 0
         window, field_index = self.window_field(address)
         if field_index == 0:
             return window.base << 4, 0
@@ -410,7 +398,7 @@ class CmbModel:
         if address & 3 or address not in self.register_map():
             return 1
         if address in (REG_STATUS, REG_OUTSTANDING0, REG_OUTSTANDING1, REG_FIRST_ERROR_ADDRESS):
-            raise Unspecified("write of a read-only register")
+            return 0
         if address == REG_CONTROL:
             self.control = data & 0xF
         elif address == REG_WEIGHTS:
@@ -423,7 +411,7 @@ class CmbModel:
         elif address == REG_INJECT:
             self.inject = Inject(data & 0xFF, data >> 8 & 0xFF, data >> 16 & 1, data >> 24 & 7)
             if data >> 31 & 1:
-                self.armed = self.inject.bank
+                self.armed[self.inject.bank] = self.inject
         elif address == REG_CLEAR_FIRST:
             self.clear_first = data >> 4 & 0xFFF
         elif address == REG_CLEAR_LAST:

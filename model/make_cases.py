@@ -513,6 +513,59 @@ def case_ecc(case):
     case.apb_read(REG_COUNT_UNCORRECTABLE)
     case.apb_read(REG_COUNT_CORRECTED)
 
+    case.say("one flipped bit in each lane, counted once")
+    case.apb_write(REG_COUNT_CORRECTED, 0)
+    for bank, first, second in ((0, 7, 77), (1, 130, 140), (2, 63, 143)):
+        offset = offset_of(bank, 140)
+        case.sync()
+        inject(case, bank, first, second)
+        case.write(HOST1, address(HOST1, offset), pattern(offset, 250))
+        case.sync()
+        case.read(HOST1, address(HOST1, offset))
+        case.sync()
+        case.write(HOST1, address(HOST1, offset), pattern(offset, 251), be=0x0F00)
+        case.read(HOST1, address(HOST1, offset))
+    case.sync()
+    case.apb_read(REG_COUNT_CORRECTED)
+
+    case.say("a bad lane and a corrected lane")
+    for bank, bits in ((3, (1, 2)), (4, (70, 71))):
+        offset = offset_of(bank, 150)
+        case.sync()
+        inject(case, bank, *bits)
+        case.write(HOST0, address(HOST0, offset), pattern(offset, 260))
+        case.sync()
+        case.read(HOST0, address(HOST0, offset))
+    case.sync()
+    case.apb_read(REG_COUNT_UNCORRECTABLE)
+    case.apb_read(REG_COUNT_CORRECTED)
+
+    # The arm is taken by the full write converted behind a partial write.
+    case.say("injection into a converted full write")
+    for gap in (1, 2):
+        bank = 5 + gap
+        offset = offset_of(bank, 160)
+        case.sync()
+        inject(case, bank, 90)
+        case.write(HOST0, address(HOST0, offset), pattern(offset, 270), be=0x0003, at=1)
+        case.write(HOST0, address(HOST0, offset), pattern(offset, 271), at=1 + gap)
+        case.sync()
+        case.read(HOST0, address(HOST0, offset))
+    case.sync()
+    case.apb_read(REG_COUNT_CORRECTED)
+
+    case.say("arming banks one after another")
+    inject(case, 1, 11)
+    inject(case, 2, 12, 13)
+    inject(case, 1, 14, 15)
+    case.write(FETCH, fetch_address(offset_of(2, 170)), pattern(1, 280))
+    case.write(FETCH, fetch_address(offset_of(1, 170)), pattern(2, 280))
+    case.sync()
+    case.read(FETCH, fetch_address(offset_of(1, 170)))
+    case.read(FETCH, fetch_address(offset_of(2, 170)))
+    case.sync()
+    case.apb_read(REG_COUNT_UNCORRECTABLE)
+
     # An uncorrectable data lane on a word private to the other function:
     # the metadata lane still decodes, so isolation wins.
     case.say("isolation wins over a bad data lane")
@@ -526,6 +579,15 @@ def case_ecc(case):
     case.read(HOST1, address(HOST1, offset))
     case.read(FETCH, fetch_address(offset), func=0)
     case.sync()
+    offset += 8
+    inject(case, bank, 140)
+    case.write(HOST1, address(HOST1, offset), pattern(offset, 241))
+    case.sync()
+    case.read(HOST0, address(HOST0, offset))
+    case.write(HOST0, address(HOST0, offset), pattern(offset, 242), be=0x0001)
+    case.sync()
+    case.read(HOST1, address(HOST1, offset))
+    case.sync()
     for register in (REG_COUNT_CORRECTED, REG_COUNT_UNCORRECTABLE, REG_COUNT_ISOLATED):
         case.apb_read(register)
         case.apb_write(register, 0x1234)
@@ -535,6 +597,7 @@ def case_ecc(case):
 # windows, permissions and the register map
 def case_windows(case):
     case.watchdog(40000)
+    case.apb_poll(REG_STATUS, 0x1, 1, tries=100)
 
     case.say("register reset values")
     registers = [REG_STATUS, REG_CONTROL, REG_WEIGHTS, REG_OUTSTANDING0, REG_OUTSTANDING1,
@@ -611,8 +674,7 @@ def case_windows(case):
     case.apb_write(REG_FIRST_ERROR_INFO, 0)
     case.apb_read(REG_FIRST_ERROR_INFO)
     case.apb_write(REG_FIRST_ERROR_INFO, 1)
-    case.apb_read(REG_FIRST_ERROR_INFO)
-    case.apb_read(REG_FIRST_ERROR_ADDRESS, mask=0)
+    case.apb_read(REG_FIRST_ERROR_INFO, mask=0x1)
     case.write(HOST1, host_address(HOST0, 0x12), 5)
     case.sync()
     case.apb_read(REG_FIRST_ERROR_INFO)
@@ -623,6 +685,22 @@ def case_windows(case):
     case.apb_read(REG_COUNT_DENIED)
     case.apb_write(REG_COUNT_DENIED, 0)
     case.apb_read(REG_COUNT_DENIED)
+
+    case.say("reserved operations and a fetch flush are answered denied")
+    case.apb_write(REG_COUNT_DENIED, 0)
+    for port in PORTS:
+        case.request(port, OP_RESERVED, address(port, 0x100))
+    case.request(HOST0, OP_RESERVED, 0x7000_0000)
+    case.flush(FETCH)
+    case.sync()
+    case.apb_read(REG_COUNT_DENIED)
+    case.apb_read(REG_FIRST_ERROR_INFO)
+
+    case.say("read-only registers ignore writes")
+    for register in (REG_STATUS, REG_OUTSTANDING0, REG_OUTSTANDING1, REG_FIRST_ERROR_ADDRESS):
+        case.apb_write(register, 0xFFFFFFFF)
+        case.apb_read(register)
+    case.apb_read(REG_CLEAR_START)
 
     case.say("a write with no byte enables is dropped")
     case.write(HOST0, host_address(HOST0, 0x210), pattern(0x210, 310), be=0)
@@ -847,10 +925,12 @@ def case_failover(case):
     case.wait(200)
     case.expect_queued(HOST0, 0)
 
+    # Discard may withdraw a response already presented, so the bench takes
+    # host 0's answers as optional from here on.
     case.say("firmware hands the region over")
+    case.make_optional(HOST0)
     case.apb_write(REG_CONTROL, 0x2)
     case.apb_write(REG_CONTROL, 0x6)
-    case.make_optional(HOST0)
     case.apb_poll(REG_OUTSTANDING0, 0xFFFF, 0)
     case.apb_write(window_register(HOST0, 2, 3), 0)
     case.apb_write(REG_CLEAR_FIRST, region_first << 4)
@@ -861,6 +941,12 @@ def case_failover(case):
     case.purge(HOST0)
     case.rsp_ready(HOST0, READY_HIGH)
     case.apb_write(REG_CONTROL, 0x3)
+    case.sync()
+
+    case.say("DR-14 the new owner reads zero")
+    for offset in region:
+        if offset % 5 == 0:
+            case.read(HOST1, host_address(HOST1, base + offset - region_first))
     case.sync()
 
     case.say("host1 writes the region after the clear")
@@ -930,9 +1016,7 @@ def traffic_burst(case, count, salt):
                 case.read(port, address(port, offset))
 
 
-def case_core_reset(case):
-    case.watchdog(40000)
-    case.standard_windows()
+def core_resets(case):
     case.apb_write(REG_WEIGHTS, 0x321)
     fill(case, range(0x100, 0x200), salt=700)
     case.sync()
@@ -948,8 +1032,8 @@ def case_core_reset(case):
             case.say("registers answer pslverr during core reset")
             case.apb_write(REG_CONTROL, 0x0)
             case.apb_write(REG_WEIGHTS, 0x777)
-            case.apb_read(REG_WEIGHTS, mask=0)
-            case.apb_read(REG_CONTROL, mask=0)
+            case.apb_read(REG_WEIGHTS)
+            case.apb_read(REG_CONTROL)
             case.apb_write(window_register(HOST0, 1, 3), 0)
             case.wait(max(0, hold - 30 - 5 * 40))
         else:
@@ -986,9 +1070,7 @@ def case_core_reset(case):
 
 
 # APB reset alone
-def case_apb_reset(case):
-    case.watchdog(40000)
-    case.standard_windows()
+def apb_resets(case):
     case.apb_write(REG_WEIGHTS, 0x241)
     case.read(HOST0, host_address(HOST0, 0x5000))
     fill(case, range(0x100, 0x200), salt=800)
@@ -1017,6 +1099,13 @@ def case_apb_reset(case):
         case.read(HOST1, address(HOST1, offset))
     case.sync()
     case.apb_read(REG_COUNT_DENIED)
+
+
+def case_resets(case):
+    case.watchdog(40000)
+    case.standard_windows()
+    core_resets(case)
+    apb_resets(case)
 
 
 # random traffic against the model
@@ -1103,8 +1192,7 @@ CASES = {
     "isolation": ("isolation between the functions", case_isolation),
     "stalls": ("response stalls", case_stalls),
     "failover": ("failover with region clear", case_failover),
-    "core_reset": ("core reset alone in traffic", case_core_reset),
-    "apb_reset": ("apb reset alone in traffic", case_apb_reset),
+    "resets": ("each reset alone in traffic", case_resets),
     "random": ("random traffic against the model", lambda case: case_random(case, 1)),
 }
 
