@@ -85,7 +85,43 @@ def cut_report(guides, plan):
             rows.append((name, y, layer, len(nets), tracks, int(tracks * USABLE)))
         rows.append((name, y, "all", len(total_nets),
                      sum(r[4] for r in rows[-3:]), sum(r[5] for r in rows[-3:])))
-    return width, rows
+    return width, rows, crossing
+
+
+def read_def_nets(path, wanted):
+    """Return {net: set of the first hierarchy level of each instance on it}."""
+    joined = {}
+    in_nets = False
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("NETS "):
+                in_nets = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not in_nets:
+                continue
+            words = line.split()
+            if words[:1] == ["-"]:
+                current = words[1].replace("\\", "") if words[1].replace("\\", "") in wanted else None
+                if current:
+                    joined[current] = set()
+            if current:
+                for instance in re.findall(r"\(\s*(\S+)\s+\S+\s*\)", line):
+                    if instance == "PIN":
+                        joined[current].add("port")
+                        continue
+                    name = instance.replace("\\", "")
+                    bank = re.fullmatch(r"u_bank(\d+)", name)
+                    if bank:
+                        joined[current].add("north bank" if int(bank.group(1)) < 4 else "south bank")
+                    elif "." in name:
+                        first = re.split(r"\.(?![^\[]*\])", name)[0]
+                        joined[current].add(re.sub(r"\[\d+\]", "[]", first))
+                    else:
+                        joined[current].add("gate")
+    return joined
 
 
 def demand_map(guides, plan, columns, rows):
@@ -143,6 +179,7 @@ def main():
     parser.add_argument("--congestion", required=True)
     parser.add_argument("--floorplan", required=True, help="floorplan.json of the generator")
     parser.add_argument("--dbu", type=int, default=1000)
+    parser.add_argument("--def", dest="def_file", help="routed DEF, to name the modules that the crossing nets join")
     parser.add_argument("--out", required=True, help="prefix of the report and the picture")
     args = parser.parse_args()
     plan = json.load(open(args.floorplan))
@@ -165,11 +202,22 @@ def main():
     lines.append(f"| total | | {sum(edges.values())} | {sum(by_region.values())} |")
 
     # count the nets across the spine beside its centre
-    width, rows = cut_report(guides, plan)
+    width, rows, crossing = cut_report(guides, plan)
     lines += ["", f"Nets across the spine ({width:.2f} um) beside the middle channel", "",
               "| cut | y (um) | layer | nets | tracks | usable tracks | share of usable |", "|---|---|---|---|---|---|---|"]
     for name, y, layer, nets, tracks, usable in rows:
         lines.append(f"| {name} | {y:.2f} | {layer} | {nets} | {tracks} | {usable} | {100.0 * nets / usable:.0f}% |")
+    # name what the crossing nets join
+    if args.def_file:
+        for name in ("north", "south"):
+            nets = set().union(*crossing[name].values())
+            joined = read_def_nets(args.def_file, nets)
+            groups = collections.Counter(" + ".join(sorted(joined.get(net, {"unknown"}))) for net in nets)
+            lines += ["", f"Nets across the {name} cut by the modules they join", "",
+                      "| modules | nets |", "|---|---|"]
+            for key, count in groups.most_common(20):
+                lines.append(f"| {key} | {count} |")
+            lines.append(f"| all others | {sum(groups.values()) - sum(c for _, c in groups.most_common(20))} |")
     report = "\n".join(lines) + "\n"
     with open(args.out + ".txt", "w") as handle:
         handle.write(report)
