@@ -1042,17 +1042,23 @@ def core_resets(case):
 
         # Program the windows during the sweep, then hold the first requests
         # ready so that each is taken in the first cycle ready is high (DR-04).
+        # Window 3 keeps its reset base and target of zero, so two writes per
+        # host open it, and they finish well inside the sweep.
         case.say("first accesses after the sweep")
-        case.shared_windows()
+        for host in (HOST0, HOST1):
+            case.apb_write(window_register(host, 3, 1), 0xFFFF_FFF0)
+            case.apb_write(window_register(host, 3, 3), EVERY)
         first_offsets = (0x100, 0x101, 0x102)
-        case.write(HOST0, address(HOST0, first_offsets[0]), pattern(1, 702), be=0x0010, first=True)
-        case.read(HOST1, address(HOST1, first_offsets[1]), first=True)
-        case.write(FETCH, address(FETCH, first_offsets[2]), pattern(2, 702), be=0x8000, first=True)
+        case.write(HOST0, fetch_address(first_offsets[0]), pattern(1, 702), be=0x0010, first=True)
+        case.read(HOST1, fetch_address(first_offsets[1]), first=True)
+        case.write(FETCH, fetch_address(first_offsets[2]), pattern(2, 702), be=0x8000, first=True)
         case.sync()
         for offset in first_offsets:
             for port in PORTS:
-                case.read(port, address(port, offset))
-        case.private_windows()
+                case.read(port, fetch_address(offset))
+        for host in (HOST0, HOST1):
+            case.apb_write(window_register(host, 3, 3), 0)
+        case.standard_windows()
         case.apb_read(REG_CONTROL)
         case.apb_read(REG_WEIGHTS)
         case.sync()
