@@ -19,7 +19,7 @@ export TOP_RTL ?= rtl/common/cmb_pkg.sv $(filter-out rtl/common/cmb_pkg.sv,$(sor
 export TOP_SDC = constraints/cmb_top_func.sdc
 export TOP_THREADS
 
-.PHONY: top-synth top-floorplan top-place top-def top-picture top-congestion
+.PHONY: top-synth top-floorplan top-place top-def top-route top-picture top-report
 
 top-synth: $(TOP_BUILD)/synth/cmb_top.v
 
@@ -58,3 +58,18 @@ top-route:
 	env ROUTE_DB=$(TOP_RESULTS)/3_place.odb ROUTE_SDC=$(TOP_RESULTS)/3_place.sdc \
 	  ROUTE_LIBS="$(TOP_ROUTE_LIBS)" ROUTE_OUT=$(TOP_BUILD)/route PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(LAYOUT_TOOL) -threads $(TOP_THREADS) -exit flow/top/global_route.tcl 2>&1 | tee $(TOP_BUILD)/route.log
+
+# picture of the placed top
+TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(TOP_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
+    $(TOP_BUILD)/abstract/cmb_bank.lef
+
+top-picture: top-def
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/placed.def PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
+	  PICTURE_OUT=$(TOP_BUILD)/placed.png openroad -no_init -exit flow/common/picture.tcl
+
+# spine cut and congestion map of the global route
+top-report:
+	python3 flow/top/route_report.py --guide $(TOP_BUILD)/route/route.guide \
+	  --congestion $(TOP_BUILD)/route/congestion.rpt --floorplan $(TOP_BUILD)/floorplan/floorplan.json \
+	  --def $(TOP_BUILD)/route/global_route.def --out $(TOP_BUILD)/route/spine_cut
