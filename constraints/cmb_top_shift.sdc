@@ -26,9 +26,11 @@ set core_clock [at_mean_arrival clk]
 set apb_clock [at_mean_arrival apb_pclk]
 
 # Ports on clk
+# The last scan chain holds the APB domain's flops, and every other chain is on clk.
+set apb_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_inputs [get_ports -filter "direction == input" {host0_* host1_* fetch_*}]
 set core_outputs [get_ports -filter "direction == output" {host0_* host1_* fetch_*}]
-for {set chain 0} {$chain < 111} {incr chain} {
+for {set chain 0} {$chain < $apb_chain} {incr chain} {
     lappend core_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
@@ -38,9 +40,8 @@ set_output_delay {*}$core_clock -max 4000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
 
 # Ports on apb_pclk
-# Chain 111 holds the APB domain's flops.
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[111]}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[111]}]
+set apb_inputs [get_ports [list apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* "scan_in\[$apb_chain\]"]]
+set apb_outputs [get_ports [list apb_prdata* apb_pready apb_pslverr "scan_out\[$apb_chain\]"]]
 set_input_delay {*}$apb_clock -max 4000 $apb_inputs
 set_input_delay {*}$apb_clock -min 0 $apb_inputs
 set_output_delay {*}$apb_clock -max 4000 $apb_outputs

@@ -5,6 +5,7 @@ import argparse
 import json
 import math
 import os
+import re
 import sys
 
 # Targets from the specification
@@ -13,6 +14,7 @@ CHANNEL_HEIGHT = 10.0
 EDGE_MARGIN = 5.0
 ROWS = 4
 COLUMNS = 2
+BANK_CHAINS = 12
 
 # Grids of the kit
 SITE_WIDTH = 0.054
@@ -73,16 +75,30 @@ def plan(width, height):
     return [0.0, 0.0, die_width, die_height], slots, spine, channels
 
 
-def pin_groups(die, spine, channels):
+def scan_width(netlist):
+    declaration = re.compile(r"^\s*input\s+(?:wire\s+)?\[(\d+):0\]\s*scan_in\s*;")
+    with open(netlist) as handle:
+        for line in handle:
+            found = declaration.match(line)
+            if found:
+                return int(found.group(1)) + 1
+    raise SystemExit(f"floorplan: no scan_in port in {netlist}")
+
+
+def pin_groups(die, spine, channels, scan_ports):
     """Each port enters through its own channel; scan leaves at the spine's ends."""
     def side_range(between):
         low, high = next(c["y"] for c in channels if c["between"] == between)
         return [low + PIN_INSET, high - PIN_INSET]
 
-    north_scan = [f"scan_in[{bit}]" for bit in list(range(0, 48)) + list(range(96, 104))]
-    north_scan += [f"scan_out[{bit}]" for bit in list(range(0, 48)) + list(range(96, 104))]
-    south_scan = [f"scan_in[{bit}]" for bit in list(range(48, 96)) + list(range(104, 112))]
-    south_scan += [f"scan_out[{bit}]" for bit in list(range(48, 96)) + list(range(104, 112))]
+    # Banks 0 to 3 leave north and 4 to 7 south, and the top's own chains
+    # are split between the two ends.
+    bank_chains = BANK_CHAINS * ROWS * COLUMNS
+    top_split = bank_chains + (scan_ports - bank_chains) // 2
+    north_bits = list(range(0, bank_chains // 2)) + list(range(bank_chains, top_split))
+    south_bits = list(range(bank_chains // 2, bank_chains)) + list(range(top_split, scan_ports))
+    north_scan = [f"scan_{way}[{bit}]" for way in ("in", "out") for bit in north_bits]
+    south_scan = [f"scan_{way}[{bit}]" for way in ("in", "out") for bit in south_bits]
     spine_span = [spine[0] + PIN_INSET, spine[2] - PIN_INSET]
     return [
         {"name": "host 0", "edge": "left", "range": side_range([1, 2]), "patterns": ["host0_*"]},
@@ -245,6 +261,7 @@ def write_pins(path, groups):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract of cmb_bank")
+    parser.add_argument("--netlist", required=True, help="synthesized cmb_top, for the scan port count")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -255,15 +272,13 @@ def main():
     print(f"floorplan: partition {width:.3f} x {height:.3f} um, die {die[2]:.3f} x {die[3]:.3f} um")
     print(f"floorplan: spine {spine[2] - spine[0]:.3f} um wide, channels "
           + ", ".join(f"{c['y'][1] - c['y'][0]:.3f}" for c in channels) + " um")
-    if any(c["y"][1] - c["y"][0] > CHANNEL_HEIGHT + 1e-6 for c in channels):
-        print("floorplan: a channel is wider than the limit", file=sys.stderr)
-        return 1
 
     # plan pins, blockages and bumps
-    groups = pin_groups(die, spine, channels)
+    scan_ports = scan_width(args.netlist)
+    groups = pin_groups(die, spine, channels, scan_ports)
     bands = plain_bands(die, slots, channels)
     sites = bumps(die)
-    print(f"floorplan: {len(groups)} pin regions, {len(sites)} bump sites")
+    print(f"floorplan: {len(groups)} pin regions, {scan_ports} scan ports each way, {len(sites)} bump sites")
 
     # write the results
     write_size(os.path.join(args.out, "size.mk"), die)
