@@ -29,15 +29,20 @@ module cmb_return_combine
     end
   end
 
-  // combine by AND-OR within each half, then across halves
-  always_comb begin
-    north = '0;
-    south = '0;
-    for (int b = 0; b < HALF; b++) begin
-      north = north | (bank_response[b] & {$bits(response_t){selected[b]}});
-      south = south | (bank_response[b + HALF] & {$bits(response_t){selected[b + HALF]}});
-    end
-  end
+  // Combine each half in a module of its own, so that the half's OR tree is
+  // kept and placed beside its banks and only one bus per port crosses the
+  // spine centre.
+  cmb_half_combine #(.BANKS_PER_HALF(HALF)) u_north (
+    .selected(selected[HALF-1:0]),
+    .bank_response(bank_response[0:HALF-1]),
+    .combined(north)
+  );
+
+  cmb_half_combine #(.BANKS_PER_HALF(HALF)) u_south (
+    .selected(selected[BANKS-1:HALF]),
+    .bank_response(bank_response[HALF:BANKS-1]),
+    .combined(south)
+  );
 
   assign push_valid = selected != '0 || local_valid;
   assign push_response = north | south | {128'b0, local_tag, local_status};
