@@ -142,8 +142,8 @@ def plan(cell_area, sizes):
     needed = cell_area / UTILIZATION
     width = 40.0
     while True:
-        core_width = snap_up(width, X_GRID)
-        core_height = snap_up(core_width + HEIGHT_OVER_WIDTH, Y_GRID)
+        core_width = snap_up(width, SITE_WIDTH)
+        core_height = snap_up(core_width + HEIGHT_OVER_WIDTH, ROW_HEIGHT)
         core = [CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + core_width, CORE_MARGIN + core_height]
         macros = macro_row(core, sizes)
         blocked = keepout(core, macros)
@@ -151,7 +151,7 @@ def plan(cell_area, sizes):
         fits = blocked[1] > core[1] + 10 * ROW_HEIGHT and blocked[2] < core[2] - 10.0
         if placeable >= needed and fits:
             return core, macros, blocked, placeable
-        width += X_GRID
+        width += SITE_WIDTH
 
 
 def write_size(path, die, core, blocked):
