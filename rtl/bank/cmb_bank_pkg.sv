@@ -18,7 +18,6 @@ package cmb_bank_pkg;
   localparam int ARBITER_SOURCES = 4;
 
   // ECC lanes
-  localparam int LANE_BITS = 64;
   localparam int CHECK_BITS = 8;
   localparam int CODEWORD_BITS = 144;
 
@@ -34,11 +33,15 @@ package cmb_bank_pkg;
     logic epoch;
   } request_t;
 
+  localparam int REQUEST_BITS = 1 + 9 + 128 + 16 + 1 + 1 + 1;
+
   typedef struct packed {
     logic [127:0] data;
     logic [9:0] tag;
     logic [1:0] status;
   } response_t;
+
+  localparam int RESPONSE_BITS = 128 + 10 + 2;
 
   // word as a pending write-back leaves it
   typedef struct packed {
