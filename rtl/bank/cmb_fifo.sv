@@ -1,7 +1,5 @@
 // FIFO with clock-gated entries
-module cmb_fifo
-  import cmb_bank_pkg::*;
-#(
+module cmb_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4
 ) (
@@ -14,10 +12,12 @@ module cmb_fifo
   output logic [WIDTH-1:0] head
 );
 
-  localparam logic [INDEX_BITS-1:0] LAST = INDEX_BITS'(DEPTH - 1);
+  // Size the pointers to the depth, so no pointer bit stays constant
+  localparam int POINTER_BITS = (DEPTH <= 2) ? 1 : (DEPTH <= 4) ? 2 : 3;
+  localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(DEPTH - 1);
 
-  logic [INDEX_BITS-1:0] write_index;
-  logic [INDEX_BITS-1:0] read_index;
+  logic [POINTER_BITS-1:0] write_index;
+  logic [POINTER_BITS-1:0] read_index;
   logic [WIDTH-1:0] stored [DEPTH];
 
   // Clock only the entry being written
@@ -27,7 +27,7 @@ module cmb_fifo
 
     cmb_clock_gate u_gate (
       .clk(clk),
-      .enable(push && (write_index == INDEX_BITS'(index))),
+      .enable(push && (write_index == POINTER_BITS'(index))),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -58,7 +58,7 @@ module cmb_fifo
   always_comb begin
     head = '0;
     for (int index = 0; index < DEPTH; index++) begin
-      head |= (read_index == INDEX_BITS'(index)) ? stored[index] : '0;
+      head |= (read_index == POINTER_BITS'(index)) ? stored[index] : '0;
     end
   end
 
