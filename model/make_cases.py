@@ -751,8 +751,11 @@ def case_isolation(case):
     for offset in secrets:
         case.write(HOST1, address(HOST1, offset), pattern(offset, 400))
     case.sync()
+    # Host 0 goes first so that the first error logged is its own.
     for index, offset in enumerate(secrets):
         case.write(HOST0, address(HOST0, offset), pattern(offset, 401), be=1 << index)
+    case.sync()
+    for index, offset in enumerate(secrets):
         case.write(FETCH, address(FETCH, offset), pattern(offset, 402), be=0x8000 >> index, func=0)
     case.sync()
     for offset in secrets:
