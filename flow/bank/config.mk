@@ -45,6 +45,6 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/bank/place_repair.tcl
-export SCAN_CHAINS = 12
+export SCAN_CHAINS = 14
 export SCAN_CHAIN_LIMIT = 500
 export SKIP_REPORT_METRICS = 1

@@ -32,7 +32,7 @@ package cmb_pkg;
   localparam int DATA_BITS = 128;
   localparam int BYTE_ENABLES = 16;
   localparam int TAG_BITS = 10;
-  localparam int BANK_SCAN_CHAINS = 12;
+  localparam int BANK_SCAN_CHAINS = 14;
   localparam int TOP_SCAN_CHAINS = 20;
   localparam int SCAN_CHAINS = BANKS * BANK_SCAN_CHAINS + TOP_SCAN_CHAINS;
 

@@ -614,8 +614,8 @@ module cmb_top
     .err_source(bank_error_source[0]),
     .err_word(bank_error_word[0]),
     .scan_en(scan_en),
-    .scan_in(scan_in[11:0]),
-    .scan_out(scan_out[11:0])
+    .scan_in(scan_in[0*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .scan_out(scan_out[0*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
   );
 
   cmb_bank u_bank1 (
@@ -674,8 +674,8 @@ module cmb_top
     .err_source(bank_error_source[1]),
     .err_word(bank_error_word[1]),
     .scan_en(scan_en),
-    .scan_in(scan_in[23:12]),
-    .scan_out(scan_out[23:12])
+    .scan_in(scan_in[1*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .scan_out(scan_out[1*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
   );
 
   cmb_bank u_bank2 (
@@ -734,8 +734,8 @@ module cmb_top
     .err_source(bank_error_source[2]),
     .err_word(bank_error_word[2]),
     .scan_en(scan_en),
-    .scan_in(scan_in[35:24]),
-    .scan_out(scan_out[35:24])
+    .scan_in(scan_in[2*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .scan_out(scan_out[2*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
   );
 
   cmb_bank u_bank3 (
@@ -794,8 +794,8 @@ module cmb_top
     .err_source(bank_error_source[3]),
     .err_word(bank_error_word[3]),
     .scan_en(scan_en),
-    .scan_in(scan_in[47:36]),
-    .scan_out(scan_out[47:36])
+    .scan_in(scan_in[3*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .scan_out(scan_out[3*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
   );
 
   cmb_bank u_bank4 (
@@ -854,8 +854,8 @@ module cmb_top
     .err_source(bank_error_source[4]),
     .err_word(bank_error_word[4]),
     .scan_en(scan_en),
-    .scan_in(scan_in[59:48]),
-    .scan_out(scan_out[59:48])
+    .scan_in(scan_in[4*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .scan_out(scan_out[4*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
   );
 
   cmb_bank u_bank5 (
@@ -914,8 +914,8 @@ module cmb_top
     .err_source(bank_error_source[5]),
     .err_word(bank_error_word[5]),
     .scan_en(scan_en),
-    .scan_in(scan_in[71:60]),
-    .scan_out(scan_out[71:60])
+    .scan_in(scan_in[5*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .scan_out(scan_out[5*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
   );
 
   cmb_bank u_bank6 (
@@ -974,8 +974,8 @@ module cmb_top
     .err_source(bank_error_source[6]),
     .err_word(bank_error_word[6]),
     .scan_en(scan_en),
-    .scan_in(scan_in[83:72]),
-    .scan_out(scan_out[83:72])
+    .scan_in(scan_in[6*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .scan_out(scan_out[6*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
   );
 
   cmb_bank u_bank7 (
@@ -1034,8 +1034,8 @@ module cmb_top
     .err_source(bank_error_source[7]),
     .err_word(bank_error_word[7]),
     .scan_en(scan_en),
-    .scan_in(scan_in[95:84]),
-    .scan_out(scan_out[95:84])
+    .scan_in(scan_in[7*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
+    .scan_out(scan_out[7*BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
   );
 
 endmodule
