@@ -75,7 +75,9 @@ def case_workload(case):
     case.sync()
     case.report(REPORT_PORT_RATE, threshold=100, text="three ports interleaved")
 
-    case.say("one requester, one bank, each port")
+    # Each port alone streams reads to one bank and must keep full rate,
+    # which takes five response entries per port in the bank (DR-13).
+    case.say("DR-13 one requester, one bank, each port")
     for port in PORTS:
         case.sync()
         for index in range(48):
@@ -275,8 +277,8 @@ def case_hazards(case):
         case.read(HOST1, address(HOST1, offset), at=1 + gap, alternative=old)
 
     # A full write behind a dropped partial write into the other function's
-    # private word is not checked and must land in full.
-    case.say("full write after isolated partial write")
+    # private word is not checked and must land in full (DR-12).
+    case.say("DR-12 full write after isolated partial write")
     private_offset = PRIVATE_REGION[HOST1][0] + 0x10
     for gap in (1, 2, 3):
         offset = private_offset + gap
@@ -292,8 +294,8 @@ def case_hazards(case):
     case.sync()
     case.apb_read(REG_COUNT_ISOLATED)
 
-    # A full write behind a partial write to a poisoned word repairs it.
-    case.say("full write after partial write to poisoned word")
+    # A full write behind a partial write to a poisoned word repairs it (DR-12).
+    case.say("DR-12 full write after partial to poisoned word")
     for gap in (1, 2, 3):
         bank = gap + 4
         offset = offset_of(bank, 400 + gap)
@@ -790,7 +792,9 @@ def case_isolation(case):
         case.read(HOST0, address(HOST0, offset))
         case.read(HOST1, address(HOST1, offset))
 
-    case.say("fetch writes with and without the private mark")
+    # Fetch writes carry their own private mark, so a word written for one
+    # function stays private to it (DR-15).
+    case.say("DR-15 fetch writes, private mark 0 and 1")
     for index, (func, private) in enumerate(((0, 0), (0, 1), (1, 0), (1, 1))):
         offset = 0x720 + index
         case.write(FETCH, address(FETCH, offset), pattern(offset, 420), func=func, private=private)
@@ -1025,7 +1029,7 @@ def core_resets(case):
     case.sync()
 
     for hold in (200, 12):
-        case.say(f"DR-06 core reset for {hold} cycles in traffic")
+        case.say(f"DR-06 DR-16 core reset for {hold} cycles in traffic")
         case.sync()
         traffic_burst(case, 120, 701)
         case.wait(40)
