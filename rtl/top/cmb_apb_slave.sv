@@ -23,6 +23,7 @@ module cmb_apb_slave (
   logic core_alive;
   logic waiting;
   logic access;
+  logic [1:0] settle;
 
   // Accept only word-aligned addresses of existing registers.
   function automatic logic mapped(input logic [11:0] offset);
@@ -52,7 +53,17 @@ module cmb_apb_slave (
     .q(core_alive)
   );
 
-  assign access = apb_psel && apb_penable && !apb_pready;
+  // Hold transfers after an APB reset until the core state has passed
+  // through its synchronizer, which restarts from "in reset".
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_rst_n) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  assign access = apb_psel && apb_penable && !apb_pready && settle[1];
 
   // Answer at once for an unmapped address or a core in reset. Otherwise
   // raise the request with the transfer held in registers, and wait for
