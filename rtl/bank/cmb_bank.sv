@@ -3,7 +3,7 @@ module cmb_bank
   import cmb_pkg::*;
   import cmb_bank_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 6
 ) (
   input  logic clk,
   input  logic rst_n,
