@@ -1,0 +1,54 @@
+# Bank partition sign-off configuration
+include = "signoff/cmb_bank.limits.toml"
+design = "designs/cmb_bank.json"
+
+[files]
+synth = "build/bank/synth/netlist.v"
+def = "build/bank/final.def"
+gds = "build/bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cmb_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cmb_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+# Partition budgets: the top's registers, the spine and the channel wire take
+# 400 ps before an input reaches the partition edge, and the outside keeps
+# 600 ps of every output for the spine wire and the top's logic.
+[[timing.port]]
+name = ["req0_*", "req1_*", "req2_*", "rsp_grant*", "cfg_*", "rst_n", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["req0_ready", "req1_ready", "req2_ready", "rsp_read*", "rsp_data*", "rsp_tag*", "rsp_status*", "cfg_busy", "epoch_*", "err_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
