@@ -13,7 +13,7 @@ HALO = 1.0
 PIN_EDGE = "east"
 PIN_LAYERS = {"M4", "M6"}
 ROUTING_LAYERS = ("M2", "M6")
-CHAIN_COUNT = 12
+CHAIN_COUNT = 14
 CHAIN_LIMIT = 500
 SCAN_TWINS = {r"DFFHQNx(\d)_ASAP7_75t_(\w+)": r"SDFHx\1_ASAP7_75t_\2"}
 
@@ -250,6 +250,11 @@ def main():
     above = sorted(layer for layer in design["special_layers"] if int(layer[1:]) > int(ROUTING_LAYERS[1][1:]))
     report.check("routing layers", (low, high) == ROUTING_LAYERS and not above,
                  f"signals {low} to {high}, supply layers above {ROUTING_LAYERS[1]}: {above}")
+
+    # scan settings of the flow
+    count, limit = settings.get("SCAN_CHAINS"), settings.get("SCAN_CHAIN_LIMIT")
+    report.check("scan settings", count == str(CHAIN_COUNT) and limit is not None and int(limit) <= CHAIN_LIMIT,
+                 f"SCAN_CHAINS {count}, SCAN_CHAIN_LIMIT {limit}")
 
     # scan chains from scan_in to scan_out
     loads = {}
