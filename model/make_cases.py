@@ -1028,7 +1028,7 @@ def core_resets(case):
     fill(case, range(0x100, 0x200), salt=700)
     case.sync()
 
-    for hold in (200, 12):
+    for hold in (400, 12):
         case.say(f"DR-06 DR-16 core reset for {hold} cycles in traffic")
         case.sync()
         traffic_burst(case, 120, 701)
@@ -1042,7 +1042,9 @@ def core_resets(case):
             case.apb_read(REG_WEIGHTS)
             case.apb_read(REG_CONTROL)
             case.apb_write(window_register(HOST0, 1, 3), 0)
-            case.wait(max(0, hold - 30 - 5 * 40))
+            case.wait(100)
+            case.apb_read(REG_STATUS)
+            case.apb_write(REG_COUNT_DENIED, 0)
         else:
             case.wait(hold)
         case.core_reset_release()
