@@ -48,3 +48,11 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/bank/place_repair.tcl
 export SCAN_CHAINS = 14
 export SCAN_CHAIN_LIMIT = 500
 export SKIP_REPORT_METRICS = 1
+
+# Repair margins of every stage. Hold keeps 10 ps because hold inside a
+# partition reads a few ps worse in the flat timing of the top.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
+# clock tree stage
+include $(PROJECT_DIR)/flow/bank/cts.mk
