@@ -11,17 +11,19 @@ OPENROAD ?= openroad
 ASAP7 = $(FLOW_HOME)/platforms/asap7
 STAGE = $(PYTHON) flow/common/stage.py
 
-# Slow-corner Liberty of the cells for a list of thresholds
-slow_libs = $(foreach vt,$(1),\
-  $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+# Liberty of the cells at one corner (SS, FF, TT) for a list of thresholds
+corner_libs = $(foreach vt,$(2),\
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(ASAP7)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+slow_libs = $(call corner_libs,SS,$(1))
 cell_lefs = $(foreach vt,$(1),$(ASAP7)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
 
 # Rules of one level: $(1) is the level, whose variables are $(1)_TOP, _RTL,
-# _SDC, _PARAMETERS, _VT, _MACROS, _DONT_USE and _CONFIG.
+# _SDC, _PARAMETERS, _VT, _MACROS, _DONT_USE and _CONFIG, and optionally
+# _LAYOUT_DONT_USE, which replaces _DONT_USE in the layout flow.
 define level_rules
 $(1)_BUILD = $(BUILD)/$(1)
 $(1)_NETLIST = $$($(1)_BUILD)/synth/netlist.v
@@ -32,10 +34,12 @@ $(1)_MACRO_LIBS = $$(foreach macro,$$($(1)_MACROS),$(ASAP7)/lib/NLDM/$$(macro).l
 $(1)_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $$(call cell_lefs,$$($(1)_VT)) $$(foreach macro,$$($(1)_MACROS),$(ASAP7)/lef/$$(macro).lef)
 $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $$($(1)_CONFIG)) WORK_HOME=$$($(1)_ORFS) LEVEL_BUILD=$(abspath $$($(1)_BUILD)) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS="$$($(1)_DONT_USE)"
-$(1)_FLOW_INPUTS = $$($(1)_CONFIG) $$($(1)_SDC) $$(wildcard flow/$(1)/*.tcl flow/$(1)/*.py) $$(wildcard flow/common/*.tcl)
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS="$$(or $$($(1)_LAYOUT_DONT_USE),$$($(1)_DONT_USE))"
+$(1)_LATE_INPUTS = $$(wildcard flow/$(1)/cts*)
+$(1)_FLOW_INPUTS = $$($(1)_CONFIG) $$($(1)_SDC) $$(filter-out $$($(1)_LATE_INPUTS),$$(wildcard flow/$(1)/*.tcl flow/$(1)/*.py)) $$(wildcard flow/common/*.tcl)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-def $(1)-picture $(1)-eqcheck $(1)-check
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-final-picture
 
 # synthesis
 $(1)-synth:
@@ -66,6 +70,61 @@ $(1)-place: $(1)-floorplan
 	  --outputs $$($(1)_RESULTS)/3_place.odb -- \
 	  $$($(1)_FLOW) do-place
 
+# clock tree, with setup and hold repair at both corners
+$(1)-cts: $(1)-place
+	@$$(STAGE) --name $(1)-cts --stamp $$($(1)_BUILD)/stamps/cts \
+	  --inputs $$($(1)_BUILD)/stamps/place $$($(1)_LATE_INPUTS) \
+	  --outputs $$($(1)_RESULTS)/4_cts.odb -- \
+	  $$($(1)_FLOW) do-cts
+
+# global route with repair on its parasitics
+$(1)-grt: $(1)-cts
+	@$$(STAGE) --name $(1)-grt --stamp $$($(1)_BUILD)/stamps/grt \
+	  --inputs $$($(1)_BUILD)/stamps/cts \
+	  --outputs $$($(1)_RESULTS)/5_1_grt.odb -- \
+	  $$($(1)_FLOW) do-grt
+
+# detailed route and fill cells
+$(1)-route: $(1)-grt
+	@$$(STAGE) --name $(1)-route --stamp $$($(1)_BUILD)/stamps/route \
+	  --inputs $$($(1)_BUILD)/stamps/grt \
+	  --outputs $$($(1)_RESULTS)/5_route.odb -- \
+	  $$($(1)_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, DEF, netlist and parasitics
+$(1)-final: $(1)-route
+	@$$(STAGE) --name $(1)-final --stamp $$($(1)_BUILD)/stamps/final \
+	  --inputs $$($(1)_BUILD)/stamps/route \
+	  --outputs $$($(1)_BUILD)/final.def $$($(1)_BUILD)/final.v -- \
+	  sh -c 'set -e; \
+	    $$($(1)_FLOW) do-finish; \
+	    cp $$($(1)_RESULTS)/6_final.def $$($(1)_BUILD)/final.def; \
+	    cp $$($(1)_RESULTS)/6_final.v $$($(1)_BUILD)/final.v'
+
+# GDS, streamed beside the final DEF so that its LEF paths hold
+$(1)-gds: $(1)-final
+	@$$(STAGE) --name $(1)-gds --stamp $$($(1)_BUILD)/stamps/gds \
+	  --inputs $$($(1)_BUILD)/stamps/final \
+	  --outputs $$($(1)_BUILD)/final.gds -- \
+	  sh -c 'set -e; \
+	    $$($(1)_FLOW) do-gds; \
+	    cp $$($(1)_RESULTS)/6_final.gds $$($(1)_BUILD)/final.gds'
+
+# timing views at each corner and the abstract, for the level above
+$(1)_VIEWS = $$($(1)_BUILD)/views
+$(1)-views: $(1)-final
+	@$$(STAGE) --name $(1)-views --stamp $$($(1)_BUILD)/stamps/views \
+	  --inputs $$($(1)_BUILD)/stamps/final $$($(1)_SDC) tools/$(1)_views.tcl \
+	  --outputs $$($(1)_VIEWS)/$$($(1)_TOP).lef $$(foreach corner,slow fast typical,$$($(1)_VIEWS)/$$($(1)_TOP)_$$(corner).lib) -- \
+	  sh -c 'set -e; mkdir -p $$($(1)_VIEWS); \
+	    grep -v set_driving_cell $$($(1)_SDC) > $$($(1)_VIEWS)/views.sdc; \
+	    for corner in slow:SS fast:FF typical:TT; do \
+	      env VIEW_CORNER=$$$${corner%%:*} VIEW_DB=$$($(1)_RESULTS)/6_final.odb VIEW_SPEF=$$($(1)_RESULTS)/6_final.spef \
+	        VIEW_SDC=$$($(1)_VIEWS)/views.sdc VIEW_OUT=$$($(1)_VIEWS) VIEW_LEFS="$$($(1)_LEFS)" \
+	        VIEW_LIBS="$$(call corner_libs,$$$${corner##*:},$$($(1)_VT)) $$($(1)_MACRO_LIBS)" \
+	        $(LAYPNR) -threads $(THREADS) -exit tools/$(1)_views.tcl; \
+	    done'
+
 # placed DEF and netlist for other tools
 $(1)-def: $(1)-place
 	@$$(STAGE) --name $(1)-def --stamp $$($(1)_BUILD)/stamps/def \
@@ -81,6 +140,15 @@ $(1)-picture: $(1)-def
 	  --outputs $$($(1)_BUILD)/placed.png -- \
 	  env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_BUILD)/placed.def \
 	  PICTURE_LEFS="$$($(1)_LEFS)" PICTURE_OUT=$$($(1)_BUILD)/placed.png \
+	  $(OPENROAD) -no_init -exit flow/common/picture.tcl
+
+# picture of the routed partition
+$(1)-final-picture: $(1)-final
+	@$$(STAGE) --name $(1)-final-picture --stamp $$($(1)_BUILD)/stamps/final-picture \
+	  --inputs $$($(1)_BUILD)/stamps/final flow/common/picture.tcl \
+	  --outputs $$($(1)_BUILD)/final.png -- \
+	  env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$($(1)_BUILD)/final.def \
+	  PICTURE_LEFS="$$($(1)_LEFS)" PICTURE_OUT=$$($(1)_BUILD)/final.png \
 	  $(OPENROAD) -no_init -exit flow/common/picture.tcl
 
 # floorplan and scan targets on the placed design
