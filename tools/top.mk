@@ -38,7 +38,8 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # floorplan: generator, then the flow's floorplan steps
 top-floorplan: $(TOP_BUILD)/synth/cmb_top.v
-	python3 flow/top/floorplan.py --lef $(TOP_BUILD)/abstract/cmb_bank.lef --netlist $(TOP_BUILD)/synth/cmb_top.v --out $(TOP_BUILD)/floorplan
+	python3 flow/top/floorplan.py --lef $(TOP_BUILD)/abstract/cmb_bank.lef --netlist $(TOP_BUILD)/synth/cmb_top.v \
+	  $(TOP_FLOORPLAN_ARGS) --out $(TOP_BUILD)/floorplan
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/synth/cmb_top.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc

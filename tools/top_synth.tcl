@@ -26,6 +26,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep the spine halves' modules
+# Each half's return combine and last request stage stay modules of their own,
+# so that the floorplan can hold them beside their banks and only one bus of
+# each port crosses the spine centre.
+set_keep_hierarchy -in_place cmb_half_combine cmb_half_stage
+
 # Read the design
 read_rtl -top cmb_top -blackbox cmb_bank $::env(TOP_RTL)
 link_design cmb_top
