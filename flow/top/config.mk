@@ -24,6 +24,10 @@ include $(TOP_FLOORPLAN)/size.mk
 export MACRO_PLACEMENT_TCL = $(TOP_FLOORPLAN)/macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/top/pdn.tcl
 
+# Hold each half's last request stages and return combines in its half of
+# the spine, so that the spine centre carries one bus of each port.
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/top/regions.tcl
+
 # Cut the rows 1 um short of each partition, which leaves the pin edge free
 # for the wires that land on its M4 and M6 pins.
 export MACRO_ROWS_HALO_X = 1

@@ -48,12 +48,12 @@ def read_block_size(path, name):
     raise SystemExit(f"floorplan: no SIZE for {name} in {path}")
 
 
-def plan(width, height):
+def plan(width, height, spine_width):
     """Place rows 1 to 4 from the north, west column R0, east column MY."""
     pitch = snap_down(height + CHANNEL_HEIGHT, ROW_HEIGHT)
     channel = pitch - height
     bottom = snap_up(EDGE_MARGIN, ROW_HEIGHT)
-    die_width = snap_up(COLUMNS * width + SPINE_WIDTH, SITE_WIDTH)
+    die_width = snap_up(COLUMNS * width + spine_width, SITE_WIDTH)
     die_height = snap_up(bottom + (ROWS - 1) * pitch + height + EDGE_MARGIN, ROW_HEIGHT)
     slots = []
     for row in range(ROWS):
@@ -262,13 +262,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True, help="abstract of cmb_bank")
     parser.add_argument("--netlist", required=True, help="synthesized cmb_top, for the scan port count")
+    parser.add_argument("--spine-width", type=float, default=SPINE_WIDTH, help="um between the columns")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
     # size the die around the partition
     width, height = read_block_size(args.lef, "cmb_bank")
-    die, slots, spine, channels = plan(width, height)
+    die, slots, spine, channels = plan(width, height, args.spine_width)
     print(f"floorplan: partition {width:.3f} x {height:.3f} um, die {die[2]:.3f} x {die[3]:.3f} um")
     print(f"floorplan: spine {spine[2] - spine[0]:.3f} um wide, channels "
           + ", ".join(f"{c['y'][1] - c['y'][0]:.3f}" for c in channels) + " um")

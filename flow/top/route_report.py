@@ -34,7 +34,7 @@ def read_guides(path, dbu):
             if not words:
                 continue
             if len(words) == 1 and words[0] not in "()":
-                net = words[0]
+                net = words[0].replace("\\", "")
             elif len(words) == 5 and words[4] in LAYERS:
                 x1, y1, x2, y2 = (int(word) / dbu for word in words[:4])
                 yield net, words[4], x1, y1, x2, y2
@@ -63,10 +63,14 @@ def region_of(x, y, plan):
     return "over a partition or margin"
 
 
-def cut_report(guides, plan):
+def cut_report(guides, plan, extra):
     spine = plan["spine"]
     middle = next(c for c in plan["channels"] if c["between"] == [2, 3])
     cuts = {"north": middle["y"][1] + CUT_OFFSET, "south": middle["y"][0] - CUT_OFFSET}
+    for row in (2, 3):
+        box = next(s["box"] for s in plan["slots"] if s["row"] == row)
+        cuts[f"row {row}"] = (box[1] + box[3]) / 2
+    cuts.update(extra)
     crossing = {name: collections.defaultdict(set) for name in cuts}
     for net, layer, x1, y1, x2, y2 in guides:
         if LAYERS[layer][1] != "v" or x2 <= spine[0] or x1 >= spine[2]:
@@ -88,8 +92,25 @@ def cut_report(guides, plan):
     return width, rows, crossing
 
 
+def module_of(name):
+    """Name the unit of an instance, with the spine half of the kept modules."""
+    bank = re.fullmatch(r"u_bank(\d+)", name)
+    if bank:
+        return "north bank" if int(bank.group(1)) < 4 else "south bank"
+    half = re.match(r"gen_port_halves\[(\d)\]\.gen_half\[(\d)\]\.u_half/", name)
+    if half:
+        return "port {} {} stage".format(half.group(1), "north" if half.group(2) == "0" else "south")
+    combine = re.match(r"gen_response\[(\d)\]\.u_combine\.u_(north|south)/", name)
+    if combine:
+        return "port {} {} combine".format(combine.group(1), combine.group(2))
+    if "." in name:
+        first = re.split(r"\.(?![^\[]*\])", name)[0]
+        return re.sub(r"\[\d+\]", "[]", first)
+    return "gate"
+
+
 def read_def_nets(path, wanted):
-    """Return {net: set of the first hierarchy level of each instance on it}."""
+    """Return {net: set of the units of the instances on it}."""
     joined = {}
     in_nets = False
     current = None
@@ -111,16 +132,8 @@ def read_def_nets(path, wanted):
                 for instance in re.findall(r"\(\s*(\S+)\s+\S+\s*\)", line):
                     if instance == "PIN":
                         joined[current].add("port")
-                        continue
-                    name = instance.replace("\\", "")
-                    bank = re.fullmatch(r"u_bank(\d+)", name)
-                    if bank:
-                        joined[current].add("north bank" if int(bank.group(1)) < 4 else "south bank")
-                    elif "." in name:
-                        first = re.split(r"\.(?![^\[]*\])", name)[0]
-                        joined[current].add(re.sub(r"\[\d+\]", "[]", first))
                     else:
-                        joined[current].add("gate")
+                        joined[current].add(module_of(instance.replace("\\", "")))
     return joined
 
 
@@ -180,8 +193,11 @@ def main():
     parser.add_argument("--floorplan", required=True, help="floorplan.json of the generator")
     parser.add_argument("--dbu", type=int, default=1000)
     parser.add_argument("--def", dest="def_file", help="routed DEF, to name the modules that the crossing nets join")
+    parser.add_argument("--cut", action="append", default=[], metavar="NAME=Y",
+                        help="another cut across the spine at Y um, such as a congested row")
     parser.add_argument("--out", required=True, help="prefix of the report and the picture")
     args = parser.parse_args()
+    extra = {name: float(y) for name, y in (cut.split("=") for cut in args.cut)}
     plan = json.load(open(args.floorplan))
 
     # read the route
@@ -202,14 +218,14 @@ def main():
     lines.append(f"| total | | {sum(edges.values())} | {sum(by_region.values())} |")
 
     # count the nets across the spine beside its centre
-    width, rows, crossing = cut_report(guides, plan)
-    lines += ["", f"Nets across the spine ({width:.2f} um) beside the middle channel", "",
+    width, rows, crossing = cut_report(guides, plan, extra)
+    lines += ["", f"Nets across the spine ({width:.2f} um) beside the middle channel and halfway up rows 2 and 3", "",
               "| cut | y (um) | layer | nets | tracks | usable tracks | share of usable |", "|---|---|---|---|---|---|---|"]
     for name, y, layer, nets, tracks, usable in rows:
         lines.append(f"| {name} | {y:.2f} | {layer} | {nets} | {tracks} | {usable} | {100.0 * nets / usable:.0f}% |")
     # name what the crossing nets join
     if args.def_file:
-        for name in ("north", "south"):
+        for name in crossing:
             nets = set().union(*crossing[name].values())
             joined = read_def_nets(args.def_file, nets)
             groups = collections.Counter(" + ".join(sorted(joined.get(net, {"unknown"}))) for net in nets)
