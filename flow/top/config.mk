@@ -24,6 +24,9 @@ include $(TOP_FLOORPLAN)/size.mk
 export MACRO_PLACEMENT_TCL = $(TOP_FLOORPLAN)/macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/top/pdn.tcl
 
+# Swap every flop for its scan twin once the netlist is read.
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+
 # Hold each half's last request stages and return combines in its half of
 # the spine, so that the spine centre carries one bus of each port.
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/top/regions.tcl
@@ -50,4 +53,8 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 
 # placement
 export PLACE_DENSITY = 0.50
+
+# Stitch the top's own chains by location after the first global placement.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/top/scan_stitch.tcl
+export SCAN_CHAIN_LIMIT = 500
 export SKIP_REPORT_METRICS = 1
