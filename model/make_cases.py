@@ -172,6 +172,28 @@ def case_fairness(case):
         case.read(HOST0, address(HOST0, offset_of(bank, 128 + index)))
     case.sync()
 
+    # Each bank decodes the weights and charges partial writes in its own
+    # arbiter, so every bank gets a short measurement with all three ports
+    # writing partial words.
+    case.say("every bank, partial writes from all ports")
+    case.apb_write(REG_WEIGHTS, 0x642)
+    shares = case.model.shares([2, 2, 2])
+    start, length = 30, 300
+    for bank in range(8):
+        case.sync()
+        case.count_window(start, length)
+        for port in PORTS:
+            count = int(shares[port] * (start + length)) + 16
+            for index in range(count):
+                offset = offset_of(bank, 448 + 21 * port + index % 21)
+                case.write(port, address(port, offset), pattern(offset, 900 + index),
+                           be=0x0101 << (2 * port + index % 2), at=1 if index == 0 else 0)
+        case.sync()
+        case.report_shares(shares, tolerance_permille=50)
+        for port in PORTS:
+            case.read(HOST1, address(HOST1, offset_of(bank, 448 + 21 * port)))
+    case.sync()
+
 
 # same-word hazards
 def requester(port):
@@ -402,6 +424,31 @@ def case_flush(case):
         case.read(FETCH, address(FETCH, 0x800 + index))
     case.sync()
 
+    # Every bank reports a zero count for each host and epoch. One bank is
+    # kept busy so that the flushing host's writes wait there, and the other
+    # host reads them as soon as the flush is answered. Two rounds per host
+    # close both epochs.
+    case.say("a flush waits for every bank, host and epoch")
+    for bank in range(8):
+        for host in (HOST0, HOST1):
+            other = 1 - host
+            case.apb_write(REG_WEIGHTS, 0xFFF & ~(0xF << (4 * host)) | 1 << (4 * host))
+            for round_index in range(2):
+                case.sync()
+                for index in range(48):
+                    case.read(FETCH, address(FETCH, offset_of(bank, index)), at=1 if index == 0 else 0)
+                words = [offset_of(bank, 300 + 4 * host + index) for index in range(4)]
+                for index, offset in enumerate(words):
+                    case.write(host, address(host, offset), pattern(offset, 140 + round_index),
+                               at=6 if index == 0 else 0)
+                tag = case.flush(host)
+                case.wait_response(host, tag, 400)
+                for offset in words:
+                    case.read(other, address(other, offset))
+    case.apb_write(REG_WEIGHTS, 0)
+    case.sync()
+    case.apb_read(REG_STATUS, mask=0x3F)
+
     case.say("a flush after private writes")
     first, last = PRIVATE_REGION[HOST1]
     for index in range(8):
@@ -566,6 +613,27 @@ def case_ecc(case):
     case.read(FETCH, fetch_address(offset_of(1, 170)))
     case.read(FETCH, fetch_address(offset_of(2, 170)))
     case.sync()
+    case.apb_read(REG_COUNT_UNCORRECTABLE)
+
+    # Each bank has its own decoders, so every bank gets each check bit and
+    # eight data bits across both lanes, one arm per bank and round.
+    case.say("every bank, every check bit, spread data bits")
+    case.apb_write(REG_COUNT_CORRECTED, 0)
+    for round_index in range(24):
+        for bank in range(8):
+            if round_index < 16:
+                position = 128 + (round_index + 2 * bank) % 16
+            else:
+                position = ((round_index - 16) * 16 + 2 * bank + 1) % 128
+            inject(case, bank, position)
+        for bank in range(8):
+            offset = offset_of(bank, 200 + round_index)
+            case.write(FETCH, fetch_address(offset), pattern(offset, 290 + round_index))
+        case.sync()
+        for bank in range(8):
+            case.read(HOST0, address(HOST0, offset_of(bank, 200 + round_index)))
+        case.sync()
+    case.apb_read(REG_COUNT_CORRECTED)
     case.apb_read(REG_COUNT_UNCORRECTABLE)
 
     # An uncorrectable data lane on a word private to the other function:
@@ -878,6 +946,22 @@ def case_stalls(case):
     case.sync()
     case.rsp_ready(HOST0, READY_HIGH)
 
+    # Every bank holds a response queue per port, so each pair is filled with
+    # rsp_ready low and drained with it toggling.
+    case.say("DR-02 every bank and port, stall then toggle")
+    for bank in range(8):
+        for port in PORTS:
+            case.rsp_ready(port, READY_LOW)
+            case.sync()
+            for index in range(12):
+                case.read(port, address(port, offset_of(bank, index)), at=1 if index == 0 else 0)
+            case.wait(40)
+            case.rsp_ready(port, READY_ALTERNATE, 2)
+            for index in range(12, 28):
+                case.read(port, address(port, offset_of(bank, index)))
+            case.sync()
+            case.rsp_ready(port, READY_HIGH)
+
     case.say("all ports, every bank, random rsp_ready")
     for port in PORTS:
         case.rsp_ready(port, READY_RANDOM, 40 + 20 * port)
@@ -990,6 +1074,24 @@ def case_failover(case):
     for offset in range(0x608, 0x618):
         case.read(HOST1, host_address(HOST1, base + offset - region_first))
     case.sync()
+
+    # Each bank works out its own first and last word from the offsets, so
+    # the ranges start and end at every bank position.
+    case.say("region clears starting and ending in every bank")
+    for index in range(8):
+        first = 0x700 + 0x20 * index + index
+        last = first + 9 + 2 * index
+        around = range(first - 8, last + 9)
+        for offset in around:
+            case.write(FETCH, fetch_address(offset), pattern(offset, 640 + index))
+        case.sync()
+        case.apb_write(REG_CLEAR_FIRST, first << 4)
+        case.apb_write(REG_CLEAR_LAST, last << 4)
+        case.apb_write(REG_CLEAR_START, 1)
+        case.apb_poll(REG_STATUS, 0x2, 0)
+        for offset in around:
+            case.read(FETCH, fetch_address(offset))
+        case.sync()
 
     case.say("a region clear with traffic running")
     case.apb_write(REG_CLEAR_FIRST, 0x900 << 4)
