@@ -12,7 +12,8 @@ TOP_VT ?= RVT LVT
 export TOP_LIBS = $(foreach vt,$(TOP_VT),$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 TOP_ROUTE_LIBS = $(TOP_LIBS) $(TOP_BANK_LIB)
 export TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx[2-8]* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
-export TOP_BANK_LIB = $(TOP_BUILD)/abstract/cmb_bank_slow.lib
+TOP_BANK_VIEWS ?= $(abspath $(BUILD))/bank/views
+export TOP_BANK_LIB = $(TOP_BANK_VIEWS)/cmb_bank_slow.lib
 export TOP_RTL ?= rtl/common/cmb_pkg.sv $(filter-out rtl/common/cmb_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
     rtl/top/cmb_top_pkg.sv $(filter-out rtl/top/cmb_top_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) \
     rtl/bank/cmb_bank_pkg.sv rtl/bank/cmb_bank.sv
@@ -33,12 +34,13 @@ $(TOP_BUILD)/synth/cmb_top.v: $(TOP_RTL) $(TOP_SDC) tools/top_synth.tcl $(wildca
 # named as old, so they are listed with -o.
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_ORFS) LEVEL_BUILD=$(abspath $(TOP_BUILD)) \
+    PARTITION_VIEWS=$(TOP_BANK_VIEWS) \
     OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # floorplan: generator, then the flow's floorplan steps
 top-floorplan: $(TOP_BUILD)/synth/cmb_top.v
-	python3 flow/top/floorplan.py --lef $(TOP_BUILD)/abstract/cmb_bank.lef --netlist $(TOP_BUILD)/synth/cmb_top.v \
+	python3 flow/top/floorplan.py --lef $(TOP_BANK_VIEWS)/cmb_bank.lef --netlist $(TOP_BUILD)/synth/cmb_top.v \
 	  $(TOP_FLOORPLAN_ARGS) --out $(TOP_BUILD)/floorplan
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD)/synth/cmb_top.v $(TOP_RESULTS)/1_2_yosys.v
@@ -63,7 +65,7 @@ top-route:
 # picture of the placed top
 TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(TOP_VT),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
-    $(TOP_BUILD)/abstract/cmb_bank.lef
+    $(TOP_BANK_VIEWS)/cmb_bank.lef
 
 top-picture: top-def
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/placed.def PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
