@@ -7,17 +7,20 @@ export PLATFORM = asap7
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 LEVEL_BUILD ?= $(PROJECT_DIR)/build/top
 TOP_FLOORPLAN = $(LEVEL_BUILD)/floorplan
-TOP_ABSTRACT = $(LEVEL_BUILD)/abstract
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/bank/views
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/cmb_top.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/cmb_top_func.sdc
 
-# libraries, corner and the partition's abstract
+# libraries, corners and the partition's views
 export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
-export ADDITIONAL_LEFS = $(TOP_ABSTRACT)/cmb_bank.lef
-export ADDITIONAL_LIBS = $(TOP_ABSTRACT)/cmb_bank_slow.lib
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/cmb_bank.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/cmb_bank_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cmb_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cmb_bank_fast.lib
 
 # floorplan from the generator
 include $(TOP_FLOORPLAN)/size.mk
