@@ -12,6 +12,12 @@ TOP_VT ?= RVT LVT
 export TOP_LIBS = $(foreach vt,$(TOP_VT),$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 TOP_ROUTE_LIBS = $(TOP_LIBS) $(TOP_BANK_LIB)
 export TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx[2-8]* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# Layout frees the delay cells HB1xp67 to HB4xp67 for hold repair, as the
+# partition's layout does.
+TOP_LAYOUT_DONT_USE = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+  AOI31xp67* INVxp67* NAND2xp67* NOR2xp67* OAI31xp67* \
+  SDF* ICGx[2-8]* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 TOP_BANK_VIEWS ?= $(abspath $(BUILD))/bank/views
 export TOP_BANK_LIB = $(TOP_BANK_VIEWS)/cmb_bank_slow.lib
 export TOP_RTL ?= rtl/common/cmb_pkg.sv $(filter-out rtl/common/cmb_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
@@ -20,7 +26,7 @@ export TOP_RTL ?= rtl/common/cmb_pkg.sv $(filter-out rtl/common/cmb_pkg.sv,$(sor
 export TOP_SDC = constraints/cmb_top_func.sdc
 export TOP_THREADS
 
-.PHONY: top-synth top-floorplan top-place top-def top-route top-picture top-report
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-detail-route top-finish top-def top-route top-picture top-report
 
 top-synth: $(TOP_BUILD)/synth/cmb_top.v
 
@@ -35,7 +41,7 @@ $(TOP_BUILD)/synth/cmb_top.v: $(TOP_RTL) $(TOP_SDC) tools/top_synth.tcl $(wildca
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_ORFS) LEVEL_BUILD=$(abspath $(TOP_BUILD)) \
     PARTITION_VIEWS=$(TOP_BANK_VIEWS) \
-    OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" \
+    OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_LAYOUT_DONT_USE)" \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # floorplan: generator, then the flow's floorplan steps
@@ -50,6 +56,20 @@ top-floorplan: $(TOP_BUILD)/synth/cmb_top.v
 # placement with the partitions fixed
 top-place:
 	$(TOP_FLOW) do-place
+
+# clock tree with setup and hold repair
+top-cts:
+	$(TOP_FLOW) do-cts
+
+# global route with repair, detailed route, and the finished layout
+top-grt:
+	$(TOP_FLOW) do-grt
+
+top-detail-route:
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-finish:
+	$(TOP_FLOW) do-finish do-gds
 
 # placed DEF for the pictures and the congestion run
 top-def:
