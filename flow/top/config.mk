@@ -46,6 +46,7 @@ export MACRO_PLACE_HALO = 1 1
 # routing layers
 # Signals stay on M7 and below. Over a partition only M7 is free.
 export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # port pins in their channels and at the spine's ends
@@ -61,3 +62,6 @@ export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/top/scan_stitch.tcl
 export SCAN_CHAIN_LIMIT = 500
 export SKIP_REPORT_METRICS = 1
+
+# clock tree stage
+include $(PROJECT_DIR)/flow/top/cts.mk
