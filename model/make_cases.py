@@ -76,15 +76,17 @@ def case_workload(case):
     case.report(REPORT_PORT_RATE, threshold=100, text="three ports interleaved")
 
     # Each port alone streams reads to one bank and must keep full rate,
-    # which takes five response entries per port in the bank (DR-13).
-    case.say("DR-13 one requester, one bank, each port")
-    for port in PORTS:
-        case.sync()
-        for index in range(48):
-            case.read(port, address(port, offset_of(2 + port, index)), at=1 if index == 0 else 0,
-                      measure=True)
-        case.sync()
-        case.report(REPORT_EACH_RATE, threshold=100, text=f"port {port} alone on one bank")
+    # which takes five response entries per port in the bank (DR-13). Every
+    # bank keeps its own credits for each port, so every pair is measured.
+    case.say("DR-13 one requester, one bank, every pair")
+    for bank in range(8):
+        for port in PORTS:
+            case.sync()
+            for index in range(32):
+                case.read(port, address(port, offset_of(bank, index)), at=1 if index == 0 else 0,
+                          measure=True)
+            case.sync()
+            case.report(REPORT_EACH_RATE, threshold=100, text=f"port {port} alone on bank {bank}")
 
     case.say("three requesters, each on a bank of its own")
     case.sync()
