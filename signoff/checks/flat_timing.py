@@ -186,6 +186,9 @@ def main():
                 misses += 1
                 continue
             analysis = "setup" if check == "max" else "hold"
+            with open(os.path.join(args.out, mode, f"{corner}_budgets.tsv"), "w") as table_file:
+                table_file.write("pin\tdirection\tslack_ps\n")
+                table_file.writelines(f"{name}\t{kind}\t{slack:.1f}\n" for slack, name, kind in slacks)
             wns, tns = figures["wns_ps"], figures["tns_ps"]
             failing = [entry for entry in slacks if entry[0] < 0]
             worst = f"{slacks[0][0]:.1f} ps at {slacks[0][1]}" if slacks else "none"
