@@ -247,7 +247,7 @@ def measure(inputs, outputs, chain):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=sorted(LEVELS), default="bank")
-    parser.add_argument("--netlist", nargs="+", help="the level's netlist, then those of its partitions")
+    parser.add_argument("--netlist", help="the level's netlist in place of its final or placed one")
     parser.add_argument("--partition", action="append", default=None, help="netlist of a hardened partition")
     parser.add_argument("--mutate", metavar="SED", help="run on a copy of the level's netlist changed by a sed recipe")
     parser.add_argument("--cells", required=True, help="folder of the kit's Verilog cell models")
@@ -267,7 +267,7 @@ def main():
     def first(candidates):
         return [path for path in candidates if os.path.isfile(path)][:1] or candidates[:1]
 
-    paths = args.netlist or first(level["netlists"])
+    paths = [args.netlist] if args.netlist else first(level["netlists"])
     partitions = args.partition if args.partition is not None else first(level.get("partitions", []))
     paths = paths + [path for path in partitions if path not in paths]
     missing = [path for path in paths if not os.path.isfile(path)]
