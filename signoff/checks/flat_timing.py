@@ -95,7 +95,7 @@ def judge_ports(mode, check, means, ports, config):
     """Slack of each partition pin against its budget, from the partition's mean clock arrival."""
     period, lookup = budgets(config, mode)
     slacks = []
-    unclocked = 0
+    unclocked = set()
     for name, kind, late, early in ports:
         instance, port = name.split("/", 1)
         if port == PARTITION_CLOCK:
@@ -105,7 +105,7 @@ def judge_ports(mode, check, means, ports, config):
             raise ValueError(f"no {kind} budget for {port} in mode {mode}")
         arrival = late if check == "max" else early
         if arrival == "INF":
-            unclocked += 1
+            unclocked.add(name)
             continue
         arrival = float(arrival) - means[instance]
         if kind == "input" and check == "max":
@@ -197,7 +197,10 @@ def main():
             misses += not passed
             print(f"{'PASS' if wns >= 0 else 'FAIL'} flat {mode} {corner} {analysis}: WNS {wns:.1f} ps, TNS {tns:.1f} ps")
             print(f"{'PASS' if not failing and slacks else 'FAIL'} flat {mode} {corner} partition budgets: "
-                  f"{len(failing)} of {len(slacks)} pins miss, worst {worst}, {unclocked} pins unclocked")
+                  f"{len(failing)} of {len(slacks)} pins miss, worst {worst}")
+            if unclocked:
+                groups = sorted({name.split("/", 1)[1].split("[")[0] for name in unclocked})
+                print(f"  {len(unclocked)} pins carry no clocked path and are not judged: {', '.join(groups)}")
             for slack, name, kind in slacks[:args.show]:
                 print(f"  {slack:9.1f} ps  {name} ({kind})")
 
