@@ -162,10 +162,10 @@ def write_macros(path, slots, spine, bands):
     for slot in slots:
         left, bottom = slot["box"][:2]
         lines += [
-            f"# place bank {slot['bank']} in row {slot['row']}, {slot['column']} column",
+            f"# place bank {slot['bank']} in row {slot['row']}, {slot['column']} column, pins on tracks",
             f"set inst [dict get $banks {slot['bank']}]",
             f"place_macro -macro_name [$inst getName] -location {{{left:.3f} {bottom:.3f}}}"
-            f" -orientation {slot['orientation']} -exact",
+            f" -orientation {slot['orientation']}",
             "$inst setPlacementStatus FIRM",
             "",
         ]

@@ -1,0 +1,39 @@
+# Top stage timing at both corners
+
+set out $::env(TIMING_OUT)
+file mkdir $out
+
+# read the stage at the slow and fast corners
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(TIMING_DB)
+read_sdc $::env(TIMING_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+
+# Estimate wires from the global routes where the stage has them.
+if {[llength [[ord::get_db_block] getGCellGrid]] && $::env(TIMING_WIRES) eq "global_routing"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+# Summarize over both corners. Setup binds at the slow corner and hold at
+# the fast one, which the path reports below show.
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# paths and tree
+report_checks -corner slow -path_delay max -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $out/setup_slow.rpt
+report_checks -corner fast -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $out/hold_fast.rpt
+report_clock_latency -include_internal_latency -digits 1 > $out/clock.rpt
+report_clock_skew -include_internal_latency -digits 1 >> $out/clock.rpt
+puts "top timing: reports in $out"
