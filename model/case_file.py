@@ -33,6 +33,7 @@ CMD_PRINT = 0x12
 CMD_OPTIONAL = 0x13
 CMD_WATCHDOG = 0x14
 CMD_APB_IDLE = 0x15
+CMD_POWER_UP = 0x16
 CMD_END = 0xFF
 
 # request and register flags
@@ -109,11 +110,22 @@ class Case:
         self.model = CmbModel()
         self.tags = [0, 0, 0]
         self.request_lines = [{}, {}, {}]
+        self.power_up(core_first=False)
         self.say(title)
 
     # output
     def emit(self, comment, **fields):
         self.lines.append(f"{encode(**fields)} // {comment}")
+
+    def power_up(self, core_first, core_cycles=40, apb_cycles=5):
+        """Set the power-up reset: the APB reset is held for apb_cycles of apb_pclk, and the core
+        reset is released core_cycles clk cycles after it, or before it when core_first is set."""
+        line = encode(CMD_POWER_UP, op=int(core_first), arg0=core_cycles, arg1=apb_cycles)
+        text = f"{line} // power-up, {'core' if core_first else 'apb'} reset released first"
+        if self.lines:
+            self.lines[0] = text
+        else:
+            self.lines.append(text)
 
     def say(self, text):
         raw = text.encode("ascii")[:48].ljust(48, b"\0")
