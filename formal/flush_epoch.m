@@ -14,8 +14,9 @@ type
   epoch_t: 0..1;
   kind_t: enum { WRITE, FLUSH };
 
-  -- Covered is a checker field: the write was accepted before the flush of
-  -- its host that is now in progress.
+  -- Covered is a checker field on a write: it was accepted before the flush
+  -- of its host that is now in progress. On a flush still in the port
+  -- register it means that the flush has started.
   message_t: record
     kind: kind_t;
     bank: bank_t;
