@@ -8,43 +8,57 @@ set dbu [$block getDbUnitsPerMicron]
 # order the scan chains by clock leaf
 source [file join [file dirname [info script]] cts_scan_order.tcl]
 
-# Walk the tree from the clock port. A net that feeds only tree buffers is a
-# branch, and its polarity counts the inverters above it.
+# Walk the tree from the clock port, with each net's depth in tree cells and
+# polarity, and the depths at which registers hang.
 proc tree_cell {inst} {
   set master [$inst getMaster]
   return [expr {![$master isBlock] && ![$master isSequential]
                 && [regexp {^(BUF|CKINV|INV)} [$master getName]]}]
 }
 set clock_port [$block findBTerm clk]
-set pending [list [list [$clock_port getNet] 0]]
-set branches {}
+set pending [list [list [$clock_port getNet] 0 0]]
+set tree_nets {}
+set sink_depths {}
 while {[llength $pending]} {
   set pending [lassign $pending entry]
-  lassign $entry net inverted
-  set only_tree 1
-  set next {}
+  lassign $entry net depth inverted
+  lappend tree_nets [list $net $depth $inverted]
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} {
       continue
     }
     set inst [$pin getInst]
-    if {![tree_cell $inst]} {
-      set only_tree 0
-      continue
-    }
-    set flip [string match *INV* [[$inst getMaster] getName]]
-    foreach out [$inst getITerms] {
-      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-        lappend next [list [$out getNet] [expr {$inverted ^ $flip}]]
+    if {[tree_cell $inst]} {
+      set flip [string match *INV* [[$inst getMaster] getName]]
+      set out [$inst findITerm Y]
+      if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+        lappend pending [list [$out getNet] [expr {$depth + 1}] [expr {$inverted ^ $flip}]]
       }
+    } elseif {[[$inst getMaster] isSequential] && [[$pin getMTerm] getName] eq "CLK"} {
+      lappend sink_depths $depth
     }
   }
-  if {$only_tree && [llength $next] && !$inverted} {
+}
+set register_depth [expr {round(double([tcl::mathop::+ {*}$sink_depths]) / [llength $sink_depths])}]
+
+
+# Tap the SRAMs two levels below the clock port, so that they see the clock
+# about five stages (some 150 ps at the slow corner) ahead of the registers.
+# Their 50 ps input hold then needs no repair, their clock to output of at
+# least 196 ps still covers the lead at the read data registers, and the read
+# path gains it.
+set tap_depth 2
+set branches {}
+foreach entry $tree_nets {
+  lassign $entry net depth inverted
+  if {$depth == $tap_depth && !$inverted} {
     lappend branches $net
   }
-  lappend pending {*}$next
 }
-puts "bank clock: [llength $branches] upright branch nets in the tree"
+if {![llength $branches]} {
+  error "bank clock: no upright tree net at depth $tap_depth"
+}
+puts "bank clock: registers hang at depth $register_depth, SRAMs tap [llength $branches] nets at depth $tap_depth"
 
 # Find the driver's place of a net, in database units.
 proc driver_place {net} {
@@ -60,9 +74,8 @@ proc driver_place {net} {
   error "bank clock: net [$net getName] has no driver"
 }
 
-# Hang each SRAM clock pin on the branch nearest to it, through a buffer that
-# stands on the nearest row. The SRAM then sees the clock about one stage
-# ahead of the registers beside it, which eases hold at its 50 ps inputs.
+# Hang each SRAM clock pin on the nearest of those nets, through a buffer that
+# stands on the row nearest to the pin.
 set master [$db findMaster BUFx12f_ASAP7_75t_R]
 set count 0
 foreach entry $bank_sram_clocks {

@@ -37,6 +37,7 @@ proc scan_loads {net} {
   return $reached
 }
 
+set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set chain 0
 set moved 0
 set removed 0
@@ -50,7 +51,6 @@ while {[set input_port [$bank_block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
   set tail ""
   while 1 {
     set next ""
-    set last_net $net
     foreach entry [scan_loads $net] {
       lassign $entry kind object pin
       if {$kind eq "flop" && [lsearch -exact $order $object] < 0} {
@@ -71,13 +71,6 @@ while {[set input_port [$bank_block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     error "scan order: chain $chain does not run from scan_in to scan_out"
   }
 
-  # find what the last flop drives towards scan_out
-  set tail_pin ""
-  foreach pin [[[[lindex $order end] findITerm QN] getNet] getITerms] {
-    if {![$pin isOutputSignal] && [lsearch -exact $buffers [$pin getInst]] >= 0} {
-      set tail_pin $pin
-    }
-  }
   set head_net [[[lindex $order 0] findITerm SI] getNet]
 
   # group the flops by leaf net, in order of first appearance
@@ -96,15 +89,22 @@ while {[set input_port [$bank_block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
-  if {$tail_pin ne ""} {
-    $tail_pin disconnect
-    $tail_pin connect $previous
-  } else {
-    $output_port disconnect
-    $output_port connect $previous
-  }
+
+  # Drive scan_out through a buffer of its own beside the port. The old path
+  # to the port can share buffers with the last flop's function, so it is
+  # left to the clean-up below rather than moved.
+  $output_port disconnect
+  set box [$output_port getBBox]
+  set driver [odb::dbInst_create $bank_block $port_buffer "scan_out_buffer_$chain"]
+  $driver setLocation [expr {[$box xMin] - 3 * [$bank_block getDbUnitsPerMicron]}] [$box yMin]
+  $driver setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $bank_block "scan_out_drive_$chain"]
+  [$driver findITerm A] connect $previous
+  [$driver findITerm Y] connect $port_net
+  $output_port connect $port_net
 
   # remove the buffers that drive nothing now
+  set buffers [lsort -unique $buffers]
   set again 1
   while {$again} {
     set again 0

@@ -35,7 +35,7 @@ proc clock_domain {iterm} {
   return ""
 }
 
-# Give an output pin's net a new driver, and remove the tie cell left unread.
+# Give an output port a new driver, and remove the tie cell left unread.
 proc drive_port {port net} {
   set old [$port getNet]
   $port disconnect
@@ -57,6 +57,13 @@ proc drive_port {port net} {
       odb::dbInst_destroy $tie
     }
     odb::dbNet_destroy $old
+    return
+  }
+
+  # Rename a tie net that still has readers. Under the port's name it would
+  # be written as a second driver of the port in the netlist.
+  if {[$old getName] eq [$port getName]} {
+    $old rename "[$port getName]_tie"
   }
 }
 
