@@ -39,7 +39,7 @@ $(1)_LATE_INPUTS = $$(wildcard flow/$(1)/cts*)
 $(1)_FLOW_INPUTS = $$($(1)_CONFIG) $$($(1)_SDC) $$(filter-out $$($(1)_LATE_INPUTS),$$(wildcard flow/$(1)/*.tcl flow/$(1)/*.py)) $$(wildcard flow/common/*.tcl)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-def $(1)-picture $(1)-eqcheck $(1)-check
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-final-picture
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-final-picture $(1)-final-eqcheck
 
 # synthesis
 $(1)-synth:
@@ -164,6 +164,17 @@ $(1)-eqcheck: $(1)-def
 	  env EQ_TOP=$$($(1)_TOP) EQ_RTL="$$($(1)_RTL)" EQ_NETLIST=$$($(1)_BUILD)/placed.v \
 	  EQ_LIBS="$$($(1)_LIBS)" EQ_MACRO_LIBS="$$($(1)_MACRO_LIBS)" EQ_PARAMETERS="$$($(1)_PARAMETERS)" \
 	  EQ_DIR=$$($(1)_BUILD)/eqcheck EQ_THREADS=$(THREADS) EQ_RESET=rst_n \
+	  EQ_STAGES=$$($(1)_BUILD)/synth/stages \
+	  GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) sh tools/eqcheck.sh
+
+# equivalence of the routed netlist, with scan held off
+$(1)-final-eqcheck: $(1)-final
+	@$$(STAGE) --name $(1)-final-eqcheck --stamp $$($(1)_BUILD)/stamps/final-eqcheck \
+	  --inputs $$($(1)_BUILD)/stamps/final $$($(1)_RTL) tools/eqcheck.sh \
+	  --outputs $$($(1)_BUILD)/final-eqcheck/report.json -- \
+	  env EQ_TOP=$$($(1)_TOP) EQ_RTL="$$($(1)_RTL)" EQ_NETLIST=$$($(1)_BUILD)/final.v \
+	  EQ_LIBS="$$($(1)_LIBS)" EQ_MACRO_LIBS="$$($(1)_MACRO_LIBS)" EQ_PARAMETERS="$$($(1)_PARAMETERS)" \
+	  EQ_DIR=$$($(1)_BUILD)/final-eqcheck EQ_THREADS=$(THREADS) EQ_RESET=rst_n \
 	  EQ_STAGES=$$($(1)_BUILD)/synth/stages \
 	  GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) sh tools/eqcheck.sh
 endef
