@@ -36,4 +36,9 @@ report_checks -corner slow -path_delay max -group_path_count 5 -endpoint_path_co
 report_checks -corner fast -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $out/hold_fast.rpt
 report_clock_latency -include_internal_latency -digits 1 > $out/clock.rpt
 report_clock_skew -include_internal_latency -digits 1 >> $out/clock.rpt
+
+
+# list every failing end at the slow corner
+report_checks -corner slow -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end -digits 1 > $out/failing_slow.rpt
+report_checks -corner fast -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1 -format end -digits 1 > $out/failing_fast.rpt
 puts "top timing: reports in $out"
