@@ -72,7 +72,7 @@ module cmb_output_buffer
   // load the head register
   cmb_clock_gate u_head_gate (
     .clk(clk),
-    .enable(load_queue || load_push),
+    .enable(load_queue || load_push || !rst_n),
     .test_enable(scan_en),
     .gated_clk(head_clk)
   );
@@ -80,7 +80,19 @@ module cmb_output_buffer
   // Select the source by the queue count alone, so that rsp_ready reaches
   // only the clock gate and not the 140 data multiplexers.
   always_ff @(posedge head_clk) begin
-    rsp_response <= queue_empty ? push_response : entry[read_pointer];
+    rsp_response.data <= queue_empty ? push_response.data : entry[read_pointer].data;
+  end
+
+  // Reset the status and tag, so that no control output of the port is
+  // unknown before its first response.
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      rsp_response.tag <= '0;
+      rsp_response.status <= '0;
+    end else begin
+      rsp_response.tag <= queue_empty ? push_response.tag : entry[read_pointer].tag;
+      rsp_response.status <= queue_empty ? push_response.status : entry[read_pointer].status;
+    end
   end
 
   // write the queue entries, each behind its own clock gate
