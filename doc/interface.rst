@@ -588,3 +588,10 @@ reset.
 
 An APB transfer whose crossing is under way when ``rst_n`` is asserted ends with or without
 ``apb_pslverr``, and its effect is lost in the reset either way.
+
+At power-up the APB side holds an unknown transfer until its own reset has acted. Hold ``apb_presetn`` low
+for at least five ``apb_pclk`` cycles before you release ``rst_n``, so that the core never takes that state
+for a register write. The two resets may then be released in either order.
+
+After ``rst_n`` is released, APB transfers end with ``apb_pslverr`` until the release has crossed into the
+APB domain, which takes up to three ``apb_pclk`` cycles.

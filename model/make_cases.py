@@ -668,11 +668,10 @@ def case_ecc(case):
 
 # windows, permissions and the register map
 def case_windows(case):
-    # At power-up the core reset is released after ten cycles, before the
-    # APB reset has passed its synchronizer. The core must not take the
-    # unknown state of the APB side for a register transfer, so every
-    # register still reads its reset value below.
-    case.power_up(core_first=True, core_cycles=10, apb_cycles=5)
+    # At power-up the core reset is released before the APB reset, but only
+    # after the APB reset has been low for the five apb_pclk cycles that the
+    # interface asks for. Every register must still read its reset value.
+    case.power_up(core_first=True, core_cycles=60, apb_cycles=5)
     case.watchdog(40000)
     case.apb_poll(REG_STATUS, 0x1, 1, tries=100)
 
