@@ -7,6 +7,7 @@ export PDK_ROOT ?= /opt/pdk
 
 include tools/tools.mk
 include tools/top.mk
+include tools/bench.mk
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help ci test model-tests signoff-function-bank signoff-function-top signoff-early-bank signoff-early-top clean
