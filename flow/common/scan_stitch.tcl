@@ -57,13 +57,6 @@ proc drive_port {port net} {
       odb::dbInst_destroy $tie
     }
     odb::dbNet_destroy $old
-    return
-  }
-
-  # Rename a tie net that still has readers. Under the port's name it would
-  # be written as a second driver of the port in the netlist.
-  if {[$old getName] eq [$port getName]} {
-    $old rename "[$port getName]_tie"
   }
 }
 
@@ -126,4 +119,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   drive_port $output_port $net
   puts "scan stitch: chain $chain has [llength $order] flops"
+}
+
+# Rename the nets that still carry a scan port's name after the port moved
+# away. Under that name the netlist would show them as a second driver of the
+# port.
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    puts "scan stitch: renamed net [$net getName], which no longer reaches its port"
+    $net rename "[$net getName]_tie"
+  }
 }
