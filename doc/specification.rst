@@ -8,8 +8,10 @@ eight banks of 8 KB, and each bank is a hardened partition (``cmb_bank``, instan
 (``cmb_top``) holds the host address windows, the request and response crossbar, the flush logic and the
 APB registers. The block is built in ASAP7 and runs at 1.0 GHz.
 
-What you see at the ports and registers is specified in *Makiling-CMB interface*, and the findings of the
-design review with their fixes are in *Makiling-CMB design review*.
+What you see at the ports and registers is specified in *Makiling-CMB interface*. The findings of the
+design review with their fixes are in *Makiling-CMB design review*, the model checking of the flush protocol
+and the bank pipeline in *Makiling-CMB model checking*, and the testbench and its runs in *Makiling-CMB
+verification*.
 
 Design
 ------
@@ -21,11 +23,11 @@ Each of the three ports (host 0, host 1, fetch) is a valid and ready request lin
 response link, one 128-bit beat per cycle. Source numbers are the same everywhere: 0 is host 0 (PCIe
 function 0), 1 is host 1 (function 1) and 2 is the fetch engine.
 
-A host request passes through the port register, the window check and translation, and the distribution
-stages of the spine. The last distribution stage of each spine half broadcasts the request to the four banks
-of that half, with one valid per bank. The bank queues it, arbitrates, and accesses its SRAM. A read result
-waits in the bank's response queue for that port until the return allocator grants it, then travels on the
-bank's return bus to the port's output buffer.
+A host request passes through the port register, the window check into the translation register, and the
+half stage of the bank's spine half, which broadcasts the request to the four banks of that half, with one
+valid per bank. A fetch request skips the window check. The bank queues the request, arbitrates, and
+accesses its SRAM. A read result waits in the bank's response queue for that port until the return allocator
+grants it, then travels on the bank's return bus to the port's output buffer.
 
 The 16-bit buffer offset selects a byte with bits 3:0, the bank with bits 6:4 and one of 512 words in the
 bank with bits 15:7. Consecutive 16-byte words therefore go to consecutive banks. This is the interleaving
@@ -49,33 +51,43 @@ macros sit behind the SRAM wrapper ``cmb_sram``. Word bit 8 selects the half.
    * - Unit
      - Function
    * - request queues
-     - three FIFOs (``req0``, ``req1``, ``req2``), ``QUEUE_DEPTH`` entries each (default 4, range 2 to 6), about
-       167 bits per entry
+     - three FIFOs (``req0``, ``req1``, ``req2``), ``QUEUE_DEPTH`` entries each (6, range 2 to 6), 157 bits per
+       entry
    * - arbiter
      - weighted round robin over the three queue heads, 4-bit weights from registers (0 acts as 1), one grant
        every cycle while any head is eligible
    * - error correction
      - SEC-DED (72,64) on each 64-bit lane, the upper lane's code also covering the owner and private bits
    * - read-modify-write
-     - a write with any byte enable low reads the word, merges its bytes and writes it back three cycles later
+     - a write with any byte enable low reads the word, merges its bytes and writes it back three slots after
+       its grant
    * - epoch counters
      - for each host function and each of two epochs, the number of accepted shared host writes not yet
        written or dropped
    * - response queues
      - one per port, 5 entries of 140 bits (data, tag, status)
    * - sweep and region clear
-     - writes every word after each core reset, and a chosen range of words on request
+     - writes every word after each core reset, and a chosen range of words on request, as a fourth
+       arbitration source of weight 1
    * - error events
-     - one event register (corrected, uncorrectable, isolated read, isolated write) with source and word
+     - one event register (corrected, uncorrectable, isolated read, isolated write) with source and word,
+       at most one event per access
 
-The pipeline is fixed. In the arbitration cycle the granted head drives the SRAM inputs through one register.
-The SRAM is read or written at the next edge, the read data is registered, and the following cycle decodes
-and corrects it and writes the response queue. A partial write takes two SRAM slots, its read and its
-write-back in the third slot after its grant, and the arbiter reserves that slot when it grants the partial
-write. A partial write counts as two grants against its source's weight. Decode, merge and re-encode share
-one cycle. That cone is the slowest in the partition (about 990 ps in RVT cells at the slow corner, a
-planned estimate), so it takes faster cells. If it still fails to close, the write-back moves one cycle
-later, and the hazard rules below already cover every pending write-back.
+A request queue entry holds the write bit, the word, 128 bits of payload, the byte enables, the function,
+the private bit and the epoch. Writes are posted and need no tag, so a read carries its tag in payload bits
+9:0 and the entry has no tag field.
+
+The pipeline is fixed. In the arbitration cycle the granted head drives the SRAM inputs through one register
+(edge g, the grant). The SRAM is read or written at g + 1, the read data is registered at g + 2, and the
+following cycle decodes and corrects it and writes the response queue at g + 3. A partial write takes two
+SRAM slots, its read and its write-back, which is loaded into the SRAM input register at g + 3 and written at
+g + 4. The arbiter grants nothing for the slot at g + 3. Decode, merge and re-encode share one cycle, and
+the re-encode adds the check bits of the new bytes (made at the grant) to those of the kept bytes, so it
+does not wait for the correction. The write-back distance is ``WRITE_BACK_DISTANCE`` (3) in
+``cmb_bank_pkg``. Set to 4, it gives the re-encode a cycle of its own, and the hazard rules below still cover
+every pending write-back. At a distance of 3 the partition met setup after global routing with 40.5 ps to
+spare (run record *Clock tree and hold repair of the partition*), an estimate because it rests on the
+abstract SRAM models.
 
 Two hazard rules apply to a word with a pending write-back, and no access ever stalls for a hazard:
 
@@ -85,49 +97,118 @@ Two hazard rules apply to a word with a pending write-back, and no access ever s
    replaces data, metadata and error state and skips the isolation check, so the conversion keeps only the
    order.
 
-A read is eligible for a grant only while its port's response queue has more free entries than reads of
-that port in flight. A read granted at edge 4 enters the response queue at edge 7 and leaves at edge 8 at
-the earliest. When a port reads one bank back to back, the queue holds one entry and three reads are in
-flight at each grant, and the rule needs more free entries than that, so the depth is five. With five entries
-a single port reading a single bank is granted every cycle.
+For a request granted at g, the pending write-backs are those of the read-modify-writes granted at g - 1 and
+g - 2, and the newest matching one wins. The one granted at g - 3 owns the slot at g, so nothing is granted
+then. The bank keeps the last two merged words for forwarding, including the one written at the previous
+edge.
 
-Arbitration between requesters of one shared memory follows the round-robin scheme of *A Survey of Cluster
-Based Multi-Processor system design with IP-Cores* (section 2.2), with weights added per source.
+Arbitration
+^^^^^^^^^^^
+
+The arbiter holds a pointer and the credit left in the pointer source's turn. Every cycle it grants the first
+eligible source from the pointer on. A grant to the pointer source spends from its credit, and a grant to
+another source starts that source's turn with its full weight (0 reads as 1, and the clear source always has
+weight 1). A read-modify-write costs two, whether it is a partial write or a full write converted by hazard
+rule 2. A grant that uses up the credit, or more, passes the turn to the next source with its full weight. The
+arbiter is work-conserving, so a source with nothing eligible never holds the bank idle. The scheme is the
+round robin of *A Survey of Cluster Based Multi-Processor system design with IP-Cores* (section 2.2), with
+weights added per source.
+
+A read is eligible only while its port's response queue has more free entries than reads of that port in
+flight. A full write needs no credit, and every head is ineligible in a reserved write-back slot.
+
+Response queues
+^^^^^^^^^^^^^^^
+
+A read granted at edge 4 enters the response queue at edge 7 and leaves at edge 8 at the earliest. When a
+port reads one bank back to back, the queue holds one entry and three reads are in flight at each grant, and
+the rule needs more free entries than that, so the depth is five. With five entries a single port reading a
+single bank is granted every cycle.
+
+Epoch counters and retirement
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A shared host write counts in its function's count for its epoch from the edge at which it enters the
+request queue. ``epoch_zero`` bit 2f + e is a register that shows whether count (f, e) was zero before the
+last edge, so it lags the count by one edge. A write leaves its count, and pulses ``epoch_retired``, at the
+edge at which the SRAM is written: g + 1 for a full write, g + 4 for a read-modify-write. A partial write that
+is dropped as isolated keeps its reserved slot but writes nothing, and it leaves its count at g + 4 like a
+written one. Private host writes pulse ``epoch_retired`` without being counted, and fetch writes and clear
+writes do neither. Each count is 4 bits, which covers a full queue and the pipeline behind it.
+
+Errors seen by the bank
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Every read and every partial write is decoded. A converted full write is not checked and reports nothing.
+Each access reports at most one event, the first that applies of isolated, uncorrectable and corrected. A
+read or write that takes a pending merged word instead of the SRAM data never reports a correction, because
+the write that merged the word already did. A partial write that reads an uncorrectable lane writes that lane
+back poisoned (two check bits flipped), even when the write replaces every byte of the lane, and only a full
+write clears it.
+
+An injection is armed by a ``cfg_inject_arm`` pulse, which also latches the two bit positions and the
+two-bit flag, so later changes of ``cfg_inject_*`` do not move an armed injection. It applies to the next full
+write granted from a request queue, converted or not, and then the bank disarms. Clear writes never take it.
+
+Region clear
+^^^^^^^^^^^^
+
+A ``cfg_clear_start`` pulse loads the range and starts the clear unless a sweep or a clear is running, in
+which case it is ignored. Nothing starts when the first word is above the last. Clear writes are granted one
+word at a time as a fourth source and act as full writes. ``cfg_busy`` falls at the edge at which the last
+clear write is granted, and that write reaches the SRAM one edge later, before any read granted afterwards.
 
 Top level
 ~~~~~~~~~
 
-Each port has a port register in the spine where its row channel meets it. For a host, the window check and
-translation are registered in the next stage. Each function has eight windows with base, limit, target and
-enable, read, write and private bits. The lowest-numbered enabled window that contains the address and
-permits the operation is used. A host read or write that no window permits is denied at the top and never
-reaches a bank. The fetch port is trusted. It gives the buffer offset directly and names the function on
-whose behalf it acts and the private bit of its writes.
+Each port has a port register (a two-entry skid buffer) in the spine where its row channel meets it. For a
+host, the window check and translation work on the port register's head and are registered in a translation
+register, which sits between the port register and the half stages. The fetch port has no translation
+register, so its requests reach the half stages one cycle earlier. Each function has eight windows with base,
+limit, target and enable, read, write and private bits. The lowest-numbered enabled window that contains the
+address and permits the operation is used. A host read or write that no window permits is denied at the top
+and never reaches a bank. A host write with no byte enable is dropped before the window check, so it is never
+denied. The fetch port is trusted. It gives the buffer offset directly and names the function on whose behalf
+it acts and the private bit of its writes.
 
-The translated request goes through valid and ready stages whose every ready is a register (two-entry skid
-buffers). The last stage of each port in each spine half broadcasts to that half's four banks. A port
-accepts requests in order, so it waits while the bank at the head of its stream is full, and a full bank
-stalls only the ports that address it.
+Each port then has one half stage (a two-entry skid buffer) in each spine half, which broadcasts to that
+half's four banks with one valid per bank. A port accepts requests in order, so it waits while the bank at
+the head of its stream is full, and a full bank stalls only the ports that address it.
 
 The return allocator near the spine centre keeps, for each port and bank, the count of responses that are in
 the bank's response queue or on their way, from the ``rsp_read`` pulse that the bank sends when it reads the
 SRAM for a read. Every cycle it matches at most one bank to each port and one port to each bank, round
-robin, and only for a port whose output buffer (5 entries) has more free entries than grants to that port in
-flight. Because a port takes at most one bank per cycle, the return buses of each half's four banks are
-combined for each port by AND and OR with that port's grant before they run along the spine. Responses that
-the top makes itself (denied reads, reserved operations, flush completions, the fetch port's flushes) enter
-the output buffer on a local path that never collides with a granted bank response.
+robin, and only for a port whose output buffer has more free entries than grants to that port in flight.
+The grant is registered and reaches the bank as ``rsp_grant``. Because a port takes at most one bank per
+cycle, the return buses of each half's four banks are combined for each port by AND and OR with that port's
+registered grant, in a module of its own (``cmb_half_combine``) that is placed beside its half, so one
+combined bus per port crosses the spine centre.
+
+Responses that the top makes itself (denied reads and reserved operations) wait in a queue of four tags per
+port, and a flush completion waits in the flush control. Both are candidates of the allocator beside the
+eight banks, so at most one response enters each output buffer per cycle. The output buffer holds five
+responses, a head register that drives the port and four entries behind it.
 
 Flush and epochs
 ~~~~~~~~~~~~~~~~
 
 Each host has an open epoch bit, and every shared write that the host issues carries it. A flush closes the
-open epoch, so later shared writes carry the other one. The flush travels as a marker down the host's stream
-behind every write accepted before it and enters the distribution stages of both halves. When the marker has
-left both, every earlier write sits in a bank queue and has been counted. The top then waits the fixed
-latency of the ``epoch_zero`` report, waits until all eight banks report the closed epoch's count at zero for
-that host, and sends the flush response. A second flush from the same host waits in the port register until
-the first completes.
+open epoch when it leaves the port register, so later shared writes carry the other one. A flush held behind
+an unfinished flush has closed nothing yet, so no write ever carries an epoch that a flush is still
+draining. The flush travels as a marker down the host's stream behind every write accepted before it and
+enters the half stages of both halves. When the marker has left both, every earlier write sits in a bank
+queue and has been counted. The top then waits for the ``epoch_zero`` reports to catch up, waits until all
+eight banks report the closed epoch's count at zero for that host, and sends the flush response (status okay,
+data zero). A second flush from the same host waits in the port register until the first completes.
+
+The report path is two registers, the bank's ``epoch_zero`` and the top's sample of it. The last write ahead
+of a marker enters its bank queue at least one edge before the marker leaves its half stage. The flush
+control records the marker's departure at the next edge and then waits one more edge before it reads the
+reports, so every report that it reads already counts that write. This is the condition that *Makiling-CMB
+model checking* (Decisions taken to write the models) proves: the wait after the markers have left must be at
+least as long as the report path. The model also lets the marker enter the two halves in different cycles,
+with the port register holding it until both have taken it. The RTL moves the marker into both half stages at
+the same edge, which is one of the orders that the model covers.
 
 The counters are kept per function, so the other host's traffic never holds a flush back beyond the share of
 bank slots that the weighted arbiter gives it. Private host writes and fetch writes are not counted, so a
@@ -183,7 +264,9 @@ Read latency
 ------------
 
 The requirement is at most 12 cycles from the edge at which a port accepts a read to the first edge with
-``rsp_valid`` high, without contention. The plan takes 9 and leaves 3 for stages that timing may add.
+``rsp_valid`` high, without contention. A host read takes 9, which leaves 3 for stages that timing may add.
+A fetch read has no translation register and takes 8. The workload run of the testbench measures every port
+and bank and prints ``FIGURE read_latency_cycles 9``, the worst port.
 
 .. list-table::
    :header-rows: 1
@@ -194,9 +277,9 @@ The requirement is at most 12 cycles from the edge at which a port accepts a rea
    * - 0
      - request accepted into the port register
    * - 1
-     - window check and translation registered
+     - window check and translation registered (host only)
    * - 2
-     - distribution stage of the bank's half of the spine
+     - half stage of the bank's half of the spine
    * - 3
      - request written into the bank queue
    * - 4
@@ -204,13 +287,17 @@ The requirement is at most 12 cycles from the edge at which a port accepts a rea
    * - 5
      - SRAM read, ``rsp_read`` pulse
    * - 6
-     - read data register, allocator grant
+     - read data register, the allocator counts the response
    * - 7
-     - decode and correction, response queue written, ``rsp_grant`` reaches the bank
+     - decode and correction, response queue written, allocator grant registered as ``rsp_grant``
    * - 8
-     - bank return register
+     - bank return register, grant registered beside the half's combine
    * - 9
-     - port output register, ``rsp_valid`` high
+     - output buffer head register, ``rsp_valid`` high
+
+For a fetch read every event from the half stage on comes one edge earlier. A denied read or a reserved
+operation is answered after 5 cycles: it leaves the port register into the local queue at edge 1, the
+allocator counts it at 2 and grants it at 3, the local return register loads at 4 and the output buffer at 5.
 
 Floorplan
 ---------
@@ -218,7 +305,7 @@ Floorplan
 Die and placement
 ~~~~~~~~~~~~~~~~~
 
-The die is a rectangle of about 250 x 500 um, narrow from west to east, in the slot between the PCIe
+The die is a rectangle of about 248 x 497 um, narrow from west to east, in the slot between the PCIe
 controllers on the west and the flash fabric on the east. The eight partitions stand in two columns of four,
 with a vertical spine between the columns that holds all of the top's logic, and 10 um plain channels
 between the rows. Counting rows 1 to 4 from the north, bank 2r + c sits in row r + 1, with c = 0 in the west
@@ -235,15 +322,15 @@ its east edge. The west column is placed R0 and the east column MY, so one maste
    * - Item
      - Size
    * - partition outline
-     - about 105 x 115 um (derived below)
+     - 103.95 x 114.21 um (derived below)
    * - spine
      - about 40 um wide, full height
    * - row channels
      - 10 um, three between the four rows
    * - die width
-     - 2 x 105 + 40 = 250 um
+     - 2 x 103.95 + 40 = 247.9 um
    * - die height
-     - 4 x 115 + 3 x 10 + 2 x 5 (north and south margins) = 500 um
+     - 4 x 114.21 + 3 x 10 + 2 x 5 (north and south margins) = 496.8 um, 497.07 um on the row grid
 
 Partition core
 ~~~~~~~~~~~~~~
@@ -269,21 +356,56 @@ rows that narrow beside a macro get no well taps.
      - 84 + 2 x 1 = 86 um
    * - area blocked by the macro row
      - 67.2 x 86 = 5,776 um2
-   * - standard-cell area (queues included)
-     - about 3,600 um2 (21,000 cells and 1,000 to 1,800 hold buffers on the 360 SRAM input pins), a planned
-       estimate
+   * - standard-cell area after synthesis, with scan flops
+     - 3,120 um2 (13,655 cells, 6,164 flops)
    * - placeable area at 56%
-     - 3,600 / 0.56 = 6,430 um2
+     - 3,120 / 0.56 = 5,571 um2
    * - core area
-     - 5,776 + 6,430 = 12,206 um2
+     - 5,776 + 5,571 = 11,347 um2
 
 Utilization is standard-cell area over the placeable area, the core less the macro row with its halos and
-channels. The core's height H and width W follow from the die's aspect. The die is 2W + 40 wide and about
-4H + 40 tall, so an aspect of 1:2 gives H = W + 10. With W(W + 10) = 12,206 um2 the core is 105.6 x 115.6
-um, which the floorplan rounds to about 105 x 115 um. The macro row's 86 um then leaves 29 um of rows north
-and south of it, and the 38 um east of it holds the queues between the macros and the spine edge. The flow's
-own figure (cells and macros over the core) comes to (3,600 + 3,511) / 12,075 = 59%. The floorplan
-generator recomputes the core from the synthesized area, so these sizes move with the netlist.
+channels. The standard-cell area is that of the synthesized partition at ``QUEUE_DEPTH`` 6 with every flop
+counted as its scan twin (run record *Partition placement at a queue depth of six*). The core's height H and
+width W follow from the die's aspect. The die is 2W + 40 wide and about 4H + 40 tall, so an aspect of 1:2
+gives H = W + 10. With W(W + 10) = 11,347 um2 the core is 101.6 x 111.6 um. The floorplan generator, which
+snaps the macros and the core to the kit's grids, made a core of 101.79 x 112.05 um with a placeable area of
+5,593 um2 (55.8%) and a partition outline of 103.95 x 114.21 um. The macro row's 86 um then leaves about 13
+um of rows north and south of it, and the 34 um east of it holds the queues between the macros and the spine
+edge. The flow's own figure (cells and macros over the core) was 60.1% after placement. The generator
+recomputes the core from the synthesized area, so these sizes move with the netlist.
+
+The hold buffers on the SRAM inputs and the ports come on top of this area. After the clock tree and global
+routing the standard-cell area was 3,542 um2 with about 2,000 hold buffers, 63% of the placeable area (run
+record *Clock tree and hold repair of the partition*).
+
+Queue depth
+~~~~~~~~~~~
+
+The customer's estimate was 21,000 cells per partition, and the architecture allows 2 to 6 entries per source
+queue. Trial synthesis at each depth (``make bank-synth bank_PARAMETERS=QUEUE_DEPTH=N``) counted the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``QUEUE_DEPTH``
+     - Cells
+     - Flops
+   * - 2
+     - 10,720
+     - 4,280
+   * - 4
+     - 12,190
+     - 5,216
+   * - 6
+     - 13,683
+     - 6,164
+
+Every depth stays below the estimate, so the default of ``QUEUE_DEPTH`` in ``cmb_bank`` is 6, the depth
+nearest to it, and the top uses the default. The rates do not depend on the depth in this range, because
+the queue runs at one transfer per cycle from two entries up. The current netlist at depth 6 counts 13,655
+cells.
 
 Spine
 ~~~~~
@@ -312,9 +434,11 @@ buses cross toward the far half and three combined return buses cross back.
 The vertical layers give 27.8 (M3), 20.8 (M5) and 15.6 (M7) tracks per um, 64 in all. About three quarters
 of the M5 and M7 tracks are usable, and about half of M3 because the spine's own cells use it, which leaves
 about 38 tracks per um. The cut alone needs 1,100 / 38 = 29 um. The branches to each partition's pins, the
-clock and the supply straps need the rest, so the spine is 40 um wide. Its area (about 19,600 um2) also holds
-the top's standard cells, about 6,000 flops and 18,000 to 20,000 cells (a planned estimate that the first
-synthesis of ``cmb_top`` replaces).
+clock and the supply straps need the rest, so the spine is 40 um wide. Its area (about 19,900 um2) also holds
+the top's standard cells. The plan counted 18,000 to 20,000 cells against the customer's estimate of 14,000.
+Synthesis of ``cmb_top`` (``make top-synth``) counted about 25,100 cells and 7,950 flops in the top's own
+logic, with 3,970 um2 of cell area, 20% of the spine. The flops are mainly the window tables, the port, half
+stage and output buffer registers, and the skid buffers that each hold two full requests.
 
 Channels and port pins
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -350,14 +474,17 @@ channel, so every east and west wire crosses a column in a row channel. A 10 um 
 
 Each port's pins lie on the die edge within its channel, on M2, M4 and M6. The port register and window logic
 sit where the channel meets the spine, so only translated requests and responses run along the spine. The
-scan ports of banks 0 to 3 and of top chains 96 to 103 leave the north end of the spine, and those of banks 4
-to 7 and top chains 104 to 111 the south end (112 pins at each end, on M3, M5 and M7).
+scan ports of banks 0 to 3 (bits 0 to 55) and of top chains 112 to 121 leave the north end of the spine, and
+those of banks 4 to 7 (bits 56 to 111) and top chains 122 to 131 the south end (132 pins at each end, on M3,
+M5 and M7).
 
 Partition pins
 ~~~~~~~~~~~~~~
 
-All 750 signal pins of ``cmb_bank`` lie on its east edge, ordered by the data flow from north to south:
-``req0``, ``req1``, ``req2``, ``rsp``, ``cfg``, ``epoch``, ``err``, ``scan``.
+All 754 signal pins of ``cmb_bank`` lie on its east edge, ordered by the data flow from north to south:
+``req0``, ``req1``, ``clk``, ``req2``, ``rsp``, ``cfg`` (with ``rst_n``), ``epoch``, ``err``, ``scan``. The
+clock pin sits between the host groups and the fetch group, near the middle of the edge, to keep the
+partition's own tree short.
 
 .. list-table::
    :header-rows: 1
@@ -378,12 +505,12 @@ All 750 signal pins of ``cmb_bank`` lie on its east edge, ordered by the data fl
    * - ``err_*``
      - 14
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 25
+     - 29
    * - total
-     - 750
+     - 754
 
-The 115 um edge has 2,395 M4 and 1,796 M6 tracks. The pins alternate between the two layers at an average
-pitch of 0.29 um on each, so one pin in six M4 tracks and one in four or five M6 tracks.
+The 114 um edge has about 2,380 M4 and 1,780 M6 tracks. The pins alternate between the two layers at an
+average pitch of 0.30 um on each, so one pin in six M4 tracks and one in four or five M6 tracks.
 
 Power grid and supply entry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -570,11 +697,11 @@ delay, because every budget is taken from one clock edge on both sides.
 Test plan
 ---------
 
-Each chain holds at most 500 flops of one clock domain. A partition has about 5,400 flops at a queue depth of
-4 (request queues 2,000, response queues 2,100, pipeline 1,100, control 200, a planned estimate), so 12 chains
-of at most 450 flops carry it. Each step of queue depth adds about 500 flops. Depth 5 still fits 12 chains
-(5,900 flops), but depth 6 (6,400) would need 13. The top has about 6,250 flops in the ``clk`` domain on 15 chains and its APB
-slave on one chain of its own.
+Each chain holds at most 500 flops of one clock domain. A partition at ``QUEUE_DEPTH`` 6 has 6,164 flops,
+so it has 14 chains (``BANK_SCAN_CHAINS`` in ``cmb_pkg``) of 440 or 441 flops (run record *Partition
+placement at a queue depth of six*). A depth of 4 would have fitted 12. The top has 20 chains of its own
+(``TOP_SCAN_CHAINS``): 19 for its 7,852 ``clk`` flops, of at most 414 each, and one for the 88 flops of the
+APB slave on ``apb_pclk`` (the top's scan stitching in ``make top-place``).
 
 .. list-table::
    :header-rows: 1
@@ -583,18 +710,18 @@ slave on one chain of its own.
    * - Scan bits
      - Domain
      - Chains
-   * - 12b to 12b + 11
+   * - 14b to 14b + 13
      - ``clk``
-     - the 12 chains of bank b (b = 0 to 7)
-   * - 96 to 110
+     - the 14 chains of bank b (b = 0 to 7)
+   * - 112 to 130
      - ``clk``
      - the top's own logic
-   * - 111
+   * - 131
      - ``apb_pclk``
      - the APB slave
    * - total
      -
-     - 112 ``scan_in`` and 112 ``scan_out`` ports
+     - 132 ``scan_in`` and 132 ``scan_out`` ports
 
 In ``shift`` both clocks run at 100 MHz, every port takes 4 ns of the 10 ns period outside the block, and
 ``scan_en`` is held at 1. Every clock gate passes the clock while ``scan_en`` is high. The flops are
