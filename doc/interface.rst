@@ -112,7 +112,7 @@ Ports
    * - ``apb_paddr``
      - in
      - 12
-     - byte address, bits 1:0 ignored
+     - byte address of a register, bits 1:0 zero
    * - ``apb_pwdata``
      - in
      - 32
@@ -131,11 +131,11 @@ Ports
      - scan shift enable, 0 in functional operation
    * - ``scan_in``
      - in
-     - 112
-     - chain inputs, bits 12b + 11 to 12b for bank b, 111 to 96 for the top (111 on ``apb_pclk``)
+     - 132
+     - chain inputs, bits 14b + 13 to 14b for bank b, 131 to 112 for the top (131 on ``apb_pclk``)
    * - ``scan_out``
      - out
-     - 112
+     - 132
      - chain outputs, the same split
 
 Transfers
@@ -151,8 +151,9 @@ Writes are posted and get no response. Every read, flush and reserved operation 
 with the request's tag. Responses on one port can return in any order, so keep tags unique among your
 outstanding requests if you need to match them. The block does not check tags.
 
-A read with no contention takes 9 cycles from the accepting edge to the first edge with ``rsp_valid`` high
-(12 at most). A port streams one request per cycle as long as the bank at the head of its stream has room.
+A read with no contention takes 9 cycles on a host port and 8 on the fetch port, from the accepting edge to
+the first edge with ``rsp_valid`` high (12 at most). A denied read or a reserved operation is answered after
+5 cycles. A port streams one request per cycle as long as the bank at the head of its stream has room.
 Three ports that stream consecutive words starting on different banks never meet on a bank and all run at
 one request per cycle. When ports meet on a bank, the bank shares its cycles by the weights in WEIGHTS, and a
 partial write counts twice. A port whose ``rsp_ready`` stays low stops only its own responses, and later its
@@ -187,7 +188,8 @@ bits 15:4. A write through a window with the private bit set marks the word priv
 
 A host read or write with no hit is denied at the top and never reaches a bank. A denied read gets one
 response with status denied and zero data. A denied write is dropped. Both are counted in COUNT_DENIED and
-logged. A flush needs no window.
+logged. A host write with no byte enable is dropped before the window check, so it is never denied, counted
+or logged. A flush needs no window.
 
 The fetch port uses no windows. The offset is ``fetch_req_addr[15:4]``, the requester function is
 ``fetch_req_func`` and a write's private bit is ``fetch_req_private``.
@@ -202,7 +204,7 @@ Requests that never reach a bank
    * - Request
      - Outcome
    * - host write with ``req_be`` all zero
-     - dropped at the top, no error
+     - dropped at the top before the window check, no error
    * - fetch write with ``req_be`` all zero
      - dropped at the top, no error
    * - reserved operation (op 3), any port
@@ -256,8 +258,8 @@ The upper lane's code also covers the owner and private bits.
    * - partial write, word private to the other function
      - dropped, counted in COUNT_ISOLATED, logged as isolated write
    * - partial write, a lane uncorrectable
-     - merges its bytes and writes the word back so that the bad lane still decodes as uncorrectable, counted
-       in COUNT_UNCORRECTABLE and logged
+     - merges its bytes and writes the word back so that the bad lane still decodes as uncorrectable, even
+       when the write replaces every byte of that lane, counted in COUNT_UNCORRECTABLE and logged
    * - read, word private to the other function
      - zero data, status isolated, counted in COUNT_ISOLATED, logged as isolated read
    * - read, a lane uncorrectable
@@ -269,7 +271,9 @@ The isolation check uses the metadata as decoded. When the upper lane decodes (w
 and shows the word private to the other function, isolated wins over uncorrectable. When the upper lane is
 uncorrectable the metadata is unknown, so the access is treated as uncorrectable and a partial write is not
 dropped. Each access reports at most one error, the first that applies of isolated, uncorrectable and
-corrected.
+corrected. An access that takes its word from a pending write-back (see `Requests that meet`_) reports no
+correction, because the write that merged the word already reported it. A full write converted by the
+hazard rule reports nothing.
 
 After every core reset all words hold zero data, valid check bits, owner 0 and shared.
 
@@ -290,8 +294,8 @@ resets with the core domain (``rst_n``) to zero, except CONTROL, which resets to
    * - 0x000
      - STATUS
      - RO
-     - [0] sweep done in every bank, [1] region clear busy in any bank, [2] host 0 open epoch, [3] host 1
-       open epoch, [4] host 0 flush pending, [5] host 1 flush pending
+     - [0] sweep done in every bank, [1] sweep or region clear busy in any bank, [2] host 0 open epoch, [3]
+       host 1 open epoch, [4] host 0 flush pending, [5] host 1 flush pending
    * - 0x004
      - CONTROL
      - RW
@@ -327,7 +331,7 @@ resets with the core domain (``rst_n``) to zero, except CONTROL, which resets to
    * - 0x030
      - FIRST_ERROR_ADDRESS
      - RO
-     - [31:0] host byte address of a denial, or the buffer offset of a bank error
+     - [31:0] the full host byte address of a denial, or the buffer offset of a bank error
    * - 0x034
      - FIRST_ERROR_INFO
      - RW
@@ -371,12 +375,14 @@ resets with the core domain (``rst_n``) to zero, except CONTROL, which resets to
 
 FIRST_ERROR_INFO kinds are 0 corrected, 1 uncorrectable, 2 isolated read, 3 isolated write, 4 denied read
 and 5 denied write, and its source is the port number (0 host 0, 1 host 1, 2 fetch). The capture holds the
-first error after valid was cleared. When several errors arrive in one cycle, any one of them is captured,
-and every counter still counts each of them. A bank error's buffer offset carries the word in bits 15:7, the
-bank in bits 6:4 and zero in bits 3:0.
+first error after valid was cleared. When several errors arrive in one cycle, the lowest-numbered bank's is
+captured, then host 0's denial, then host 1's, and every counter still counts each of them. A write that
+clears valid or a counter in the same cycle as an error wins, so that error is neither captured nor counted
+in the cleared counter. A bank error's buffer offset carries the word in bits 15:7, the bank in bits 6:4 and
+zero in bits 3:0. A denial's address is the host address as sent, bits 3:0 included.
 
 A write to a read-only register has no effect and ends without an error. An access to an offset not in the
-table ends with ``apb_pslverr`` high, no effect and zero read data.
+table, or with ``apb_paddr[1:0]`` not zero, ends with ``apb_pslverr`` high, no effect and zero read data.
 
 APB transfers
 ~~~~~~~~~~~~~
@@ -411,8 +417,9 @@ follows:
 
 While a host's enable bit in CONTROL is 0, that host's ``req_ready`` is low and no request is accepted.
 Requests already accepted go on. While a host's discard bit is 1, every response to that host is dropped
-instead of being presented, including those already waiting in the output buffer or presented on the port,
-and ``rsp_valid`` stays low. Each dropped response retires its request.
+instead of being presented, including those already waiting in the five-entry output buffer or presented on
+the port, and ``rsp_valid`` stays low. Each dropped response retires its request, whether it answers a read,
+a flush, a denied read or a reserved operation.
 
 Flush
 -----
@@ -498,8 +505,9 @@ Writing 1 to CLEAR_START rewrites every word whose offset lies from CLEAR_FIRST 
 bank, with zero data, valid check bits, owner 0 and shared. Nothing is cleared when CLEAR_FIRST is above
 CLEAR_LAST. STATUS[1] is high until every bank has finished. Traffic continues during the clear. Each clear
 write acts as a full write and takes one bank slot as a fourth source of weight 1. Clear writes are not
-counted in an epoch, report no error and do not take an armed injection. Do not write CLEAR_START while
-STATUS[1] is high.
+counted in an epoch, report no error and do not take an armed injection. A bank that is still sweeping or
+clearing ignores CLEAR_START, so wait until STATUS[1] reads 0 before you start another clear. STATUS[1] falls
+once the last clear write has been granted, and that write is in the SRAM before a read of STATUS returns.
 
 .. list-table::
    :header-rows: 1
@@ -555,8 +563,9 @@ Partial writes, clear writes and the reset sweep do not.
      - check bits of the upper lane
 
 Positions above 143 are reserved, and the two positions must differ when bit 16 is set. One flipped bit, or
-one in each lane, is corrected on every later read of the word. Two in one lane make it uncorrectable. Arming
-a bank that is already armed replaces its bit positions.
+one in each lane, is corrected on every later read of the word. Two in one lane make it uncorrectable. The
+bank takes the bit positions when it is armed, so a later INJECT write that arms another bank leaves them
+alone, and arming a bank that is already armed replaces them.
 
 Resets
 ------
@@ -584,14 +593,20 @@ reset.
    * - ``apb_presetn`` alone
      - the APB slave resets. A transfer in progress is abandoned, and a write in it may or may not take
        effect. Core registers, counters and traffic are untouched, and a transfer started after the release
-       completes normally.
+       completes normally, with wait states until the slave answers again (see below).
 
 An APB transfer whose crossing is under way when ``rst_n`` is asserted ends with or without
 ``apb_pslverr``, and its effect is lost in the reset either way.
 
+After ``rst_n`` is released, APB transfers end with ``apb_pslverr`` until the release has crossed into the
+APB domain, which takes up to three ``apb_pclk`` cycles. After ``apb_presetn`` is released, the slave waits
+for its own reset synchronizer (three ``apb_pclk`` cycles) and then two more cycles, in which the core's reset
+state passes its synchronizer, before it answers a transfer. A transfer started in that time gets wait
+states and then completes normally.
+
+Power-up
+~~~~~~~~
+
 At power-up the APB side holds an unknown transfer until its own reset has acted. Hold ``apb_presetn`` low
 for at least five ``apb_pclk`` cycles before you release ``rst_n``, so that the core never takes that state
 for a register write. The two resets may then be released in either order.
-
-After ``rst_n`` is released, APB transfers end with ``apb_pslverr`` until the release has crossed into the
-APB domain, which takes up to three ``apb_pclk`` cycles.
