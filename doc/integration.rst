@@ -1,7 +1,7 @@
 Makiling-CMB integration notes
 ==============================
 
-Makiling-CMB is delivered as one hardened block, ``cmb_top``, about 250 x 500 um, that contains eight
+Makiling-CMB is delivered as one hardened block, ``cmb_top``, about 248 x 497 um, that contains eight
 copies of the hardened partition ``cmb_bank``. It sits in the slot between the two PCIe controllers on the
 west and the flash fabric on the east. This note lists what you need to place it in the chip. The ports and
 registers are specified in *Makiling-CMB interface*, and the floorplan and budgets are derived in
@@ -69,16 +69,19 @@ Clocks and resets
      - 0 in functional mode, 1 during shift
 
 Both resets are synchronized inside the block, each in its own domain, so they need no timing relation to
-either clock. If the chip derives ``apb_pclk`` from ``clk``, deliver the divided clock itself at the
-``apb_pclk`` pin. The block treats the two clocks as asynchronous in every case. After ``rst_n`` is
-released the request ports stay not ready for about 520 ``clk`` cycles while the banks initialize their
-SRAM.
+either clock. At power-up only, hold ``apb_presetn`` low for at least five ``apb_pclk`` cycles before you
+release ``rst_n`` (*Makiling-CMB interface*, Power-up). If the chip derives ``apb_pclk`` from ``clk``, deliver
+the divided clock itself at the ``apb_pclk`` pin. The block treats the two clocks as asynchronous in every
+case. After ``rst_n`` is released the request ports stay not ready for about 520 ``clk`` cycles while the
+banks initialize their SRAM.
 
 Ports and budgets
 -----------------
 
 Every input goes to a register and every output comes from a register. The constraints drive each input
-with ``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. Positions are in um from the south-west corner.
+with ``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. Positions are in um from the south-west corner,
+for the partition outline of 103.95 x 114.21 um and the 40 um spine of the specification. Each group lies
+in a 10 um row channel or at an end of the spine.
 
 .. list-table::
    :header-rows: 1
@@ -90,31 +93,31 @@ with ``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. Positions are in um 
      - Time outside the block
    * - ``host0_*``
      - west
-     - y 370 to 380
+     - y 367.7 to 377.7
      - 400 ps of 1,000 ps
    * - ``clk``, ``rst_n``, ``scan_en``
      - west
-     - y 245 to 255
+     - y 243.5 to 253.5
      -
    * - ``host1_*``
      - west
-     - y 120 to 130
+     - y 119.3 to 129.3
      - 400 ps of 1,000 ps
    * - ``fetch_*``
      - east
-     - y 245 to 255
+     - y 243.5 to 253.5
      - 500 ps of 1,000 ps
    * - ``apb_*``
      - east
-     - y 245 to 255
+     - y 243.5 to 253.5
      - 4.5 ns of 10 ns
-   * - scan of banks 0 to 3 and top chains 96 to 103
+   * - scan bits 0 to 55 (banks 0 to 3) and 112 to 121 (top)
      - north
-     - x 105 to 145
+     - x 104 to 144
      - 4 ns of 10 ns in shift
-   * - scan of banks 4 to 7 and top chains 104 to 111
+   * - scan bits 56 to 111 (banks 4 to 7) and 122 to 131 (top)
      - south
-     - x 105 to 145
+     - x 104 to 144
      - 4 ns of 10 ns in shift
 
 In shift every port takes 4 ns of the 10 ns period outside the block. The minimum delay is 0 on every port.
@@ -122,10 +125,11 @@ In shift every port takes 4 ns of the 10 ns period outside the block. The minimu
 Scan
 ----
 
-The block has 112 scan chains, each with its own ``scan_in`` and ``scan_out`` bit, and each holds at most 500
-flops of one clock domain. Bits 12b to 12b + 11 are the chains of bank b, bits 96 to 110 the top's ``clk``
-domain and bit 111 its ``apb_pclk`` domain. In shift both clocks run at 100 MHz and ``scan_en`` is held at 1,
-which also opens every clock gate. The chain lengths are in the scan insertion report of each level.
+The block has 132 scan chains, each with its own ``scan_in`` and ``scan_out`` bit, and each holds at most 500
+flops of one clock domain. Bits 14b to 14b + 13 are the chains of bank b (440 or 441 flops each), bits 112 to
+130 the top's ``clk`` domain (at most 414 flops each) and bit 131 its ``apb_pclk`` domain (88 flops). In
+shift both clocks run at 100 MHz and ``scan_en`` is held at 1, which also opens every clock gate. The chain
+lengths are printed by the scan stitching of each level.
 
 Supply
 ------
@@ -140,8 +144,8 @@ Estimates
 ---------
 
 The SRAM macros are the kit's abstract ``fakeram_256x128`` and ``fakeram7_256x32``. Their Liberty views are
-characterized at the typical corner only (0.7 V, 25 C), and the partition's constraints derate their delays
-by 10% early and late. Every figure that rests on them is an estimate: timing of paths into and out of the macros,
-the macros' power and the IR drop that follows from it, and the macro area and pin positions. The run
+characterized at the typical corner only (0.7 V, 25 C), and the partition's constraints derate their delays by
+10% early and late. Every figure that rests on them is an estimate: timing of paths into and out of the
+macros, the macros' power and the IR drop that follows from it, and the macro area and pin positions. The run
 records mark each such figure, and a real memory compiler's views must replace the abstract ones before tape
 out.
