@@ -6,8 +6,11 @@ and recomputing its budgets. Every finding below was shown with a failing case, 
 A later change of the architecture was reviewed in the same way, and its five cases follow the first
 eleven.
 
-The last column names the test or run that covers each case. Bench runs are named by what they exercise. A
-case counts as covered once that test passes on the design, and the run records say which have.
+The last column names the test or run that covers each case and says whether it covers it now. Bench runs
+carry the names of the testbench runs in *Makiling-CMB verification*. A case counts as covered once that test
+or run passes on the current design. The bench runs pass on the current RTL and ``make model`` passes
+(*Makiling-CMB model checking*, Results), so every row that rests on them alone is covered. Rows DR-07 and
+DR-09 are not covered yet, and DR-11 and DR-16 only in part.
 
 First review
 ------------
@@ -28,8 +31,8 @@ First review
      - high
      - A write granted while a write-back to its word is pending is executed as a read-modify-write onto the
        newest merged word, and a read takes the newest merged word. No access stalls for a hazard.
-     - ``make model`` (bank pipeline model), hazards run (P then F one, two and three cycles apart, from one
-       port and from two, then a flush and a read)
+     - hazards run (P then F one, two and three cycles apart, from one port and from two, then a flush and a
+       read), ``make model`` (bank pipeline model). Covered.
    * - DR-02
      - A port streams reads to one bank with ``rsp_ready`` low. The bank stops granting when its response
        queue is full, but reads already granted still arrive and are lost, and the allocator later grants
@@ -38,8 +41,8 @@ First review
      - A bank grants a port's read only while that port's response queue has more free entries than reads in
        flight. The allocator grants a port only while its output buffer has more free entries than grants
        in flight.
-     - response stall run (one port reads one bank while ``rsp_ready`` toggles, every tag answered exactly
-       once), workload run
+     - stalls run (every port and bank, ``rsp_ready`` low and then toggling, every tag answered exactly once),
+       workload run. Covered.
    * - DR-03
      - Host 1 writes a secret to a word through a private window. Host 0, or the fetch port naming function
        0, writes one byte of it through a shared window. The read-modify-write makes the word host 0's and
@@ -49,7 +52,7 @@ First review
        counted and logged if the word is private to the other function. A write with no byte enable is
        dropped at the top. Full writes are not checked, and the windows keep them out.
      - isolation run (partial writes by host 0 and by the fetch port into host 1's private word, then reads
-       by both functions)
+       by both functions). Covered.
    * - DR-04
      - After power-up every word holds random bits, and most lanes fail to decode. A host's first partial
        write finds the word uncorrectable and writes it back poisoned, so the host's later read returns
@@ -58,8 +61,8 @@ First review
      - Every core reset sweeps all 512 words of every bank with zero data, valid check bits, owner 0 and
        shared, with every request port not ready and a status bit showing it. The SRAM wrapper has its own
        simulation models with plain writes.
-     - reset run (a partial write as the first access after each core reset), four-state simulation (no
-       unknown control output after reset)
+     - resets run (a partial write as the first access after each core reset), ``make check-fourstate`` (no
+       unknown control output after reset, both levels). Covered.
    * - DR-05
      - Host 0 holds ``rsp_ready`` low in a failover, so its reads and a later write W wait in a bank.
        Firmware remaps the region to host 1 as private, and host 1 writes it. Host 0 recovers, and W
@@ -68,15 +71,15 @@ First review
      - Each host has a port enable, a response discard control and a count of accepted requests not yet
        retired. Firmware stops the port, sets discard, and waits for the count to reach zero before the
        remap.
-     - failover run (host 1's data survives the remap)
+     - failover run (host 1's data survives the remap). Covered.
    * - DR-06
      - ``rst_n`` falls just before an edge at which ``req_ready`` is still high. The host completes a
        transfer, and the port register resets at the same edge, so the request is lost without a response.
      - medium
      - Each reset is synchronized on assertion and release, ready falls one stage before the logic resets,
        and the interface states that a request accepted before ready falls may get no response.
-     - reset run (each reset alone in mid-traffic, no handshake once the reset is sampled, an access in the
-       first cycle after ready rises)
+     - resets run (each reset alone in mid-traffic, no handshake once the reset is sampled, an access in the
+       first cycle after ready rises). Covered.
    * - DR-07
      - About 1,190 wires cross the spine beside its centre (510 request, 560 return, control). A 20 um spine
        has about 960 usable vertical tracks before its own cells, and M7 over a partition cannot reach the
@@ -84,35 +87,41 @@ First review
      - high
      - The return buses are combined for each port by AND and OR within each half, and the spine is sized
        from that cut and its cells, about 40 um.
-     - first global route of ``cmb_top`` (congestion map and overflow count)
+     - first global route of ``cmb_top`` (``make top-grt``, congestion map, overflow count and the spine cut).
+       Not yet covered, because no global route of the top has a run record.
    * - DR-08
      - A 97 x 97 um core with 3,300 um2 of cells reads 56% only against the core less the bare macros.
        Counting halos and pin-access channels the placeable area is full to 95%.
      - high
      - Utilization is measured against the placeable area (the core less the macros with halos and
        channels), and the core is derived from it, about 105 x 115 um.
-     - first floorplan and placement of ``cmb_bank``, floorplan check in CI (utilization and keep-outs)
+     - floorplan and placement of ``cmb_bank`` at 55.9% of the placeable area (run record *Partition
+       placement at a queue depth of six*), ``make bank-check`` (utilization and keep-outs). Covered.
    * - DR-09
      - Both host buses (about 664 wires) need the middle west channel, which has about 640 tracks. Spread
        over three channels, they run along the spine and add about 350 wires to the cut of DR-07.
      - high
      - Each port has its own channel, with its port register and window logic in the spine where the channel
        meets it.
-     - first global route of ``cmb_top``, floorplan check in CI (pin sides)
+     - first global route of ``cmb_top`` (``make top-grt``, overflow in the row channels). Not yet covered,
+       for the same reason as DR-07.
    * - DR-10
      - Port registers, translation, distribution stages, window tables and output buffers come to about
        6,250 flops, more than the area that the top's 14,000 cells were given.
      - medium
      - The top is sized from its own structure count (18,000 to 20,000 cells), and the number of stages is
        set by timing within the latency budget.
-     - first synthesis of ``cmb_top`` (cell count)
+     - synthesis of ``cmb_top`` (``make top-synth``): about 25,100 cells and 7,950 flops, above the plan's
+       count, in 3,970 um2 of cell area, 20% of the 40 um spine. Covered.
    * - DR-11
      - The partition holds about 5,000 flops, and its 360 SRAM input pins need several hold buffers each at
        the fast corner. Nine chains of 500 flops cannot hold 5,000 flops.
      - medium
-     - The partition area counts about 5,000 flops (5,400 with the five-entry response queues of DR-13) and
-       1,000 to 1,800 hold buffers, and the chain count follows the flop count (12 per partition).
-     - first synthesis of ``cmb_bank`` (cell count), scan insertion report, shift simulation of every chain
+     - The partition area counts its synthesized flops and the hold buffers on top of them, and the chain
+       count follows the flop count (14 per partition at a queue depth of 6).
+     - synthesis of ``cmb_bank`` (6,164 flops at a queue depth of 6), scan insertion and ``make bank-check``
+       (14 chains of 440 or 441 flops). Covered, except the shift simulation of every chain (``make
+       check-scan``), which has not passed on the current netlists.
 
 Second review
 -------------
@@ -133,14 +142,14 @@ Second review
      - high
      - A converted full write skips the isolation check and replaces data, metadata and error state. It
        keeps only the order of the write-backs.
-     - ``make model``, hazards run (a full write after a partial write to a word private to the other function
-       and to a poisoned word, then reads by both functions)
+     - hazards run (a full write after a partial write to a word private to the other function and to a
+       poisoned word, then reads by both functions), ecc run, ``make model``. Covered.
    * - DR-13
      - With four entries, the credit rules of the response queue and of the output buffer allow a grant only
        while three are free, so one port reading one bank is granted three cycles in four.
      - medium
      - Both buffers hold five entries, which covers one entry held and three in flight at each grant.
-     - single-bank sustained read of each port in the workload run (must reach 100%)
+     - workload run (one port reading one bank, for every port and bank, must reach 100%). Covered.
    * - DR-14
      - After a handover the region still holds the old host's words. The new owner reads the old owner's data
        with status okay, and its partial writes into words that the old owner left private are dropped as
@@ -149,29 +158,31 @@ Second review
      - A region clear rewrites a range of words in every bank as zero, owner 0, shared, with valid check bits.
        Each clear write acts as a full write on a fourth arbitration source, and the handover procedure
        clears the region before the new window is enabled.
-     - failover run (the new owner reads zero, and its partial writes take effect after the clear)
+     - failover run (the new owner reads zero, and its partial writes take effect after the clear). Covered.
    * - DR-15
      - The fetch engine writes into a host's private region on that host's behalf. Every write sets the private
        bit from the request, and the fetch port has none, so its writes make the words shared and readable by
        the other host.
      - high
      - The fetch port carries ``fetch_req_private``, written as the private bit of each fetch write.
-     - isolation run (fetch writes with the private bit 0 and 1, then reads by both functions)
+     - isolation run (fetch writes with the private bit 0 and 1, then reads by both functions). Covered.
    * - DR-16
      - With two-stage reset synchronizers, the request ports' ready registers take their reset from the first
        stage, which can be metastable, and it can reach the ready registers of every port.
      - medium
      - Each reset passes three stages. The first feeds only the second, ready falls from the second, and the
        logic resets from the third.
-     - reset run, clock-domain-crossing check of sign-off
+     - resets run. Covered in part, because the clock-domain-crossing check of sign-off has not run on
+       ``cmb_top`` yet.
 
 Cases that held
 ---------------
 
-The review also worked these through and found no fault: the partition pins on the spine edge (750 with the
-present port list),
-one-cycle paths across the partition boundary at the slow corner (the tightest is ``rsp_read`` to the
-allocator's grant), the SRAM read into its register, a read latency of 10 to 11 cycles with any added stage,
-back-to-back partial writes followed by a read, a flush with writes still in the distribution stages, both
-hosts flushing at once, and the partition's own IR drop. Decode, merge and re-encode in one cycle was
-estimated at about 990 ps in RVT cells at the slow corner, so that cone takes faster cells or one more cycle.
+The review also worked these through and found no fault: the partition pins on the spine edge (754 with the
+present port list), one-cycle paths across the partition boundary at the slow corner (the tightest is
+``rsp_read`` to the allocator's grant), the SRAM read into its register, a read latency of 10 to 11 cycles
+with any added stage, back-to-back partial writes followed by a read, a flush with writes still in the
+distribution stages, both hosts flushing at once, and the partition's own IR drop. Decode, merge and re-encode
+in one cycle was estimated at about 990 ps in RVT cells at the slow corner, so that cone takes faster cells or
+one more cycle. The partition met setup with it in one cycle after global routing, an estimate that rests on
+the abstract SRAM models (run record *Clock tree and hold repair of the partition*).
