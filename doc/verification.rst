@@ -1,0 +1,250 @@
+Makiling-CMB verification
+=========================
+
+Makiling-CMB is verified at the top level. One self-checking testbench, ``cmb_tb``, drives ``cmb_top`` with
+all eight partitions through its three request ports and its APB port, and checks every response and
+register against a reference model. The partition has no bench of its own. Its sign-off configuration runs
+the same bench with the partition instance named, so every copy of ``cmb_bank`` is exercised in place. The
+flush protocol and the bank pipeline are also model-checked, and the project's own scripts cover what the
+sign-off command does not measure.
+
+Reference model and cases
+-------------------------
+
+``model/cmb_model.py`` is a transaction model of *Makiling-CMB interface*. It holds the windows, every word
+with its owner, private bit and error state per lane, the registers, the error counters and capture, the
+epochs and the region clear, and it answers each request in the order in which it is applied. It has no
+cycle timing. ``make model-tests`` runs its self-tests (``model/test_cmb_model.py``).
+
+``model/make_cases.py`` writes one case file per run into ``tests/cases/`` (``workload.hex`` and so on). A
+case is a script for the bench: requests with the cycle at which each may be presented, the status and data
+that each response must carry, APB writes, reads and polls with their expected values, waits, resets,
+``rsp_ready`` patterns, and reports with their thresholds. The generator applies every request to the model
+as it writes it. Where the interface leaves the order between ports free, it applies both orders to copies of
+the model and the case accepts either outcome. You regenerate the cases with ``python3 model/make_cases.py``,
+or name the runs to write, and commit them with the generator.
+
+The testbench
+-------------
+
+``tb/cmb_tb.sv`` reads the case named by ``+test=NAME`` and runs it at the ``clk`` period of
+``+period_ns``, with ``apb_pclk`` at 100 MHz and out of phase with ``clk``. It checks the following in every
+run:
+
+- every read, flush and reserved operation gets exactly one response with the expected tag, status and data,
+  and no other response appears
+- a response holds its payload until ``rsp_ready``, except where a reset or the discard control may withdraw
+  it
+- no port accepts a request from the fourth ``clk`` edge of a core reset until the sweep ends, and a request
+  marked as the first after a reset is taken in the first cycle that its port is ready
+- every APB transfer completes within 200 ``apb_pclk`` cycles with the expected ``apb_pslverr`` and read data
+- no port control output is unknown once the power-up reset has acted
+
+A watchdog ends a run that stops making progress. The last line of a run is ``BENCH PASS`` or ``BENCH FAIL``,
+and the bench prints each case title, each measurement and each failure as it goes.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 63 25
+
+   * - Run
+     - What it checks
+     - Review rows
+   * - workload
+     - uncontended read latency on every port and bank, one port streaming interleaved addresses, three ports
+       streaming interleaved addresses banks apart, one port reading one bank for every port and bank pair,
+       three ports on banks of their own and on one bank, a host's latency among two streams, and a flush
+       followed by reads of the streamed writes
+     - DR-02, DR-13
+   * - fairness
+     - the shares of three ports on one bank for five weight settings, including partial writes and zero
+       weights, within 3%, then partial writes from all ports on every bank within 5%, and read-back of the
+       merged words
+     -
+   * - hazards
+     - a partial write followed by a full write one, two and three cycles later from one port and from two,
+       back-to-back partial writes followed by a read, a partial write followed by a read, and a full write
+       after a partial write to a word that is private to the other function or poisoned
+     - DR-01, DR-12
+   * - flush
+     - a flush followed by a read from the other host, both hosts flushing at once, a second flush held behind
+       the first, flushes while the other host floods the bank, a flush that waits for every bank, host and
+       epoch, and a flush after private writes
+     -
+   * - ecc
+     - corrected and uncorrectable errors on reads and read-modify-writes, repair by a full write, one bit in
+       each lane counted once, injection into a converted full write, arming banks one after another, every
+       check bit of every bank, and isolation winning over a bad data lane
+     - DR-12
+   * - isolation
+     - partial writes by host 0 and the fetch port into host 1's private word, the private mark on a pending
+       write-back, fetch writes with the private bit 0 and 1, private regions of both hosts, and a full write
+       over a private word
+     - DR-03, DR-15
+   * - windows
+     - register reset values, writable fields and unused bits, unmapped addresses, window hits, limits and
+       permissions, first error capture and its re-arming, reserved operations and a fetch flush, read-only
+       registers, writes with no byte enable, a window change during traffic and the port enable
+     -
+   * - stalls
+     - each port reading one bank with ``rsp_ready`` low, one host stalled while the other keeps full rate,
+       every bank and port stalled and then toggled, and random ``rsp_ready`` on all ports
+     - DR-02
+   * - failover
+     - a host stalled with a write queued, the handover procedure with a region clear, the new owner reading
+       zero and writing after the clear, the old host kept out, an empty range, ranges starting and ending in
+       every bank, and a clear with traffic running
+     - DR-05, DR-14
+   * - resets
+     - a core reset of 400 and of 12 cycles in traffic, APB transfers during a core reset, the first access on
+       every port in the first ready cycle after the sweep, words reading zero after the sweep, an APB reset of
+       40 and of 400 cycles in traffic, the first transfer after it, and the core keeping its settings
+     - DR-04, DR-06, DR-16
+   * - random (``+seed=1``)
+     - ten segments of 200 random reads, writes and flushes on all ports, with random ``rsp_ready`` (70%
+       high) and request gaps (15%), random weights and window changes, and the counters and outstanding
+       counts read back after each segment
+     -
+
+Every run holds both resets low at power-up and releases the APB reset first, except the windows run, which
+releases the core reset first, so both orders of *Makiling-CMB interface* (Power-up) are run.
+
+Figures
+~~~~~~~
+
+The workload run prints two figures that the sign-off run reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Figure
+     - Measured over
+     - Requirement
+   * - ``FIGURE port_rate_pct``
+     - the lowest accepted request rate of the three ports while they stream interleaved addresses banks apart
+     - 100
+   * - ``FIGURE read_latency_cycles``
+     - the longest uncontended read latency over every port and bank
+     - at most 12
+
+On the current RTL the bench run of ``signoff run signoff/cmb_top.toml --only lock,design,bench,coverage``
+printed 100 and 9 (24 uncontended reads of 8 to 9 cycles).
+
+Running it
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Command
+     - What it runs
+   * - ``make test``
+     - the model self-tests, then the sign-off function checks (lock, design, bench, mutants) of both levels,
+       as CI does
+   * - ``signoff run signoff/cmb_top.toml --only design,bench``
+     - the bench alone, every run in a two-state simulation, about a minute
+   * - ``make bench-simulator``
+     - every run in the four-state simulator with the project's SRAM models, one after another, with a log
+       per run in ``build/bench-simulator/``
+   * - ``make model-tests``
+     - the reference model's self-tests
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures line and branch coverage of the RTL over all runs, and draws mutants (one
+operator, condition, constant or register changed) that the runs must catch. The partition is measured
+through the top-level bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Measure
+     - ``cmb_bank``
+   * - lines
+     - 100% (274 of 274)
+   * - branches
+     - 100% (104 of 104)
+   * - mutants, all logic
+     - 26 of 30 caught
+   * - mutants, control logic
+     - 18 of 20 caught
+
+The figures come from ``signoff run signoff/cmb_bank.toml --only lock,design,bench,coverage,mutants`` on the
+current RTL, which passed. The same run of ``signoff/cmb_top.toml`` passed lock, design, bench and coverage.
+The two branches of ``cmb_top`` that it did not reach are an APB transfer that waits when the core enters
+reset (``cmb_apb_slave``) and a saturated error counter (``cmb_error_log``). Its mutant figures are not
+given here, because that part of the run had not finished.
+
+What is not covered
+-------------------
+
+The following are known gaps of the bench.
+
+- Mutant survivors in the return allocator's port priority, which changes only the order among its
+  candidates, and an inverted clock-gate clock on one response entry, which a zero-delay simulation cannot
+  show.
+- Several errors in one cycle, so the capture priority of FIRST_ERROR_INFO is not exercised.
+- The flush-pending bits of STATUS seen high.
+- Requests to words inside a range while it is being cleared, whose order against the clear write is free.
+- An APB transfer in flight when either reset is asserted.
+- Only the default ``QUEUE_DEPTH`` of 6, because the bench cannot override parameters.
+
+Model checking
+--------------
+
+Two Murphi models check the flush and epoch protocol and the bank pipeline with its hazard rules. ``make
+model`` runs both (outside CI), and ``make model-variants`` requires each deliberately broken variant to be
+caught. *Makiling-CMB model checking* describes the models, what they leave out, the decisions that they
+fixed and their results.
+
+The project's own checks
+------------------------
+
+``make check-own`` runs every check below to its end and fails if any fails. ``make check-own-cases`` runs
+each check on a bad input, where it must fail. The scripts are in ``signoff/checks/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Target
+     - What it checks
+     - Bad input
+   * - ``check-fourstate``
+     - a four-state simulation of the RTL of each level through reset and the sweep, which fails when a
+       control output is unknown after reset has acted
+     - the request queue's ready register without its reset
+   * - ``check-scan``
+     - a shift simulation of the stitched netlist of each level, in which a random pattern must leave every
+       chain after exactly its length, with the expected number of scan ports and every scan flop on a chain
+     - one chain link cut
+   * - ``check-slvt``
+     - the SLVT share of the cells of each level and of the whole design, at most 28%
+     - the partition's scan flops mapped to SLVT
+   * - ``check-layout-figures``
+     - utilization against the rows, the clock tree, and insertion delay and skew at the slow and fast
+       corners of each level, failing where no tree was built
+     - the placed partition, before its tree
+   * - ``check-flat-timing``
+     - timing of the top with all eight partitions from both levels' extracted parasitics, with WNS and TNS
+       per mode and corner and each partition pin's slack against its budget
+     - missing parasitics, and a tightened clock
+   * - ``check-ir-split``
+     - the static IR drop of the partition (at most 1%) and of the top (at most 2%) on each rail, and their
+       sum (at most 3%)
+     - a partition report over its share, and a missing report
+
+``make bank-check``, which CI runs, holds the placed partition and its flow settings to the floorplan and
+scan targets: utilization of the placeable area, keep-outs, pin side and layers, macro orientation, 14 chains
+of at most 500 flops, and routing layers.
+
+The four-state check passes on both levels with the current RTL. The other own checks wait for the routed
+databases of both levels and the top's sign-off run, and the last full ``make check-own`` failed for that
+reason.
