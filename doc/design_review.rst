@@ -94,7 +94,7 @@ First review
        Counting halos and pin-access channels the placeable area is full to 95%.
      - high
      - Utilization is measured against the placeable area (the core less the macros with halos and
-       channels), and the core is derived from it, about 105 x 115 um.
+       channels), and the core is derived from it, 101.8 x 112.1 um at the synthesized area.
      - floorplan and placement of ``cmb_bank`` at 55.9% of the placeable area (run record *Partition
        placement at a queue depth of six*), ``make bank-check`` (utilization and keep-outs). Covered.
    * - DR-09
