@@ -163,24 +163,28 @@ through the top-level bench.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 35 35
 
    * - Measure
      - ``cmb_bank``
+     - ``cmb_top``
    * - lines
      - 100% (274 of 274)
+     - 99.2% (746 of 752)
    * - branches
      - 100% (104 of 104)
+     - 99.3% (279 of 281)
    * - mutants, all logic
      - 26 of 30 caught
+     - 28 of 30 caught
    * - mutants, control logic
      - 18 of 20 caught
+     - 20 of 20 caught
 
-The figures come from ``signoff run signoff/cmb_bank.toml --only lock,design,bench,coverage,mutants`` on the
-current RTL, which passed. The same run of ``signoff/cmb_top.toml`` passed lock, design, bench and coverage.
-The two branches of ``cmb_top`` that it did not reach are an APB transfer that waits when the core enters
-reset (``cmb_apb_slave``) and a saturated error counter (``cmb_error_log``). Its mutant figures are not
-given here, because that part of the run had not finished.
+The figures come from ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants`` on the
+current RTL, which passed at both levels. The two branches of ``cmb_top`` that the runs do not reach are an
+APB transfer that waits when the core enters reset (``cmb_apb_slave``) and a saturated error counter
+(``cmb_error_log``). The two survivors of the top's draw are listed below.
 
 What is not covered
 -------------------
