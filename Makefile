@@ -24,7 +24,7 @@ model-tests:
 	$(PYTHON) -m unittest discover -s model -p "test_*.py" -v
 
 # function checks of both levels on the RTL
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 signoff-function-bank:
 	signoff run signoff/cmb_bank.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff-ci/cmb_bank
