@@ -8,6 +8,7 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 LEVEL_BUILD ?= $(PROJECT_DIR)/build/top
 TOP_FLOORPLAN = $(LEVEL_BUILD)/floorplan
 PARTITION_VIEWS ?= $(PROJECT_DIR)/build/bank/views
+PARTITION_GDS ?= $(PROJECT_DIR)/build/bank/final.gds
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/cmb_top.v
@@ -21,6 +22,7 @@ export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/cmb_bank.lef
 export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/cmb_bank_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cmb_bank_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cmb_bank_fast.lib
+export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 # floorplan from the generator
 include $(TOP_FLOORPLAN)/size.mk
@@ -65,3 +67,9 @@ export SKIP_REPORT_METRICS = 1
 
 # clock tree stage
 include $(PROJECT_DIR)/flow/top/cts.mk
+
+# Repair timing on extracted wires once the detailed routes stand.
+# The flow clears its own margins before this stage, so they are passed again.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/top/route_repair.tcl
+export TOP_ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export TOP_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

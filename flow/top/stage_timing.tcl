@@ -17,11 +17,22 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 
-# Estimate wires from the global routes where the stage has them.
-if {[llength [[ord::get_db_block] getGCellGrid]] && $::env(TIMING_WIRES) eq "global_routing"} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
+# Extract routed wires, or estimate them from the global routes or the
+# placement, as the stage has them.
+switch $::env(TIMING_WIRES) {
+  extracted {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $out/cmb_top.spef
+    foreach corner {slow fast} {
+      read_spef -corner $corner $out/cmb_top.spef
+    }
+  }
+  global_routing {
+    estimate_parasitics -global_routing
+  }
+  default {
+    estimate_parasitics -placement
+  }
 }
 
 # Summarize over both corners. Setup binds at the slow corner and hold at
@@ -30,6 +41,11 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+
+# cell area, and the pins over a slew, load or fanout limit
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
+puts "top timing: limits in $out/limits.rpt"
 
 # paths and tree
 report_checks -corner slow -path_delay max -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded -digits 1 > $out/setup_slow.rpt
