@@ -19,6 +19,7 @@ TOP_LAYOUT_DONT_USE = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_AS
   AOI31xp67* INVxp67* NAND2xp67* NOR2xp67* OAI31xp67* \
   SDF* ICGx[2-8]* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 TOP_BANK_VIEWS ?= $(abspath $(BUILD))/bank/views
+TOP_BANK_GDS ?= $(abspath $(BUILD))/bank/final.gds
 export TOP_BANK_LIB = $(TOP_BANK_VIEWS)/cmb_bank_slow.lib
 export TOP_RTL ?= rtl/common/cmb_pkg.sv $(filter-out rtl/common/cmb_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
     rtl/top/cmb_top_pkg.sv $(filter-out rtl/top/cmb_top_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) \
@@ -40,7 +41,7 @@ $(TOP_BUILD)/synth/cmb_top.v: $(TOP_RTL) $(TOP_SDC) tools/top_synth.tcl $(wildca
 # named as old, so they are listed with -o.
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_ORFS) LEVEL_BUILD=$(abspath $(TOP_BUILD)) \
-    PARTITION_VIEWS=$(TOP_BANK_VIEWS) \
+    PARTITION_VIEWS=$(TOP_BANK_VIEWS) PARTITION_GDS=$(TOP_BANK_GDS) \
     OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_LAYOUT_DONT_USE)" \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -70,6 +71,8 @@ top-detail-route:
 
 top-finish:
 	$(TOP_FLOW) do-finish do-gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 
 # placed DEF for the pictures and the congestion run
 top-def:
