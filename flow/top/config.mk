@@ -73,3 +73,6 @@ include $(PROJECT_DIR)/flow/top/cts.mk
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/top/route_repair.tcl
 export TOP_ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export TOP_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/top/final_rc.tcl
