@@ -27,7 +27,7 @@ export TOP_RTL ?= rtl/common/cmb_pkg.sv $(filter-out rtl/common/cmb_pkg.sv,$(sor
 export TOP_SDC = constraints/cmb_top_func.sdc
 export TOP_THREADS
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-detail-route top-finish top-def top-route top-picture top-report
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-detail-route top-finish top-timing top-def top-route top-picture top-final-picture top-report
 
 top-synth: $(TOP_BUILD)/synth/cmb_top.v
 
@@ -74,6 +74,16 @@ top-finish:
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
 
+# timing of a saved stage at both corners
+TOP_STAGE ?= 5_route
+TOP_STAGE_WIRES ?= extracted
+TOP_FAST_LIBS = $(filter-out %_250407.lib.gz,$(foreach vt,$(TOP_VT),$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)))
+top-timing:
+	env SLOW_LIBS="$(TOP_LIBS) $(TOP_BANK_VIEWS)/cmb_bank_slow.lib" FAST_LIBS="$(TOP_FAST_LIBS) $(TOP_BANK_VIEWS)/cmb_bank_fast.lib" \
+	  TIMING_DB=$(TOP_RESULTS)/$(TOP_STAGE).odb TIMING_SDC=$(TOP_RESULTS)/$(TOP_STAGE).sdc \
+	  TIMING_OUT=$(TOP_BUILD)/timing/$(TOP_STAGE) TIMING_WIRES=$(TOP_STAGE_WIRES) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(LAYOUT_TOOL) -threads $(TOP_THREADS) -exit flow/top/stage_timing.tcl
+
 # placed DEF for the pictures and the congestion run
 top-def:
 	env VIEW_DB=$(TOP_RESULTS)/3_place.odb VIEW_OUT=$(TOP_BUILD)/placed \
@@ -93,6 +103,11 @@ TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 top-picture: top-def
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/placed.def PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
 	  PICTURE_OUT=$(TOP_BUILD)/placed.png openroad -no_init -exit flow/common/picture.tcl
+
+# picture of the routed top for the run records
+top-final-picture:
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
+	  PICTURE_OUT=$(TOP_BUILD)/final.png openroad -no_init -exit flow/top/picture.tcl
 
 # spine cut and congestion map of the global route
 top-report:
