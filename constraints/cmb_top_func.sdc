@@ -8,7 +8,11 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # Mode
 # Hold scan_en low so that every scan flop and clock gate works functionally.
-set_case_analysis 0 [get_ports scan_en]
+# The layout flow sets SCAN_ENABLE_FREE and leaves it free, so that the shift
+# paths get their hold repair in the same runs.
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Derates
 # Apply 5% on-chip variation to every cell and net, early and late.
@@ -56,8 +60,23 @@ set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_max_delay -ignore_clock_latency 1000 -from $scan_inputs
 set_max_delay -ignore_clock_latency 1000 -to $scan_outputs
-set_false_path -hold -from $scan_inputs
-set_false_path -hold -to $scan_outputs
+if {![info exists ::env(SCAN_ENABLE_FREE)]} {
+    set_false_path -hold -from $scan_inputs
+    set_false_path -hold -to $scan_outputs
+} else {
+    # In the layout flow, give the scan ports shift mode's minimum delays, so
+    # that hold on the chain ends is repaired there. The last chain is the
+    # APB domain's.
+    set apb_chain [expr {[llength $scan_inputs] - 1}]
+    foreach port $scan_inputs {
+        set clock [expr {[get_name $port] eq "scan_in\[$apb_chain\]" ? $apb_clock : $core_clock}]
+        set_input_delay {*}$clock -min 0 $port
+    }
+    foreach port $scan_outputs {
+        set clock [expr {[get_name $port] eq "scan_out\[$apb_chain\]" ? $apb_clock : $core_clock}]
+        set_output_delay {*}$clock -min 0 $port
+    }
+}
 
 # Resets
 # rst_n and apb_presetn are asynchronous and feed only the first stage of their
