@@ -64,6 +64,14 @@ export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/top/scan_stitch.tcl
 export SCAN_CHAIN_LIMIT = 500
 export SKIP_REPORT_METRICS = 1
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/top/port_buffers.tcl
+
+# Buffer the ports with a plain buffer. The smallest usable one would
+# otherwise be a delay cell, which layout frees for hold repair.
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
+
+# Leave scan_en free in the flow, so that the shift paths get hold repair.
+export SCAN_ENABLE_FREE = 1
 
 # clock tree stage
 include $(PROJECT_DIR)/flow/top/cts.mk
