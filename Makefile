@@ -10,7 +10,7 @@ include tools/top.mk
 include tools/bench.mk
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: help ci test model-tests signoff-function-bank signoff-function-top signoff-early-bank signoff-early-top clean
+.PHONY: bank-legal bank-legal-case help ci test model-tests signoff-function-bank signoff-function-top signoff-early-bank signoff-early-top clean
 
 help:
 	@echo "make test               model self-tests and the testbench on the RTL (what CI runs first)"
@@ -46,3 +46,19 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# placed partition: legal cells and macros, every supply pin joined
+bank-legal: bank-def
+	env CHECK_DEF=$(bank_BUILD)/placed.def CHECK_LEFS="$(bank_LEFS)" \
+	  $(OPENROAD) -no_init -exit flow/common/check_placed.tcl
+
+# the same check must fail on a placed partition with overlapping macros and a loose ground
+bank-legal-case: bank-def
+	sed -f tests/cases/checks/placed_macro_overlap.sed $(bank_BUILD)/placed.def > $(bank_BUILD)/placed_bad.def
+	if env CHECK_DEF=$(bank_BUILD)/placed_bad.def CHECK_LEFS="$(bank_LEFS)" \
+	    $(OPENROAD) -no_init -exit flow/common/check_placed.tcl > $(bank_BUILD)/placed_bad.log 2>&1; then \
+	  echo "bank-legal-case: the check passed a bad layout"; exit 1; \
+	fi
+	grep -q "macros .* overlap" $(bank_BUILD)/placed_bad.log
+	grep -q "is on no GROUND net" $(bank_BUILD)/placed_bad.log
+	@echo "bank-legal-case: the check failed on the bad layout, as it must"
