@@ -75,27 +75,73 @@ with a repair on extracted wires, which keeps hold at its margin.
      - +10.0
      - 0 router violations, 6,975 um2 of top cells
 
-Open paths
-----------
+Enable paths from the ports
+---------------------------
 
-All five ends that still miss setup are clock gates of the fetch port's output
-buffer, fed from the port ``fetch_rsp_ready``::
+In that run all five ends that still missed setup were clock gates of the fetch
+port's output buffer, fed from the port ``fetch_rsp_ready``::
 
    clone_1_gen_response_2__u_output_gen_entry_1__u_entry_gate_u_cell/ENA   -21.2 (VIOLATED)
    clone_1_gen_response_2__u_output_gen_entry_3__u_entry_gate_u_cell/ENA    -5.0 (VIOLATED)
    gen_response[2].u_output.gen_entry[3].u_entry_gate.u_cell/ENA            -2.3 (VIOLATED)
 
 The input counts its 500 ps from the mean arrival at the registers (790 ps), but the
-gate takes its clock at 564 ps, and ``rsp_ready`` runs through the pop, the
-head-free and load-push terms to every entry gate's enable. A port input that goes
-straight to a register, as the specification has it, would leave these paths the
-whole cycle. The change belongs in the output buffer's RTL.
+gate took its clock at 564 ps, and ``rsp_ready`` runs through the pop, head-free
+and load-push terms to every entry gate's enable. The same run also failed three
+checks of sign-off::
+
+   fail setup/func/SS: -0.029672 ns, fetch_rsp_ready to clone_1_..._gen_entry_1__u_entry_gate_u_cell/ENA
+   fail hold/shift/SS: -0.013923 ns, scan_in[127] to u_host1_port.u_port_register.out_data[19]$_DFF_P_/SI
+   fail slew/func/SS: 33 pins over; worst load_slew17772/A 0.3786 ns (at most 0.32), ..._u_limit_gate_u_cell/SE
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: apb_presetn
+
+The flow held ``scan_en`` at 0, so it neither repaired shift hold nor sized the
+scan enable tree. It now leaves ``scan_en`` free and gives the scan ports shift
+mode's minimum delays, as the partition's flow does. Port buffering had taken the
+delay cell HB1xp67 as its smallest buffer, and it now uses BUFx2. A hook adds a
+kept buffer to each input that placement repair leaves bare (``apb_presetn``,
+``host0_req_valid``, ``host1_req_valid``). The run after these changes used the
+partition's later views, whose insertion delay is lower, and its tree reaches the
+top's registers at about 630 ps. The fetch port's gate enables then meet by 35 ps.
+
+Final run
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Notes
+   * - clock tree
+     - +13.5
+     - 0
+     - +10.3
+     - 375 clock buffers and 388 gate copies, 562 hold buffers
+   * - global route, repaired
+     - +0.3
+     - 0
+     - +10.6
+     - overflow 348 before repair, 2,667 tracks over the adjusted capacity after it, all with free tracks; 709 more hold buffers
+   * - detailed route, repaired on extracted wires
+     - +16.2
+     - 0
+     - +10.1
+     - 0 router violations, 6,941 um2 of top cells (49,858 cells)
+
+Sign-off on the final layout (``signoff run signoff/cmb_top.toml --only
+slack,electrical``) passed both checks, 36 of 36 slack items and 13 of 13
+electrical items, with a setup slack of 25 ps and a hold slack of 9 ps over both
+modes and all corners. It times the partition by its views, not flat. Its early
+checks on the placed DEF (``--early build/top/placed.def``) passed lock, placement
+(taps), exceptions, constrained and sdc.
 
 Not run
 -------
 
-Sign-off's own extraction and timing were run only on the final layout, with
-``--only slack,electrical``. DRC, LVS, antenna and IR checks were not run. The
-shift mode was not timed in these runs. The partition views used here are those
-written before the partition's latest clock tree change, and the GDS merged is the
-partition's later one with the same abstract.
+Sign-off ran only its slack and electrical checks on the final layout, and its
+early checks on the placed DEF. DRC, LVS, antenna, clock, IR and the flat timing of
+both levels were not run. The floorplan was built with ``TOP_FLOORPLAN_ARGS="--spine-width
+56"``, since the generator's default stays at the specification's 40 um.

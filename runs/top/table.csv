@@ -12,3 +12,6 @@ tree without gate copies,clock tree,views,56,24 um,-77.3,-893.5,10.0,,,
 tree with gate copies,clock tree,views,56,24 um,-6.8,-6.8,10.1,,,
 repaired global route,global route,views,56,24 um,-47.9,-265.6,10.7,124,,
 routed and repaired,detailed route,views,56,24 um,-21.2,-32.2,10.0,0,0,6975
+final tree,clock tree,views,56,24 um,13.5,0,10.3,,,
+final global route,global route,views,56,24 um,0.3,0,10.6,348,,
+final routed,detailed route,views,56,24 um,16.2,0,10.1,0,0,6941
