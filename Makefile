@@ -10,7 +10,7 @@ include tools/top.mk
 include tools/bench.mk
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: bank-legal bank-legal-case help ci test model-tests signoff-function-bank signoff-function-top signoff-early-bank signoff-early-top clean
+.PHONY: signoff bank-legal bank-legal-case help ci test model-tests signoff-function-bank signoff-function-top signoff-early-bank signoff-early-top clean
 
 help:
 	@echo "make test               model self-tests and the testbench on the RTL (what CI runs first)"
@@ -18,6 +18,8 @@ help:
 	@echo "make model              model checking of the flush protocol and the bank pipeline (outside CI)"
 	@echo "make bank-place         partition synthesis, floorplan and placement"
 	@echo "make top-place          top level synthesis, floorplan and placement"
+	@echo "make signoff            both levels to GDS, the sign-off command, the own checks and the hand-off views"
+	@echo "make handoff            GDS, LEF, Liberty, netlist, parasitics and constraints of each level"
 
 # reference model self-tests
 model-tests:
@@ -62,3 +64,14 @@ bank-legal-case: bank-def
 	grep -q "macros .* overlap" $(bank_BUILD)/placed_bad.log
 	grep -q "is on no GROUND net" $(bank_BUILD)/placed_bad.log
 	@echo "bank-legal-case: the check failed on the bad layout, as it must"
+
+# every level from a clean checkout to GDS, then the sign-off command and the project's own checks
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory bank-gds bank-views || status=1; \
+	signoff run signoff/cmb_bank.toml --out $(BUILD)/signoff/cmb_bank || status=1; \
+	$(MAKE) --no-print-directory top-finish || status=1; \
+	signoff run signoff/cmb_top.toml --out $(BUILD)/signoff/cmb_top || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
