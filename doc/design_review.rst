@@ -85,10 +85,14 @@ First review
        has about 960 usable vertical tracks before its own cells, and M7 over a partition cannot reach the
        spine except through a row channel.
      - high
-     - The return buses are combined for each port by AND and OR within each half, and the spine is sized
-       from that cut and its cells, about 40 um.
-     - first global route of ``cmb_top`` (``make top-grt``, congestion map, overflow count and the spine cut).
-       Not yet covered, because no global route of the top has a run record.
+     - The return buses are combined for each port by AND and OR within each half, in a module of its own
+       that synthesis keeps, and the spine is sized from its worst cut. The first global routes showed that
+       the cut halfway up rows 2 and 3 (1,800 to 2,100 nets) binds, not the one beside the centre, so the
+       spine is 56 um wide rather than 40.
+     - global route of ``cmb_top`` with the partition's views (run record *Top spine cut and congestion*):
+       exactly one combined bus per port crosses the centre, and the 56 um spine overflows by 256 tracks
+       against 51,387 at 40 um, with 74% of the worst cut's tracks in use. Detailed routing then finished
+       with no violation (run record *Top clock tree, routing and repair*). Covered.
    * - DR-08
      - A 97 x 97 um core with 3,300 um2 of cells reads 56% only against the core less the bare macros.
        Counting halos and pin-access channels the placeable area is full to 95%.
@@ -103,8 +107,9 @@ First review
      - high
      - Each port has its own channel, with its port register and window logic in the spine where the channel
        meets it.
-     - first global route of ``cmb_top`` (``make top-grt``, overflow in the row channels). Not yet covered,
-       for the same reason as DR-07.
+     - global route of ``cmb_top`` (run record *Top spine cut and congestion*): the first route
+       overflowed by 3,328 horizontal tracks in the fetch and APB channel until the channel rows were cut
+       back to the spine, and the channels routed clean after that. Covered.
    * - DR-10
      - Port registers, translation, distribution stages, window tables and output buffers come to about
        6,250 flops, more than the area that the top's 14,000 cells were given.
@@ -112,7 +117,7 @@ First review
      - The top is sized from its own structure count (18,000 to 20,000 cells), and the number of stages is
        set by timing within the latency budget.
      - synthesis of ``cmb_top`` (``make top-synth``): about 25,100 cells and 7,950 flops, above the plan's
-       count, in 3,970 um2 of cell area, 20% of the 40 um spine. Covered.
+       count, in 3,970 um2 of cell area, 14% of the 56 um spine. Covered.
    * - DR-11
      - The partition holds about 5,000 flops, and its 360 SRAM input pins need several hold buffers each at
        the fast corner. Nine chains of 500 flops cannot hold 5,000 flops.

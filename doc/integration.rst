@@ -1,7 +1,7 @@
 Makiling-CMB integration notes
 ==============================
 
-Makiling-CMB is delivered as one hardened block, ``cmb_top``, about 248 x 497 um, that contains eight
+Makiling-CMB is delivered as one hardened block, ``cmb_top``, about 264 x 497 um, that contains eight
 copies of the hardened partition ``cmb_bank``. It sits in the slot between the two PCIe controllers on the
 west and the flash fabric on the east. This note lists what you need to place it in the chip. The ports and
 registers are specified in *Makiling-CMB interface*, and the floorplan and budgets are derived in
@@ -80,7 +80,7 @@ Ports and budgets
 
 Every input goes to a register and every output comes from a register. The constraints drive each input
 with ``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. Positions are in um from the south-west corner,
-for the partition outline of 103.95 x 114.21 um and the 40 um spine of the specification. Each group lies
+for the partition outline of 103.95 x 114.21 um and the 56 um spine of the specification. Each group lies
 in a 10 um row channel or at an end of the spine.
 
 .. list-table::
@@ -113,11 +113,11 @@ in a 10 um row channel or at an end of the spine.
      - 4.5 ns of 10 ns
    * - scan bits 0 to 55 (banks 0 to 3) and 112 to 121 (top)
      - north
-     - x 104 to 144
+     - x 104 to 160
      - 4 ns of 10 ns in shift
    * - scan bits 56 to 111 (banks 4 to 7) and 122 to 131 (top)
      - south
-     - x 104 to 144
+     - x 104 to 160
      - 4 ns of 10 ns in shift
 
 In shift every port takes 4 ns of the 10 ns period outside the block. The minimum delay is 0 on every port.

@@ -305,7 +305,7 @@ Floorplan
 Die and placement
 ~~~~~~~~~~~~~~~~~
 
-The die is a rectangle of about 248 x 497 um, narrow from west to east, in the slot between the PCIe
+The die is a rectangle of about 264 x 497 um, narrow from west to east, in the slot between the PCIe
 controllers on the west and the flash fabric on the east. The eight partitions stand in two columns of four,
 with a vertical spine between the columns that holds all of the top's logic, and 10 um plain channels
 between the rows. Counting rows 1 to 4 from the north, bank 2r + c sits in row r + 1, with c = 0 in the west
@@ -324,11 +324,11 @@ its east edge. The west column is placed R0 and the east column MY, so one maste
    * - partition outline
      - 103.95 x 114.21 um (derived below)
    * - spine
-     - about 40 um wide, full height
+     - 56 um wide, full height (derived below)
    * - row channels
      - 10 um, three between the four rows
    * - die width
-     - 2 x 103.95 + 40 = 247.9 um
+     - 2 x 103.95 + 56 = 263.9 um
    * - die height
      - 4 x 114.21 + 3 x 10 + 2 x 5 (north and south margins) = 496.8 um, 497.07 um on the row grid
 
@@ -433,12 +433,21 @@ buses cross toward the far half and three combined return buses cross back.
 
 The vertical layers give 27.8 (M3), 20.8 (M5) and 15.6 (M7) tracks per um, 64 in all. About three quarters
 of the M5 and M7 tracks are usable, and about half of M3 because the spine's own cells use it, which leaves
-about 38 tracks per um. The cut alone needs 1,100 / 38 = 29 um. The branches to each partition's pins, the
-clock and the supply straps need the rest, so the spine is 40 um wide. Its area (about 19,900 um2) also holds
-the top's standard cells. The plan counted 18,000 to 20,000 cells against the customer's estimate of 14,000.
-Synthesis of ``cmb_top`` (``make top-synth``) counted about 25,100 cells and 7,950 flops in the top's own
-logic, with 3,970 um2 of cell area, 20% of the spine. The flops are mainly the window tables, the port, half
-stage and output buffer registers, and the skid buffers that each hold two full requests.
+about 38 tracks per um. The cut beside the centre alone needs 1,100 / 38 = 29 um.
+
+The centre is not the spine's worst cut, though. Each half stage broadcasts its 170 wires to both rows of its
+half, so those 510 wires span the whole half wherever the stage stands. One row's return buses (280 wires)
+run past the other row to reach the half's combines, and the other half's requests and returns pass through
+as well. The top's global route with the partition's own views counted 1,800 to 2,100 nets across the spine
+halfway up rows 2 and 3 (run record *Top spine cut and congestion*). At 38 usable tracks per um, 2,100
+wires need 55 um, so the spine is 56 um wide. A 40 um spine overflowed by 51,387 tracks at global route with
+the same netlist and views, and the 56 um spine by 256, with 74% of the worst cut's tracks in use.
+
+The spine's area (about 27,800 um2) also holds the top's standard cells. The plan counted 18,000 to 20,000
+cells against the customer's estimate of 14,000. Synthesis of ``cmb_top`` (``make top-synth``) counted about
+25,100 cells and 7,950 flops in the top's own logic, with 3,970 um2 of cell area, 14% of the spine. The flops
+are mainly the window tables, the port, half stage and output buffer registers, and the skid buffers that
+each hold two full requests.
 
 Channels and port pins
 ~~~~~~~~~~~~~~~~~~~~~~
