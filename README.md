@@ -1,0 +1,70 @@
+# Makiling-CMB
+
+Makiling-CMB is the controller memory buffer of one controller in a dual-port NVMe SSD. Two PCIe functions,
+one per host, and the controller's submission-queue fetch engine share 64 KB of SRAM in eight banks. Each
+bank is a hardened partition (`cmb_bank`, eight placements of one master) with three request queues, a
+weighted round-robin arbiter, SEC-DED on two 64-bit lanes with read-modify-write, and per-function counts
+of pending shared writes by epoch. The top level (`cmb_top`) holds the per-host address windows, the
+request and response crossbar in a spine between the two columns of partitions, the flush logic and the
+APB registers. The block is built in ASAP7 and runs at 1.0 GHz.
+
+![Routed top level: eight partitions in two columns beside the spine](runs/top/cmb_top.png)
+
+**The design is not signed off.** The partition passes every check of the sign-off command but one
+(the recorded figures), the top has passed its slack and electrical checks but has not had a whole sign-off
+run, and flat timing across both levels has not been run. `signoff/pending` lists every open item with
+its figure.
+
+## Targets and results
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz | partition +50.4 ps; top +25 ps, partitions by their views | partition sign-off (*Sign-off of the routed partition*); top `--only slack,electrical` (*Top clock tree, routing and repair*) |
+| Hold, at both corners | met | partition +9.4 ps; top +9 ps | same runs |
+| Flat timing of both levels, extracted | met in both modes at both corners | not run | `make check-flat-timing` |
+| APB clock, scan shift | 100 MHz, 100 MHz | met in the same runs (both modes timed) | same runs |
+| Sustained port rate, ports on different banks | 100% | 100% | testbench workload run, `FIGURE port_rate_pct` |
+| Read latency, uncontended, port to port | at most 12 cycles | 9 (host), 8 (fetch) | testbench workload run, `FIGURE read_latency_cycles` |
+| Partition starting utilization | 56% | 55.9% of the placeable area | *Partition placement at a queue depth of six* |
+| SLVT share | at most 28% of cells | 0% | `make check-slvt` |
+| Static IR drop | 1% partition, 2% top, 3% per rail | partition 0.33%; top not run | partition sign-off |
+| Scan chains | at most 500 flops, one domain | partition 14 of 440 to 441; top 19 of 414 and one APB chain of 88 | `make bank-check`; *Top clock tree, routing and repair* |
+| Partition size | 21,000 cells (estimate) | 13,655 cells after synthesis at `QUEUE_DEPTH` 6 | `make bank-synth` |
+| Top's own logic | 14,000 cells (estimate) | about 25,100 cells | `make top-synth` |
+| DRC and LVS | clean | partition clean; top not run | partition sign-off |
+
+Figures that rest on the SRAM macros' typical-only timing views are estimates. The partition's setup,
+hold and IR figures include the SRAMs, so they are estimates in that sense.
+
+## Layout of the repository
+
+| Path | Content |
+|---|---|
+| `rtl/` | SystemVerilog: `common/` (package and wrappers), `bank/` (the partition), `top/` |
+| `sim/` | behavioural models of the two SRAM macros, with plain writes |
+| `tb/`, `model/`, `tests/cases/` | the self-checking testbench, the Python reference model and the cases it generates |
+| `formal/` | Murphi models of the flush protocol and of the bank pipeline (`make model`) |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | floorplan generators, layout hooks and settings by stage, layout checks |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
+| `signoff/` | sign-off configurations, the specification's locked limits, the open items, the project's own checks |
+| `doc/` | specification, interface, integration notes, design review, verification, model checking |
+| `runs/` | the table of runs and a record of each run that decided something |
+
+## Building and testing
+
+You need the tools that `tools/README.rst` lists (synthesis, layout, simulation and equivalence), Verilator,
+OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, KLayout, Python 3.11, and
+`signoff`, the project's sign-off command. `make model` also needs Debian's `rumur`, which it installs.
+
+| Command | What it does |
+|---|---|
+| `make test` | reference model self-tests, then the function checks of both levels (design, testbench, coverage, mutants) |
+| `bash .ci/run` | what CI runs: `make test`, the partition through placement, its floorplan, scan and legality checks, equivalence, and the early constraint checks of both levels |
+| `make bench-simulator` | every testbench run in the four-state simulator |
+| `make model` | model checking (outside CI) |
+| `make bank-gds`, `make top-finish` | each level to GDS |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the own checks and the hand-off views |
+| `make handoff` | GDS, LEF, Liberty, netlist, parasitics and constraints of each level in `build/handoff/` |
+
+`build/` holds every result and is never committed.
