@@ -2,7 +2,8 @@
 module cmb_apb_slave (
   input  logic apb_pclk,
   input  logic apb_rst_n,
-  input  logic core_rst_n,
+  input  logic core_open,
+  output logic core_alive,
   input  logic apb_psel,
   input  logic apb_penable,
   input  logic apb_pwrite,
@@ -20,7 +21,6 @@ module cmb_apb_slave (
 );
 
   logic ack_synced;
-  logic core_alive;
   logic waiting;
   logic access;
   logic [1:0] settle;
@@ -49,7 +49,7 @@ module cmb_apb_slave (
   cmb_sync u_alive_sync (
     .clk(apb_pclk),
     .rst_n(apb_rst_n),
-    .d(core_rst_n),
+    .d(core_open),
     .q(core_alive)
   );
 

@@ -5,6 +5,8 @@ module cmb_register_file
   input  logic clk,
   input  logic rst_n,
   input  logic apb_request,
+  input  logic apb_core_alive,
+  output logic core_open,
   input  logic [9:0] apb_word,
   input  logic apb_write,
   input  logic [31:0] apb_wdata,
@@ -65,6 +67,7 @@ module cmb_register_file
 
   logic request_synced;
   logic request_seen;
+  logic echo_synced;
   logic access_valid;
   logic access_write;
   logic [9:0] access_word;
@@ -84,6 +87,25 @@ module cmb_register_file
     .q(request_synced)
   );
 
+  // synchronize the APB side's view of this domain
+  cmb_sync u_echo_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(apb_core_alive),
+    .q(echo_synced)
+  );
+
+  // Stay closed after a reset until the APB side has seen it and dropped its
+  // request. A reset too short for apb_pclk to sample would otherwise let a
+  // transfer that began before it be performed after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_open <= 1'b0;
+    end else if (!echo_synced && !request_synced) begin
+      core_open <= 1'b1;
+    end
+  end
+
   // Capture the held transfer when the request rises, and answer one cycle
   // later with the read data in a register of this domain.
   always_ff @(posedge clk) begin
@@ -93,7 +115,7 @@ module cmb_register_file
       core_ack <= 1'b0;
     end else begin
       request_seen <= request_synced;
-      access_valid <= request_synced && !request_seen;
+      access_valid <= request_synced && !request_seen && core_open;
       if (access_valid) begin
         core_ack <= 1'b1;
       end else if (!request_synced) begin

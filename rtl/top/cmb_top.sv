@@ -128,6 +128,8 @@ module cmb_top
 
   // registers
   logic apb_request;
+  logic apb_core_alive;
+  logic core_open;
   logic [9:0] apb_word;
   logic apb_write;
   logic [31:0] apb_wdata;
@@ -495,6 +497,8 @@ module cmb_top
     .clk(clk),
     .rst_n(core_rst_n),
     .apb_request(apb_request),
+    .apb_core_alive(apb_core_alive),
+    .core_open(core_open),
     .apb_word(apb_word),
     .apb_write(apb_write),
     .apb_wdata(apb_wdata),
@@ -537,7 +541,8 @@ module cmb_top
   cmb_apb_slave u_apb (
     .apb_pclk(apb_pclk),
     .apb_rst_n(apb_rst_n),
-    .core_rst_n(core_rst_n),
+    .core_open(core_open),
+    .core_alive(apb_core_alive),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),
