@@ -191,3 +191,66 @@ distribution stages, both hosts flushing at once, and the partition's own IR dro
 in one cycle was estimated at about 990 ps in RVT cells at the slow corner, so that cone takes faster cells or
 one more cycle. The partition met setup with it in one cycle after global routing, an estimate that rests on
 the abstract SRAM models (run record *Clock tree and hold repair of the partition*).
+
+Review of later changes
+-----------------------
+
+The changes since the first review (the 56 um spine, a queue depth of six, five-entry response queues and
+output buffers, three-stage reset synchronizers, the region clear, ``fetch_req_private``, fourteen scan chains
+per partition and the power-up order) were reviewed in the same way, against the requirements and these
+documents alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - The spine, widened to 56 um by its worst cut, makes the die 263.9 x 496.8 um, 1.88 to 1, where the
+       slot asks for about 2 to 1.
+     - medium
+     - Open. Taller, narrower partitions (core about 97.9 x 115.9 um, H = W + 18) would restore 2 to 1 at
+       about 256 x 512 um, at the cost of a new partition floorplan and layout.
+     - not yet covered; listed in the open items.
+   * - DR-18
+     - A core reset shorter than an ``apb_pclk`` period is not seen by the APB side, which keeps its request
+       high, so the core performs after the reset a register write that began before it (a window enabled
+       after the reset).
+     - medium
+     - After every reset the core's register port stays closed until the APB side's view of the reset has
+       come back through a synchronizer and its request has fallen, so the transfer ends with pslverr.
+     - resets run (APB writes straddling core reset pulses of one to three cycles).
+   * - DR-19
+     - With the bump array placed from the die's west edge, the wider die leaves a 39 um east margin, and the
+       grid drop at the north-east corner comes to about 8.6 mV against the 4 mV planned for M8 and M9.
+     - medium
+     - Centre the bump array on the die. Not yet done.
+     - not yet covered; the top's static drop has not been run.
+   * - DR-20
+     - The return path from bank 7 to host 0's output buffer is about 409 um, not 370, leaving 31 ps of the
+       600 ps outside the partition, and ``cfg`` inputs from a register file at the spine's east edge could
+       miss their 400 ps.
+     - low
+     - None yet; both meet at the top's routed timing by the partition's views. Flipping the south rows
+       north to south would bring the return pins toward the centre.
+     - flat timing of both levels (``make check-flat-timing``), not yet run.
+   * - DR-21
+     - A region that wraps past offset 0xFFF0 gives CLEAR_FIRST above CLEAR_LAST, so the handover clears
+       nothing and the new host reads the old host's data.
+     - low
+     - The handover procedure clears a wrapped region as two ranges.
+     - interface specification, Region handover. No bench case yet.
+   * - DR-22
+     - After ``rst_n`` is released, APB transfers can end with pslverr for up to about five ``apb_pclk``
+       cycles, not three.
+     - low
+     - The interface states five cycles.
+     - resets run (the bench waits 100 core cycles after each release).
+
+The farthest ``rsp_grant`` (about 235 um, 355 ps of 400), the farthest ``rsp_read`` (234 um, 534 ps of 600),
+the response queue and output buffer credit loops at five entries, the epoch and outstanding counter widths,
+each reset alone edge by edge, a clear under full traffic, and the scan plan against the flop counts held.

@@ -533,7 +533,8 @@ follow these steps:
 2. Wait until its OUTSTANDING count reads 0.
 3. Disable the old host's window for the region.
 4. Write CLEAR_FIRST and CLEAR_LAST, then write 1 to CLEAR_START.
-5. Wait until STATUS[1] reads 0.
+5. Wait until STATUS[1] reads 0. A region that wraps past offset 0xFFF0 is cleared as two ranges, its
+   upper part up to 0xFFF0 and its lower part from 0x0000, with steps 4 and 5 for each.
 6. Enable the new host's window.
 7. If the old host stays in use, clear its discard bit and set its enable bit again.
 
@@ -595,11 +596,13 @@ reset.
        effect. Core registers, counters and traffic are untouched, and a transfer started after the release
        completes normally, with wait states until the slave answers again (see below).
 
-An APB transfer whose crossing is under way when ``rst_n`` is asserted ends with or without
-``apb_pslverr``, and its effect is lost in the reset either way.
+An APB transfer that is waiting for the core when ``rst_n`` is asserted ends with ``apb_pslverr`` high,
+however short the reset. It never takes effect after the reset: if the core performed it before the reset
+took effect, the reset clears it. After every core reset the core's register port stays closed until the APB
+side has seen the reset through its synchronizer and dropped its request.
 
-After ``rst_n`` is released, APB transfers end with ``apb_pslverr`` until the release has crossed into the
-APB domain, which takes up to three ``apb_pclk`` cycles. After ``apb_presetn`` is released, the slave waits
+After ``rst_n`` is released, APB transfers therefore end with ``apb_pslverr`` until the reset has crossed
+into the APB domain and the release has crossed back, up to five ``apb_pclk`` cycles. After ``apb_presetn`` is released, the slave waits
 for its own reset synchronizer (three ``apb_pclk`` cycles) and then two more cycles, in which the core's reset
 state passes its synchronizer, before it answers a transfer. A transfer started in that time gets wait
 states and then completes normally.
