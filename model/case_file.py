@@ -34,6 +34,7 @@ CMD_OPTIONAL = 0x13
 CMD_WATCHDOG = 0x14
 CMD_APB_IDLE = 0x15
 CMD_POWER_UP = 0x16
+CMD_CORE_RESET_PULSE = 0x17
 CMD_END = 0xFF
 
 # request and register flags
@@ -44,6 +45,7 @@ FLAG_LATENCY = 0x08
 FLAG_BLOCKING = 0x10
 FLAG_LIVE_OUTSTANDING = 0x20
 FLAG_FIRST_AFTER_RESET = 0x40
+FLAG_STRADDLE = 0x80
 
 # response ready modes
 READY_HIGH = 0
@@ -244,6 +246,26 @@ class Case:
                   command=CMD_APB_READ, arg0=address, status=error, flags=flags,
                   data=value & mask, alt_data=mask)
         return value
+
+    def apb_write_across_reset(self, address, value, offset, length):
+        """Start an APB write and pulse the core reset for length clk cycles, offset cycles after
+        the edge at which the slave first samples the access phase (negative: before it). Returns
+        the model in which the write survives, for apb_read_after_reset."""
+        self.emit(f"apb write {address:03x} {value:08x} across a core reset", command=CMD_APB_WRITE,
+                  arg0=address, flags=FLAG_STRADDLE, wdata=value & 0xFFFFFFFF)
+        self.emit(f"core reset pulse of {length} cycles at {offset:+d} from the access phase",
+                  command=CMD_CORE_RESET_PULSE, arg0=offset, arg1=length)
+        return self.model.core_reset_across_write(address, value)
+
+    def apb_read_after_reset(self, address, kept):
+        """Read the register of the last write across a core reset. The bench expects the reset
+        value, or the written value where the reset came and went before the access phase and
+        the write ended without pslverr."""
+        value, error = self.model.apb_read(address)
+        written, _ = kept.apb_read(address)
+        self.emit(f"apb read {address:03x} -> {value:08x} or {written:08x} pslverr {error}",
+                  command=CMD_APB_READ, arg0=address, status=error, flags=FLAG_BLOCKING | FLAG_STRADDLE,
+                  wdata=written, data=value, alt_data=0xFFFFFFFF)
 
     def apb_read_live_outstanding(self, host):
         self.emit(f"apb read outstanding {host} against the bench's count", command=CMD_APB_READ,

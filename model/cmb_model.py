@@ -1,5 +1,6 @@
 # Makiling-CMB reference model
 
+import copy
 from dataclasses import dataclass, field
 
 # request operations
@@ -184,6 +185,15 @@ class CmbModel:
 
     def apb_reset(self):
         pass
+
+    def core_reset_across_write(self, address, data):
+        """Reset the core during an APB write to address. Returns a copy of the model in which the
+        write takes effect after the reset, the one other outcome the interface allows for a
+        write that had not reached the core when the reset came."""
+        self.core_reset()
+        kept = copy.deepcopy(self)
+        kept.apb_write(address, data)
+        return kept
 
     # error accounting
     def record(self, kind, source, address):

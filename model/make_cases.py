@@ -17,7 +17,7 @@ from cmb_model import (  # noqa: E402
     Response, STATUS_OKAY, window_register,
 )
 from case_file import (  # noqa: E402
-    Case, host_address, fetch_address, offset_of, pattern, PRIVATE_REGION,
+    Case, host_address, fetch_address, offset_of, pattern, PRIVATE_REGION, CORE_RELEASE_SETTLE,
     READY_HIGH, READY_LOW, READY_ALTERNATE, READY_RANDOM,
     REPORT_PORT_RATE, REPORT_EACH_RATE, REPORT_LATENCY, REPORT_INFO,
 )
@@ -1224,11 +1224,47 @@ def apb_resets(case):
     case.apb_read(REG_COUNT_DENIED)
 
 
+# APB writes straddled by short core resets
+STRADDLE_WRITES = (
+    (window_register(HOST0, 2, 3), EVERY),
+    (REG_WEIGHTS, 0x5A3),
+    (window_register(HOST1, 5, 3), EVERY | WINDOW_PRIVATE),
+    (REG_CONTROL, 0x1),
+    (window_register(HOST0, 6, 0), 0x1234_5670),
+)
+STRADDLE_OFFSETS = (-14, -8, 0, 1, 2, 3, 4, 6, 9, 13, 18, 25)
+
+
+def straddled_resets(case):
+    case.say("apb writes across short core resets")
+    case.sync()
+    for index, offset in enumerate(STRADDLE_OFFSETS):
+        register, value = STRADDLE_WRITES[index % len(STRADDLE_WRITES)]
+        length = 1 + index % 3
+        kept = case.apb_write_across_reset(register, value, offset, length)
+        case.apb_idle()
+        case.wait(CORE_RELEASE_SETTLE)
+        case.apb_read_after_reset(register, kept)
+
+        # Write the reset value back, as the written value may have been kept.
+        reset_value, _ = case.model.apb_read(register)
+        case.apb_write(register, reset_value)
+
+    case.say("windows closed after the last reset")
+    case.sync()
+    case.apb_poll(REG_STATUS, 0x1, 0x1)
+    for host in (HOST0, HOST1):
+        case.read(host, host_address(host, 0x10))
+    case.sync()
+    case.apb_read(REG_COUNT_DENIED)
+
+
 def case_resets(case):
-    case.watchdog(40000)
+    case.watchdog(60000)
     case.standard_windows()
     core_resets(case)
     apb_resets(case)
+    straddled_resets(case)
 
 
 # random traffic against the model
