@@ -3,7 +3,7 @@ module cmb_apb_slave (
   input  logic apb_pclk,
   input  logic apb_rst_n,
   input  logic core_open,
-  output logic core_alive,
+  output logic core_closed,
   input  logic apb_psel,
   input  logic apb_penable,
   input  logic apb_pwrite,
@@ -21,6 +21,7 @@ module cmb_apb_slave (
 );
 
   logic ack_synced;
+  logic core_alive;
   logic waiting;
   logic access;
   logic [1:0] settle;
@@ -52,6 +53,16 @@ module cmb_apb_slave (
     .d(core_open),
     .q(core_alive)
   );
+
+  // Tell the core when this side sees it closed, so that it opens only
+  // after a reset that this side has seen.
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_rst_n) begin
+      core_closed <= 1'b1;
+    end else begin
+      core_closed <= !core_alive;
+    end
+  end
 
   // Hold transfers after an APB reset until the core state has passed
   // through its synchronizer, which restarts from "in reset".

@@ -5,7 +5,7 @@ module cmb_register_file
   input  logic clk,
   input  logic rst_n,
   input  logic apb_request,
-  input  logic apb_core_alive,
+  input  logic apb_core_closed,
   output logic core_open,
   input  logic [9:0] apb_word,
   input  logic apb_write,
@@ -67,7 +67,7 @@ module cmb_register_file
 
   logic request_synced;
   logic request_seen;
-  logic echo_synced;
+  logic closed_seen;
   logic access_valid;
   logic access_write;
   logic [9:0] access_word;
@@ -91,8 +91,8 @@ module cmb_register_file
   cmb_sync u_echo_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .d(apb_core_alive),
-    .q(echo_synced)
+    .d(apb_core_closed),
+    .q(closed_seen)
   );
 
   // Stay closed after a reset until the APB side has seen it and dropped its
@@ -101,7 +101,7 @@ module cmb_register_file
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_open <= 1'b0;
-    end else if (!echo_synced && !request_synced) begin
+    end else if (closed_seen && !request_synced) begin
       core_open <= 1'b1;
     end
   end

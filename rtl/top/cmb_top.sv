@@ -128,7 +128,7 @@ module cmb_top
 
   // registers
   logic apb_request;
-  logic apb_core_alive;
+  logic apb_core_closed;
   logic core_open;
   logic [9:0] apb_word;
   logic apb_write;
@@ -497,7 +497,7 @@ module cmb_top
     .clk(clk),
     .rst_n(core_rst_n),
     .apb_request(apb_request),
-    .apb_core_alive(apb_core_alive),
+    .apb_core_closed(apb_core_closed),
     .core_open(core_open),
     .apb_word(apb_word),
     .apb_write(apb_write),
@@ -542,7 +542,7 @@ module cmb_top
     .apb_pclk(apb_pclk),
     .apb_rst_n(apb_rst_n),
     .core_open(core_open),
-    .core_alive(apb_core_alive),
+    .core_closed(apb_core_closed),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),
