@@ -136,12 +136,17 @@ slack,electrical``) passed both checks, 36 of 36 slack items and 13 of 13
 electrical items, with a setup slack of 25 ps and a hold slack of 9 ps over both
 modes and all corners. It times the partition by its views, not flat. Its early
 checks on the placed DEF (``--early build/top/placed.def``) passed lock, placement
-(taps), exceptions, constrained and sdc.
+(taps), exceptions, constrained and sdc. Its layout checks on the final layout
+(``--only clocks,placement,routing,antenna,macros,grid``) passed clocks (16 of 16),
+placement, routing, macros and grid, and antenna does not apply to the kit.
+
+All 20 of the top's own chains run from ``scan_in`` to ``scan_out`` in the final
+database, 19 of 413 or 414 ``clk`` flops and one of 88 ``apb_pclk`` flops, 7,940 in
+all, and none ends on a synchronizer's first stage. No shift simulation was run.
 
 Not run
 -------
 
-Sign-off ran only its slack and electrical checks on the final layout, and its
-early checks on the placed DEF. DRC, LVS, antenna, clock, IR and the flat timing of
-both levels were not run. The floorplan was built with ``TOP_FLOORPLAN_ARGS="--spine-width
+Sign-off ran only the checks named above. DRC, LVS, IR, power, equivalence and the
+flat timing of both levels were not run. The floorplan was built with ``TOP_FLOORPLAN_ARGS="--spine-width
 56"``, since the generator's default stays at the specification's 40 um.
