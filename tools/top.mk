@@ -27,7 +27,7 @@ export TOP_RTL ?= rtl/common/cmb_pkg.sv $(filter-out rtl/common/cmb_pkg.sv,$(sor
 export TOP_SDC = constraints/cmb_top_func.sdc
 export TOP_THREADS
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-detail-route top-finish top-timing top-def top-route top-picture top-final-picture top-report
+.PHONY: top-layout top-synth top-floorplan top-place top-cts top-grt top-detail-route top-finish top-timing top-def top-route top-picture top-final-picture top-report
 
 top-synth: $(TOP_BUILD)/synth/cmb_top.v
 
@@ -73,6 +73,16 @@ top-finish:
 	$(TOP_FLOW) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+
+# every stage in order, from synthesis to the finished layout
+top-layout:
+	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory top-floorplan
+	$(MAKE) --no-print-directory top-place
+	$(MAKE) --no-print-directory top-cts
+	$(MAKE) --no-print-directory top-grt
+	$(MAKE) --no-print-directory top-detail-route
+	$(MAKE) --no-print-directory top-finish
 
 # timing of a saved stage at both corners
 TOP_STAGE ?= 5_route
