@@ -9,7 +9,7 @@ import re
 import sys
 
 # Targets from the specification
-SPINE_WIDTH = 40.0
+SPINE_WIDTH = 56.0
 CHANNEL_HEIGHT = 10.0
 EDGE_MARGIN = 5.0
 ROWS = 4
@@ -23,9 +23,10 @@ ROW_HEIGHT = 0.270
 # Keep pins this far inside a channel, off the partitions' corners
 PIN_INSET = 0.5
 
-# Bump sites: 50 um pitch from (25, 25), VDD where i + j is even
+# Bump sites: 50 um pitch, at least 20 um inside the die and centred on it,
+# VDD where i + j is even
 BUMP_PITCH = 50.0
-BUMP_OFFSET = 25.0
+BUMP_OFFSET = 20.0
 
 
 def snap_up(value, grid):
@@ -121,13 +122,17 @@ def plain_bands(die, slots, channels):
 
 def bumps(die):
     sites = []
-    columns = int((die[2] - BUMP_OFFSET) // BUMP_PITCH) + 1
-    rows = int((die[3] - BUMP_OFFSET) // BUMP_PITCH) + 1
+    columns = int((die[2] - 2 * BUMP_OFFSET) // BUMP_PITCH) + 1
+    rows = int((die[3] - 2 * BUMP_OFFSET) // BUMP_PITCH) + 1
+
+    # Centre the array, so that no edge is farther from a bump than the others.
+    x_first = (die[2] - BUMP_PITCH * (columns - 1)) / 2
+    y_first = (die[3] - BUMP_PITCH * (rows - 1)) / 2
     for i in range(columns):
         for j in range(rows):
             net = "VDD" if (i + j) % 2 == 0 else "VSS"
-            sites.append({"net": net, "x": BUMP_OFFSET + BUMP_PITCH * i,
-                          "y": BUMP_OFFSET + BUMP_PITCH * j})
+            sites.append({"net": net, "x": round(x_first + BUMP_PITCH * i, 3),
+                          "y": round(y_first + BUMP_PITCH * j, 3)})
     return sites
 
 
