@@ -10,7 +10,7 @@ include tools/top.mk
 include tools/bench.mk
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: signoff bank-legal bank-legal-case help ci test model-tests signoff-function-bank signoff-function-top signoff-early-bank signoff-early-top clean
+.PHONY: top-bumps signoff bank-legal bank-legal-case help ci test model-tests signoff-function-bank signoff-function-top signoff-early-bank signoff-early-top clean
 
 help:
 	@echo "make test               model self-tests and the testbench on the RTL (what CI runs first)"
@@ -70,8 +70,12 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory bank-gds bank-views || status=1; \
 	signoff run signoff/cmb_bank.toml --out $(BUILD)/signoff/cmb_bank || status=1; \
-	$(MAKE) --no-print-directory top-finish || status=1; \
+	$(MAKE) --no-print-directory top-layout || status=1; \
 	signoff run signoff/cmb_top.toml --out $(BUILD)/signoff/cmb_top || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+# supply feed points of the top at its bump sites, for the sign-off configuration
+top-bumps:
+	$(PYTHON) flow/top/bump_sources.py --def $(TOP_BUILD)/final.def --out signoff/cmb_top.bumps.toml

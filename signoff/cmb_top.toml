@@ -1,5 +1,5 @@
 # Top level sign-off configuration
-include = "signoff/cmb_top.limits.toml"
+include = ["signoff/cmb_top.limits.toml", "signoff/cmb_top.bumps.toml"]
 design = "designs/cmb_top.json"
 patience = 4
 

@@ -63,7 +63,7 @@ OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, KLay
 | `bash .ci/run` | what CI runs: `make test`, the partition through placement, its floorplan, scan and legality checks, equivalence, and the early constraint checks of both levels |
 | `make bench-simulator` | every testbench run in the four-state simulator |
 | `make model` | model checking (outside CI) |
-| `make bank-gds`, `make top-finish` | each level to GDS |
+| `make bank-gds`, `make top-layout` | each level to GDS |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the own checks and the hand-off views |
 | `make handoff` | GDS, LEF, Liberty, netlist, parasitics and constraints of each level in `build/handoff/` |
 
