@@ -134,8 +134,8 @@ lengths are printed by the scan stitching of each level.
 Supply
 ------
 
-VDD and VSS enter on M9 at 50 bump sites on a 50 um grid, at x = 25 + 50i (i = 0 to 4) and y = 25 + 50j
-(j = 0 to 9). A site carries VDD where i + j is even and VSS where it is odd. The chip must feed every site.
+VDD and VSS enter on M9 at 50 bump sites on a 50 um grid centred on the die, at x = 31.98 + 50i (i = 0 to 4)
+and y = 23.54 + 50j (j = 0 to 9). A site carries VDD where i + j is even and VSS where it is odd. The chip must feed every site.
 The static drop limit of 3% per rail is counted from the bump sites down, 2% in the top's grid and 1% inside
 each partition. The planned power is about 140 mW at 0.7 V, or 8 mA per VDD site, and the macros count 3 mW
 per ``fakeram_256x128`` and 1 mW per ``fakeram7_256x32``.

@@ -529,8 +529,9 @@ grid on M8 (horizontal) and M9 (vertical), with VDD and VSS stripes 2 um wide at
 A via stack from each M9 stripe to every M6 supply stripe of a partition that it crosses feeds the partition
 every 10 um.
 
-Supply enters on M9 at a regular array of bump sites at a 50 um pitch, at x = 25 + 50i (i = 0 to 4) and
-y = 25 + 50j (j = 0 to 9), in um from the die's south-west corner. A site carries VDD where i + j is even and
+Supply enters on M9 at a regular array of bump sites at a 50 um pitch, centred on the die and at least
+20 um inside every edge: at x = 31.98 + 50i (i = 0 to 4) and y = 23.54 + 50j (j = 0 to 9), in um from the
+die's south-west corner. A site carries VDD where i + j is even and
 VSS where it is odd, 25 sites each. The feed point of a site is on the nearest M9 stripe of its net.
 
 The static drop limit of 3% per rail is shared between the levels, because their drops add: 1% (7 mV of the
