@@ -1,0 +1,15 @@
+Runs
+====
+
+Each row is one run that decided something, in the order they were made, with the record that describes
+it. Setup and hold slacks before sign-off are the flow's own figures at the stage reached, at the slow
+corner for setup and the worse of both corners for hold. Sign-off rows are the sign-off command's. Area is
+the standard-cell area of the level's own cells. Figures that include the SRAMs rest on their typical-only
+views and are estimates.
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
+
+The records are in ``bank/`` for the partition and ``top/`` for the top level, each with a picture of the
+level's layout.

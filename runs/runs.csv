@@ -1,0 +1,23 @@
+level,run,record,stage reached,setup WNS (ps),setup TNS (ps),hold WNS (ps),overflow (tracks),DRC count,cell area (um2),note
+cmb_bank,depth 6 placement,Partition placement at a queue depth of six,placement,+49.5,0,,,,3299,queue depth 6; 13655 cells with the 4 SRAMs and 6164 flops after synthesis; slacks before sign-off are the flow's own estimates
+cmb_bank,first clock tree,Clock tree and hold repair of the partition,clock tree,+20.3,0,+6.9,,,3665,hold repair stopped at its cap of 3491 buffers
+cmb_bank,delay cells freed in synthesis too,Clock tree and hold repair of the partition,global route,+30.1,0,,4,,3731,synthesis used 14 delay cells; 3581 plus 1500 hold buffers
+cmb_bank,chains in location order,Clock tree and hold repair of the partition,detailed route,+25.2,0,,1,0,3718,5081 hold buffers in all
+cmb_bank,chains in leaf order,Sign-off of the routed partition,sign-off,+62.4,0,+8.7,2,0,3542,2040 hold buffers; routed netlist not equal to the RTL (scan_out path moved)
+cmb_bank,scan_out paths kept,Sign-off of the routed partition,sign-off,+50.4,0,+9.4,6,0,3564,2323 hold buffers; SRAM clocks tapped two levels below the port
+cmb_top,before,Top spine cut and congestion,global route,+27.8,0,,159,,,"stand-in partition, 40 um spine, regions none"
+cmb_top,hier,Top spine cut and congestion,global route,-131.6,-651.0,,8508,,4327,"stand-in partition, 40 um spine, regions none"
+cmb_top,regions at row channels,Top spine cut and congestion,global route,-138.2,-3522.2,,26829,,4513,"stand-in partition, 40 um spine, regions 29 um"
+cmb_top,regions at inner ends,Top spine cut and congestion,global route,-339.4,-10941.6,,30466,,4430,"stand-in partition, 40 um spine, regions 29 um"
+cmb_top,inner ends density 0.30,Top spine cut and congestion,global route,-276.5,-13344.1,,36468,,4520,"stand-in partition, 40 um spine, regions 48 um"
+cmb_top,trial 56,Top spine cut and congestion,global route,+13.2,0,,62,,4447,"stand-in partition, 56 um spine, regions 21 um"
+cmb_top,scan 56,Top spine cut and congestion,global route,-35.4,-144.1,,709,,5108,"stand-in partition, 56 um spine, regions 24 um"
+cmb_top,views 40,Top spine cut and congestion,global route,-219.1,-26341.4,,51387,,5374,"views partition, 40 um spine, regions 24 um"
+cmb_top,views 56,Top spine cut and congestion,global route,-22.6,-361.0,,256,,5433,"views partition, 56 um spine, regions 24 um"
+cmb_top,tree without gate copies,"Top clock tree, routing and repair",clock tree,-77.3,-893.5,+10.0,,,,"views partition, 56 um spine, regions 24 um"
+cmb_top,tree with gate copies,"Top clock tree, routing and repair",clock tree,-6.8,-6.8,+10.1,,,,"views partition, 56 um spine, regions 24 um"
+cmb_top,repaired global route,"Top clock tree, routing and repair",global route,-47.9,-265.6,+10.7,124,,,"views partition, 56 um spine, regions 24 um"
+cmb_top,routed and repaired,"Top clock tree, routing and repair",detailed route,-21.2,-32.2,+10.0,0,0,6975,"views partition, 56 um spine, regions 24 um"
+cmb_top,final tree,"Top clock tree, routing and repair",clock tree,+13.5,0,+10.3,,,,"views partition, 56 um spine, regions 24 um"
+cmb_top,final global route,"Top clock tree, routing and repair",global route,+0.3,0,+10.6,348,,,"views partition, 56 um spine, regions 24 um"
+cmb_top,final routed,"Top clock tree, routing and repair",detailed route,+16.2,0,+10.1,0,0,6941,"views partition, 56 um spine, regions 24 um"
