@@ -101,8 +101,10 @@ Runs
    * - resets
      - a core reset of 400 and of 12 cycles in traffic, APB transfers during a core reset, the first access on
        every port in the first ready cycle after the sweep, words reading zero after the sweep, an APB reset of
-       40 and of 400 cycles in traffic, the first transfer after it, and the core keeping its settings
-     - DR-04, DR-06, DR-16
+       40 and of 400 cycles in traffic, the first transfer after it, the core keeping its settings, and twelve
+       APB writes each crossed by a core reset pulse of one to three cycles at a different point of the
+       crossing, with the register read back after the sweep
+     - DR-04, DR-06, DR-16, DR-18
    * - random (``+seed=1``)
      - ten segments of 200 random reads, writes and flushes on all ports, with random ``rsp_ready`` (70%
        high) and request gaps (15%), random weights and window changes, and the counters and outstanding
@@ -197,7 +199,7 @@ The following are known gaps of the bench.
 - Several errors in one cycle, so the capture priority of FIRST_ERROR_INFO is not exercised.
 - The flush-pending bits of STATUS seen high.
 - Requests to words inside a range while it is being cleared, whose order against the clear write is free.
-- An APB transfer in flight when either reset is asserted.
+- An APB transfer in flight when ``apb_presetn`` is asserted (the core reset case is covered).
 - Only the default ``QUEUE_DEPTH`` of 6, because the bench cannot override parameters.
 
 Model checking
