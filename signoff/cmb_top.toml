@@ -38,9 +38,26 @@ modes = ["func"]
 reason = "outside pins, each synchronized on assertion and release in its own domain"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "both resets are held inactive while the chains shift"
+
+# APB transfer handshake and the core's open state
+[[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.apb_request", "u_apb.core_ack", "u_core_reset.rst_n"]
-reason = "APB request and acknowledge handshake, and the core reset state seen by the APB slave"
+from = ["u_apb.request", "u_registers.core_ack", "u_registers.core_open", "u_apb.core_closed"]
+reason = "request and acknowledge of each APB transfer, and the core's open state with the APB side's report of it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.word", "u_apb.write", "u_apb.wdata"]
+reason = "held by the APB side while its request is up, captured when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.core_rdata"]
+reason = "held by the core while its acknowledge is up, taken when the synchronized acknowledge rises"
 
 [[inserted]]
 hold = { scan_en = 0 }
