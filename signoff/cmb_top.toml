@@ -37,11 +37,14 @@ from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "outside pins, each synchronized on assertion and release in its own domain"
 
+# Scan data reaches the partitions' chains only in shift mode, where scan_en
+# selects it; in functional mode no register takes it.
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "apb_presetn"]
-modes = ["shift"]
-reason = "both resets are held inactive while the chains shift"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "scan data of the partitions' chains, taken by their flops only while scan_en is high in shift mode"
 
 # APB transfer handshake and the core's open state
 [[crossing]]
@@ -58,6 +61,13 @@ reason = "held by the APB side while its request is up, captured when the synchr
 scheme = "qualified"
 from = ["u_registers.core_rdata"]
 reason = "held by the core while its acknowledge is up, taken when the synchronized acknowledge rises"
+
+# The byte within a 16-byte word is not used by the fetch port: every access
+# is a whole word with byte enables.
+[[allow]]
+what = "unread_input"
+names = ["fetch_req_addr[0]", "fetch_req_addr[1]", "fetch_req_addr[2]", "fetch_req_addr[3]"]
+reason = "bits 3:0 of a fetch offset select a byte within the word, and the fetch port works in whole words with byte enables"
 
 [[inserted]]
 hold = { scan_en = 0 }

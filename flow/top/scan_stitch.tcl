@@ -180,3 +180,14 @@ for {set index 0} {$index < $count} {incr index} {
   puts "top scan: chain $chain has [llength $order] clk flops"
 }
 puts "top scan: $total clk flops in $count chains of at most $length"
+
+# Rename the nets that still carry a scan port's name after the port moved
+# away. Under that name the netlist would show them as a second driver of the
+# port.
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    puts "top scan: renamed net [$net getName], which no longer reaches its port"
+    $net rename "[$net getName]_tie"
+  }
+}
