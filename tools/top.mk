@@ -27,7 +27,7 @@ export TOP_RTL ?= rtl/common/cmb_pkg.sv $(filter-out rtl/common/cmb_pkg.sv,$(sor
 export TOP_SDC = constraints/cmb_top_func.sdc
 export TOP_THREADS
 
-.PHONY: top-layout top-synth top-floorplan top-place top-cts top-grt top-detail-route top-finish top-timing top-def top-route top-picture top-final-picture top-report
+.PHONY: top-views top-layout top-synth top-floorplan top-place top-cts top-grt top-detail-route top-finish top-timing top-def top-route top-picture top-final-picture top-report
 
 top-synth: $(TOP_BUILD)/synth/cmb_top.v
 
@@ -83,6 +83,22 @@ top-layout:
 	$(MAKE) --no-print-directory top-grt
 	$(MAKE) --no-print-directory top-detail-route
 	$(MAKE) --no-print-directory top-finish
+
+# the top's own timing and abstract views, one corner a session
+TOP_VIEWS = $(TOP_BUILD)/views
+top_corner_libs = $(foreach vt,$(TOP_VT),$(filter-out %_250407.lib.gz,$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
+top-views:
+	mkdir -p $(TOP_VIEWS)
+	grep -v set_driving_cell $(TOP_SDC) > $(TOP_VIEWS)/views.sdc
+	for corner in slow:SS fast:FF typical:TT; do \
+	  env VIEW_CORNER=$${corner%%:*} VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	    VIEW_SDC=$(TOP_VIEWS)/views.sdc VIEW_OUT=$(TOP_VIEWS) VIEW_LEFS="$(TOP_PICTURE_LEFS)" \
+	    VIEW_LIBS="$$(make -s --no-print-directory top-corner-libs TOP_CORNER=$${corner##*:}) $(TOP_BANK_VIEWS)/cmb_bank_$${corner%%:*}.lib" \
+	    $(LAYOUT_TOOL) -threads $(TOP_THREADS) -exit tools/top_views.tcl || exit 1; \
+	done
+
+top-corner-libs:
+	@echo $(call top_corner_libs,$(TOP_CORNER))
 
 # timing of a saved stage at both corners
 TOP_STAGE ?= 5_route

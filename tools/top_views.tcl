@@ -1,0 +1,34 @@
+# Top level timing and abstract views
+
+# One corner a session, since a view written with several corners loaded
+# takes the slow corner's clock-to-output.
+set corner $::env(VIEW_CORNER)
+foreach lef $::env(VIEW_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+
+# Read the constraints without driving cells, which would count a port
+# driver into every arc, and with scan_en free, so that the scan ports keep
+# their arcs.
+set ::env(SCAN_ENABLE_FREE) 1
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+read_spef $::env(VIEW_SPEF)
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+# write the corner's timing model
+set out $::env(VIEW_OUT)
+file mkdir $out
+write_timing_model -library_name cmb_top_$corner -cell_name cmb_top $out/cmb_top_$corner.lib
+puts "views: wrote $out/cmb_top_$corner.lib"
+
+# write the abstract once
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/cmb_top.lef
+  puts "views: wrote $out/cmb_top.lef"
+}
