@@ -39,7 +39,7 @@ endef
 handoff-bank: bank-gds bank-views
 	$(call copy_views,cmb_bank,$(bank_HANDOFF_VIEWS))
 
-handoff-top:
+handoff-top: top-views
 	$(call copy_views,cmb_top,$(top_HANDOFF_VIEWS))
 
 handoff: handoff-bank handoff-top
