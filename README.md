@@ -10,28 +10,30 @@ APB registers. The block is built in ASAP7 and runs at 1.0 GHz.
 
 ![Routed top level: eight partitions in two columns beside the spine](runs/top/cmb_top.png)
 
-**The design is not signed off.** The partition passes every check of the sign-off command but one
-(the recorded figures), the top has passed its slack and electrical checks but has not had a whole sign-off
-run, and flat timing across both levels has not been run. `signoff/pending` lists every open item with
-its figure.
+**The design is not signed off.** The partition passes its whole sign-off run (SIGNOFF PASS). The top
+passes every check of its run that has finished except the static drop, which is 3.4% on VDD and 3.9% on
+VSS against its 2%, and flat timing across both levels misses setup by 0.8 ps, hold by 6.8 ps and the
+partition budgets on 2,159 pins. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C | 1.0 GHz | partition +50.4 ps; top +25 ps, partitions by their views | partition sign-off (*Sign-off of the routed partition*); top `--only slack,electrical` (*Top clock tree, routing and repair*) |
-| Hold, at both corners | met | partition +9.4 ps; top +9 ps | same runs |
-| Flat timing of both levels, extracted | met in both modes at both corners | not run | `make check-flat-timing` |
-| APB clock, scan shift | 100 MHz, 100 MHz | met in the same runs (both modes timed) | same runs |
+| Core clock, setup at SS 0.63 V 100 C, each level | 1.0 GHz | partition +50.4 ps; top +21.5 ps at detailed route, partitions by their views | *Sign-off of the routed partition*; *Sign-off and flat timing of the top* |
+| Hold at FF, each level | met | partition +9.4 ps; top +10.3 ps at detailed route | same runs |
+| Flat timing of both levels, extracted | met in both modes at both corners | setup -0.8 ps, hold -6.8 ps | `make check-flat-timing` (*Sign-off and flat timing of the top*) |
+| Partition port budgets in the flat run | every pin | 2,159 of 5,904 pins miss, worst -265 ps | same run |
+| APB clock, scan shift | 100 MHz, 100 MHz | met at each level (both modes timed) | same runs |
 | Sustained port rate, ports on different banks | 100% | 100% | testbench workload run, `FIGURE port_rate_pct` |
 | Read latency, uncontended, port to port | at most 12 cycles | 9 (host), 8 (fetch) | testbench workload run, `FIGURE read_latency_cycles` |
 | Partition starting utilization | 56% | 55.9% of the placeable area | *Partition placement at a queue depth of six* |
-| SLVT share | at most 28% of cells | 0% | `make check-slvt` |
-| Static IR drop | 1% partition, 2% top, 3% per rail | partition 0.33%; top not run | partition sign-off |
-| Scan chains | at most 500 flops, one domain | partition 14 of 440 to 441; top 19 of 414 and one APB chain of 88 | `make bank-check`; *Top clock tree, routing and repair* |
-| Partition size | 21,000 cells (estimate) | 13,655 cells after synthesis at `QUEUE_DEPTH` 6 | `make bank-synth` |
-| Top's own logic | 14,000 cells (estimate) | about 25,100 cells | `make top-synth` |
-| DRC and LVS | clean | partition clean; top not run | partition sign-off |
+| SLVT share | at most 28% of cells | 0% at both levels | `make check-slvt` |
+| Static IR drop | 1% partition, 2% top, 3% per rail | partition 0.33%; top 3.44% (VDD), 3.90% (VSS) | partition sign-off; top `--only power,ir` |
+| Scan chains | at most 500 flops, one domain | partition 14 of 440 to 441; top 19 of 413 to 414 and one APB chain of 88; all 132 shift as stitched | `make check-scan` |
+| Outline | about 2:1 | 263.9 x 497.1 um, 1.88:1 (spine 56 um) | *Top spine cut and congestion* |
+| Partition size | 21,000 cells (estimate) | 13,651 cells after synthesis at `QUEUE_DEPTH` 6 | `make bank-synth` |
+| Top's own logic | 14,000 cells (estimate) | 24,994 cells after synthesis | `make top-synth` |
+| DRC and LVS | clean | partition clean; top LVS clean, DRC not finished | sign-off runs |
 
 Figures that rest on the SRAM macros' typical-only timing views are estimates. The partition's setup,
 hold and IR figures include the SRAMs, so they are estimates in that sense.
