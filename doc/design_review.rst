@@ -228,8 +228,9 @@ documents alone.
      - With the bump array placed from the die's west edge, the wider die leaves a 39 um east margin, and the
        grid drop at the north-east corner comes to about 8.6 mV against the 4 mV planned for M8 and M9.
      - medium
-     - Centre the bump array on the die. Not yet done.
-     - not yet covered; the top's static drop has not been run.
+     - The bump array is centred on the die, 25 sites a rail at least 20 um inside every edge.
+     - the top's drop with each bump fed over a 16 um pad (run record *Sign-off and flat timing of the top*):
+       3.44% on VDD and 3.90% on VSS against 2%, so the grid or the bump array needs more. Open.
    * - DR-20
      - The return path from bank 7 to host 0's output buffer is about 409 um, not 370, leaving 31 ps of the
        600 ps outside the partition, and ``cfg`` inputs from a register file at the spine's east edge could
@@ -237,7 +238,9 @@ documents alone.
      - low
      - None yet; both meet at the top's routed timing by the partition's views. Flipping the south rows
        north to south would bring the return pins toward the centre.
-     - flat timing of both levels (``make check-flat-timing``), not yet run.
+     - flat timing of both levels (``make check-flat-timing``, run record *Sign-off and flat timing of the
+       top*): 2,159 of 5,904 partition pins miss their budget, most of them request data from the half
+       stages and ``cfg`` inputs, worst by 265 ps, while the paths meet as wholes within 0.8 ps. Open.
    * - DR-21
      - A region that wraps past offset 0xFFF0 gives CLEAR_FIRST above CLEAR_LAST, so the handover clears
        nothing and the new host reads the old host's data.
