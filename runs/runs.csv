@@ -21,3 +21,6 @@ cmb_top,routed and repaired,"Top clock tree, routing and repair",detailed route,
 cmb_top,final tree,"Top clock tree, routing and repair",clock tree,+13.5,0,+10.3,,,,"views partition, 56 um spine, regions 24 um"
 cmb_top,final global route,"Top clock tree, routing and repair",global route,+0.3,0,+10.6,348,,,"views partition, 56 um spine, regions 24 um"
 cmb_top,final routed,"Top clock tree, routing and repair",detailed route,+16.2,0,+10.1,0,0,6941,"views partition, 56 um spine, regions 24 um"
+cmb_top,rebuilt with the closed register port,Sign-off and flat timing of the top,detailed route,+21.5,0,+10.3,,,,flow's figures after the last repair; scan_out nets renamed after stitching
+cmb_top,sign-off,Sign-off and flat timing of the top,sign-off,+20.9,0,+7.3,,drc failed (4 rules in the grid),6955,"ir 5.66% VDD with one feed point a bump, 3.44% VDD and 3.90% VSS with 16 um pads"
+both,flat timing,Sign-off and flat timing of the top,sign-off,-0.8,-0.8,-6.8,,,,"2,159 of 5,904 partition pins over their budget at the slow corner"

@@ -23,7 +23,9 @@ partitions as a crossing taken only in shift mode.
 Whole run
 ---------
 
-Every check that has finished passes but one::
+The run ended SIGNOFF FAIL with 27 checks passed and three failed: the static drop, DRC and the recorded
+figures, of which the last only because the top has no recorded row yet. Setup slack is +20.9 ps and hold
++7.3 ps over both modes and all corners, with the partitions timed by their views::
 
    PASS  equiv        6 of 6 items passed
    PASS  rtl          6 of 6 items passed
@@ -50,6 +52,22 @@ specification's 3 mW and 1 mW a macro). Each rail has 25 bumps, 100 um apart alo
 and M9 stripes are 2 um wide at 10 um. The worst points lie in the middle of the west partitions, farthest
 from the bumps of their rail. The drop stays open: a denser bump array, with each rail's bumps 50 um apart,
 or wider M8 and M9 stripes are the next steps, and each needs the top's grid and layout again.
+
+DRC
+---
+
+The deck found four rules broken that stock blocks keep, all in the top's supply grid::
+
+   fail rule/M6.W.2: 634 of 'Max. vertical width of M6 : 640nm' at (148.15, 251.50) in cmb_top, ...
+   fail rule/M7.W.2: 337 of 'Max. horizontal width of M7 : 640nm' at (161.79, 239.09) in cmb_top, ...
+   fail rule/V6.S.1-2-3: 5765 of 'Min. spacing between V6 : 45nm' at (162.11, 238.97) in cmb_top, ...
+   fail rule/V7.M7.EN.1: 15 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+   note: the deck ran on 270 of the die's 1350 windows; --seed draws others
+
+The via arrays of the stacks from M5 to M8 and from M6 to M9 stand too close on V6, and the landing pads that
+the stacks leave on M6 and M7 in the spine are wider than 0.64 um. The grid script needs a cut pitch of at
+least 0.34 um on V6 and straps and landings within the width limit. This stays open with the drop, since
+both change the top's grid.
 
 Flat timing
 -----------

@@ -11,16 +11,16 @@ APB registers. The block is built in ASAP7 and runs at 1.0 GHz.
 ![Routed top level: eight partitions in two columns beside the spine](runs/top/cmb_top.png)
 
 **The design is not signed off.** The partition passes its whole sign-off run (SIGNOFF PASS). The top
-passes every check of its run that has finished except the static drop, which is 3.4% on VDD and 3.9% on
-VSS against its 2%, and flat timing across both levels misses setup by 0.8 ps, hold by 6.8 ps and the
+passes 27 checks of its run and fails the static drop (3.4% on VDD and 3.9% on VSS against its 2%), DRC
+(four rules in its supply grid) and the recorded figures, and flat timing across both levels misses setup by 0.8 ps, hold by 6.8 ps and the
 partition budgets on 2,159 pins. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, each level | 1.0 GHz | partition +50.4 ps; top +21.5 ps at detailed route, partitions by their views | *Sign-off of the routed partition*; *Sign-off and flat timing of the top* |
-| Hold at FF, each level | met | partition +9.4 ps; top +10.3 ps at detailed route | same runs |
+| Core clock, setup at SS 0.63 V 100 C, each level | 1.0 GHz | partition +50.4 ps; top +20.9 ps, partitions by their views | *Sign-off of the routed partition*; *Sign-off and flat timing of the top* |
+| Hold at FF, each level | met | partition +9.4 ps; top +7.3 ps | same runs |
 | Flat timing of both levels, extracted | met in both modes at both corners | setup -0.8 ps, hold -6.8 ps | `make check-flat-timing` (*Sign-off and flat timing of the top*) |
 | Partition port budgets in the flat run | every pin | 2,159 of 5,904 pins miss, worst -265 ps | same run |
 | APB clock, scan shift | 100 MHz, 100 MHz | met at each level (both modes timed) | same runs |
@@ -33,7 +33,7 @@ partition budgets on 2,159 pins. `signoff/pending` lists every open item with it
 | Outline | about 2:1 | 263.9 x 497.1 um, 1.88:1 (spine 56 um) | *Top spine cut and congestion* |
 | Partition size | 21,000 cells (estimate) | 13,651 cells after synthesis at `QUEUE_DEPTH` 6 | `make bank-synth` |
 | Top's own logic | 14,000 cells (estimate) | 24,994 cells after synthesis | `make top-synth` |
-| DRC and LVS | clean | partition clean; top LVS clean, DRC not finished | sign-off runs |
+| DRC and LVS | clean | partition clean; top LVS clean, DRC fails four rules in its supply grid | sign-off runs |
 
 Figures that rest on the SRAM macros' typical-only timing views are estimates. The partition's setup,
 hold and IR figures include the SRAMs, so they are estimates in that sense.
