@@ -532,7 +532,7 @@ every 10 um.
 Supply enters on M9 at a regular array of bump sites at a 50 um pitch, centred on the die and at least
 20 um inside every edge: at x = 31.98 + 50i (i = 0 to 4) and y = 23.54 + 50j (j = 0 to 9), in um from the
 die's south-west corner. A site carries VDD where i + j is even and
-VSS where it is odd, 25 sites each. The feed point of a site is on the nearest M9 stripe of its net.
+VSS where it is odd, 25 sites each. Each bump lands on a 16 um pad, which feeds every M9 stripe of its net under it.
 
 The static drop limit of 3% per rail is shared between the levels, because their drops add: 1% (7 mV of the
 0.7 V typical supply) inside a partition from its M6 pins, and 2% (14 mV) in the top from the bumps to the
