@@ -38,8 +38,8 @@ $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(1)_LATE_INPUTS = $$(wildcard flow/$(1)/cts*)
 $(1)_FLOW_INPUTS = $$($(1)_CONFIG) $$($(1)_SDC) $$(filter-out $$($(1)_LATE_INPUTS),$$(wildcard flow/$(1)/*.tcl flow/$(1)/*.py)) $$(wildcard flow/common/*.tcl)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-def $(1)-picture $(1)-eqcheck $(1)-check
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-final-picture $(1)-final-eqcheck
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-def $(1)-picture $(1)-equivalence $(1)-check
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-final-picture $(1)-final-equivalence
 
 # synthesis
 $(1)-synth:
@@ -157,8 +157,8 @@ $(1)-check: $(1)-def
 	  --netlist $$($(1)_NETLIST) --lef $$($(1)_LEFS)
 
 # equivalence of the placed netlist, with scan held off
-$(1)-eqcheck: $(1)-def
-	@$$(STAGE) --name $(1)-eqcheck --stamp $$($(1)_BUILD)/stamps/eqcheck \
+$(1)-equivalence: $(1)-def
+	@$$(STAGE) --name $(1)-equivalence --stamp $$($(1)_BUILD)/stamps/eqcheck \
 	  --inputs $$($(1)_BUILD)/stamps/def $$($(1)_RTL) tools/eqcheck.sh \
 	  --outputs $$($(1)_BUILD)/eqcheck/report.json -- \
 	  env EQ_TOP=$$($(1)_TOP) EQ_RTL="$$($(1)_RTL)" EQ_NETLIST=$$($(1)_BUILD)/placed.v \
@@ -168,8 +168,8 @@ $(1)-eqcheck: $(1)-def
 	  GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) sh tools/eqcheck.sh
 
 # equivalence of the routed netlist, with scan held off
-$(1)-final-eqcheck: $(1)-final
-	@$$(STAGE) --name $(1)-final-eqcheck --stamp $$($(1)_BUILD)/stamps/final-eqcheck \
+$(1)-final-equivalence: $(1)-final
+	@$$(STAGE) --name $(1)-final-equivalence --stamp $$($(1)_BUILD)/stamps/final-eqcheck \
 	  --inputs $$($(1)_BUILD)/stamps/final $$($(1)_RTL) tools/eqcheck.sh \
 	  --outputs $$($(1)_BUILD)/final-eqcheck/report.json -- \
 	  env EQ_TOP=$$($(1)_TOP) EQ_RTL="$$($(1)_RTL)" EQ_NETLIST=$$($(1)_BUILD)/final.v \
