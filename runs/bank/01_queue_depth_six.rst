@@ -3,7 +3,7 @@ Partition placement at a queue depth of six
 
 The partition was taken again from synthesis to placement after the queue depth went from four to six
 entries per source and the scan chains from twelve to fourteen (``make bank-def bank-check
-bank-eqcheck``).
+bank-equivalence``).
 
 Figures
 -------
