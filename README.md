@@ -8,12 +8,12 @@ of pending shared writes by epoch. The top level (`cmb_top`) holds the per-host 
 request and response crossbar in a spine between the two columns of partitions, the flush logic and the
 APB registers. The block is built in ASAP7 and runs at 1.0 GHz.
 
-![Routed top level: eight partitions in two columns beside the spine](runs/top/cmb_top.png)
+![Routed top level: eight partitions in two columns beside the spine, from the run of *Top clock tree, routing and repair*](runs/top/cmb_top.png)
 
 **The design is not signed off.** The partition passes its whole sign-off run (SIGNOFF PASS). The top
 passes 27 checks of its run and fails the static drop (3.4% on VDD and 3.9% on VSS against its 2%), DRC
-(four rules in its supply grid) and the recorded figures, and flat timing across both levels misses setup by 0.8 ps, hold by 6.8 ps and the
-partition budgets on 2,159 pins. `signoff/pending` lists every open item with its figure.
+(four rules in its supply grid) and the recorded figures. Flat timing across both levels misses setup by
+0.8 ps, hold by 6.8 ps and the partition budgets on 2,159 pins. `signoff/pending` lists every open item with its figure.
 
 ## Targets and results
 
