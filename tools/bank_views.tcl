@@ -24,6 +24,14 @@ set_clock_latency -source 0 [all_clocks]
 # write the corner's timing model
 set out $::env(VIEW_OUT)
 file mkdir $out
+
+# Record the registers' mean clock arrival from the clock pin, from which the
+# partition's port budgets count.
+set mean [mean_clock_arrival clk]
+set handle [open $out/cmb_bank_$corner.mean w]
+puts $handle $mean
+close $handle
+puts "views: mean clock arrival $mean ps at the $corner corner"
 write_timing_model -library_name cmb_bank_$corner -cell_name cmb_bank $out/cmb_bank_$corner.lib
 puts "views: wrote $out/cmb_bank_$corner.lib"
 

@@ -115,7 +115,7 @@ $(1)_VIEWS = $$($(1)_BUILD)/views
 $(1)-views: $(1)-final
 	@$$(STAGE) --name $(1)-views --stamp $$($(1)_BUILD)/stamps/views \
 	  --inputs $$($(1)_BUILD)/stamps/final $$($(1)_SDC) tools/$(1)_views.tcl \
-	  --outputs $$($(1)_VIEWS)/$$($(1)_TOP).lef $$(foreach corner,slow fast typical,$$($(1)_VIEWS)/$$($(1)_TOP)_$$(corner).lib) -- \
+	  --outputs $$($(1)_VIEWS)/$$($(1)_TOP).lef $$(foreach corner,slow fast typical,$$($(1)_VIEWS)/$$($(1)_TOP)_$$(corner).lib $$($(1)_VIEWS)/$$($(1)_TOP)_$$(corner).mean) -- \
 	  sh -c 'set -e; mkdir -p $$($(1)_VIEWS); \
 	    grep -v set_driving_cell $$($(1)_SDC) > $$($(1)_VIEWS)/views.sdc; \
 	    for corner in slow:SS fast:FF typical:TT; do \
