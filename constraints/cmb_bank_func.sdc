@@ -30,10 +30,23 @@ set outside [at_mean_arrival clk]
 set input_arrival 400
 set output_required 600
 
+# The request payload and the injection settings have 550 ps outside. They
+# cross the half's spine to four banks, or the die from the register file,
+# and go to queue entries or one pipeline register inside.
+set payload_arrival 550
+
 # request ports from the distribution stages
-set request_inputs [get_ports -filter "direction == input" {req0_* req1_* req2_*}]
-set_input_delay {*}$outside -max $input_arrival $request_inputs
-set_input_delay {*}$outside -min 0 $request_inputs
+set request_valids [get_ports {req0_valid req1_valid req2_valid}]
+set request_payload {}
+foreach source {req0 req1 req2} {
+  foreach field {write word wdata be tag func private epoch} {
+    lappend request_payload {*}[get_ports ${source}_${field}*]
+  }
+}
+set_input_delay {*}$outside -max $input_arrival $request_valids
+set_input_delay {*}$outside -min 0 $request_valids
+set_input_delay {*}$outside -max $payload_arrival $request_payload
+set_input_delay {*}$outside -min 0 $request_payload
 set_output_delay {*}$outside -max $output_required [get_ports {req0_ready req1_ready req2_ready}]
 set_output_delay {*}$outside -min 0 [get_ports {req0_ready req1_ready req2_ready}]
 
@@ -45,9 +58,12 @@ set_output_delay {*}$outside -max $output_required $response_outputs
 set_output_delay {*}$outside -min 0 $response_outputs
 
 # configuration and status
-set config_inputs [get_ports -filter "direction == input" {rst_n cfg_*}]
+set config_inputs [get_ports -filter "direction == input" {rst_n cfg_weight* cfg_clear_*}]
 set_input_delay {*}$outside -max $input_arrival $config_inputs
 set_input_delay {*}$outside -min 0 $config_inputs
+set inject_inputs [get_ports cfg_inject_*]
+set_input_delay {*}$outside -max $payload_arrival $inject_inputs
+set_input_delay {*}$outside -min 0 $inject_inputs
 set status_outputs [get_ports {cfg_busy epoch_* err_*}]
 set_output_delay {*}$outside -max $output_required $status_outputs
 set_output_delay {*}$outside -min 0 $status_outputs

@@ -23,14 +23,15 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# every port takes 4 ns of the shift period outside
+# Every port has 5 ns of the shift period outside. The top's scan ports take
+# 4 ns, and the top's wire between its ports and the partition pins the rest.
 set outside [at_mean_arrival clk]
 set data_inputs [get_ports -filter "direction == input" {req* rsp_* cfg_* rst_n}]
-set_input_delay {*}$outside -max 4000 $data_inputs
+set_input_delay {*}$outside -max 5000 $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # scan
-set_input_delay {*}$outside -max 4000 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]

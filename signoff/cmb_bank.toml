@@ -24,10 +24,17 @@ name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
 # Partition budgets: the top's registers, the spine and the channel wire take
-# 400 ps before an input reaches the partition edge, and the outside keeps
-# 600 ps of every output for the spine wire and the top's logic.
+# 550 ps before the request payload and the injection settings reach the
+# partition edge, and 400 ps before every other input. The outside keeps
+# 600 ps of every output for the spine wire and the top's logic. In shift,
+# the top's scan ports take 4 ns outside the die and its wires the rest of 5 ns.
 [[timing.port]]
-name = ["req0_*", "req1_*", "req2_*", "rsp_grant*", "cfg_*", "rst_n", "scan_en", "scan_in*"]
+name = ["req*_write", "req*_word*", "req*_wdata*", "req*_be*", "req*_tag*", "req*_func", "req*_private", "req*_epoch", "cfg_inject_*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["req0_valid", "req1_valid", "req2_valid", "rsp_grant*", "cfg_*", "rst_n", "scan_en", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.4]
 
@@ -39,8 +46,8 @@ output_ns = [0.0, 0.6]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["*"]
