@@ -23,6 +23,8 @@ module cmb_output_buffer
   logic head_free;
   logic load_push;
   logic load_queue;
+  logic head_may_load;
+  logic entry_may_load;
   logic head_clk;
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
@@ -38,6 +40,14 @@ module cmb_output_buffer
   assign head_free = !head_valid || pop;
   assign load_queue = head_free && !queue_empty;
   assign load_push = head_free && queue_empty && push_valid;
+
+  // Clock the head and the entries by enables that rsp_ready does not reach,
+  // because it arrives late from the port and a clock gate's enable is due
+  // well before the registers behind it are clocked. The head then holds its
+  // value by its data input, and a push that goes straight to the head may
+  // also write the free entry at the write pointer, which stays unused.
+  assign head_may_load = !queue_empty || push_valid;
+  assign entry_may_load = push_valid && (head_valid || !queue_empty);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,15 +82,15 @@ module cmb_output_buffer
   // load the head register
   cmb_clock_gate u_head_gate (
     .clk(clk),
-    .enable(load_queue || load_push || !rst_n),
+    .enable(head_may_load || !rst_n),
     .test_enable(scan_en),
     .gated_clk(head_clk)
   );
 
-  // Select the source by the queue count alone, so that rsp_ready reaches
-  // only the clock gate and not the 140 data multiplexers.
   always_ff @(posedge head_clk) begin
-    rsp_response.data <= queue_empty ? push_response.data : entry[read_pointer].data;
+    if (head_free) begin
+      rsp_response.data <= queue_empty ? push_response.data : entry[read_pointer].data;
+    end
   end
 
   // Reset the status and tag, so that no control output of the port is
@@ -89,7 +99,7 @@ module cmb_output_buffer
     if (!rst_n) begin
       rsp_response.tag <= '0;
       rsp_response.status <= '0;
-    end else begin
+    end else if (head_free) begin
       rsp_response.tag <= queue_empty ? push_response.tag : entry[read_pointer].tag;
       rsp_response.status <= queue_empty ? push_response.status : entry[read_pointer].status;
     end
@@ -99,7 +109,7 @@ module cmb_output_buffer
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_entry
     cmb_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(push_valid && !load_push && write_pointer == i[1:0]),
+      .enable(entry_may_load && write_pointer == i[1:0]),
       .test_enable(scan_en),
       .gated_clk(entry_clk[i])
     );
