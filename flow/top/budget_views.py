@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+"""Partition timing views held to the port budgets, for the top's layout"""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+import tomllib
+
+CLOCK = "clk"
+MODE = "func"
+
+
+def load_config(path):
+    """Clock and port entries of a sign-off configuration and its included files."""
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    clocks, ports = [], []
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        inner_clocks, inner_ports = load_config(name)
+        clocks += inner_clocks
+        ports += inner_ports
+    clocks += config.get("timing", {}).get("clock", [])
+    ports += config.get("timing", {}).get("port", [])
+    return clocks, ports
+
+
+def matches(port, names):
+    base = port.split("[")[0]
+    return any(fnmatch.fnmatchcase(port, name) or fnmatch.fnmatchcase(base, name) for name in names)
+
+
+def input_budget(ports, port):
+    """The first func entry with an input budget that names the port, in ps."""
+    for entry in ports:
+        if "input_ns" in entry and MODE in entry.get("modes", [MODE]) and matches(port, entry["name"]):
+            return [1000.0 * value for value in entry["input_ns"]]
+    return None
+
+
+def clock_figures(clocks):
+    for entry in clocks:
+        if MODE in entry.get("modes", [MODE]) and matches(CLOCK, entry["name"]):
+            hold, setup = entry["uncertainty_ns"]
+            return 1000.0 * entry["period_ns"], 1000.0 * hold, 1000.0 * setup
+    raise ValueError(f"no {MODE} entry for clock {CLOCK}")
+
+
+def hold_to_budget(lines, check, floor_of):
+    """Raise each input pin's setup or hold constraint to its budget's floor."""
+    pin = None
+    kind = None
+    related = None
+    raised = 0
+    rows = 0
+    unbudgeted = set()
+    in_values = False
+    for number, line in enumerate(lines):
+        # Only the rows of a values table are changed, never its indices.
+        was_in_values = in_values or re.match(r"\s*values\s*\(", line) is not None
+        in_values = was_in_values and not line.rstrip().endswith(");")
+        start = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
+        if start:
+            pin = start.group(1)
+            continue
+        if re.match(r"\s*timing\s*\(\s*\)", line):
+            kind = None
+            related = None
+            continue
+        found = re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", line)
+        if found:
+            kind = found.group(1)
+            continue
+        found = re.match(r'\s*related_pin\s*:\s*"?(\w+)"?\s*;', line)
+        if found:
+            related = found.group(1)
+            continue
+        if not was_in_values or kind != check or related != CLOCK or pin is None:
+            continue
+        floor = floor_of(pin)
+        if floor is None:
+            unbudgeted.add(pin)
+            continue
+
+        # Replace the numbers of one row of the table.
+        def raise_value(match):
+            nonlocal raised
+            value = float(match.group(0))
+            if value >= floor:
+                return match.group(0)
+            raised += 1
+            return f"{floor:.2f}"
+
+        rows += 1
+        head, quoted, tail = line.partition('"')
+        body, close, rest = tail.rpartition('"')
+        lines[number] = head + quoted + re.sub(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", raise_value, body) + close + rest
+    return rows, raised, unbudgeted
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--views", required=True, help="folder of the partition's timing views")
+    parser.add_argument("--config", default="signoff/cmb_bank.toml")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    clocks, ports = load_config(args.config)
+    period, hold_uncertainty, setup_uncertainty = clock_figures(clocks)
+    os.makedirs(args.out, exist_ok=True)
+
+    # Setup at the slow corner: an input must arrive by the partition's mean
+    # clock arrival plus its budget. Hold at the fast corner: not before the
+    # mean plus the budget's minimum.
+    status = 0
+    for corner, check in (("slow", "setup_rising"), ("fast", "hold_rising")):
+        with open(os.path.join(args.views, f"cmb_bank_{corner}.mean")) as handle:
+            mean = float(handle.read().split()[0])
+        with open(os.path.join(args.views, f"cmb_bank_{corner}.lib")) as handle:
+            lines = handle.read().split("\n")
+        if not any(re.match(r'\s*time_unit\s*:\s*"1ps"', line) for line in lines):
+            print(f"budget_views: FAIL, cmb_bank_{corner}.lib is not in ps")
+            return 1
+
+        def floor_of(pin):
+            budget = input_budget(ports, pin)
+            if budget is None:
+                return None
+            if check == "setup_rising":
+                return period - setup_uncertainty - mean - budget[1]
+            return mean + budget[0] - hold_uncertainty
+
+        rows, raised, unbudgeted = hold_to_budget(lines, check, floor_of)
+        if unbudgeted:
+            print(f"budget_views: FAIL, no input budget for {', '.join(sorted(unbudgeted)[:5])}")
+            status = 1
+        path = os.path.join(args.out, f"cmb_bank_{corner}.lib")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines))
+        print(f"budget_views: {corner} corner, mean clock arrival {mean:.1f} ps, "
+              f"{raised} {check.split('_')[0]} values in {rows} table rows raised to the budgets, written to {path}")
+        if rows == 0:
+            print(f"budget_views: FAIL, cmb_bank_{corner}.lib has no {check} table on {CLOCK}")
+            status = 1
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
