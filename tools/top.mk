@@ -20,18 +20,29 @@ TOP_LAYOUT_DONT_USE = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_AS
   SDF* ICGx[2-8]* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 TOP_BANK_VIEWS ?= $(abspath $(BUILD))/bank/views
 TOP_BANK_GDS ?= $(abspath $(BUILD))/bank/final.gds
-export TOP_BANK_LIB = $(TOP_BANK_VIEWS)/cmb_bank_slow.lib
+TOP_BUDGET_VIEWS = $(abspath $(TOP_BUILD))/budget_views
+export TOP_BANK_LIB = $(TOP_BUDGET_VIEWS)/cmb_bank_slow.lib
 export TOP_RTL ?= rtl/common/cmb_pkg.sv $(filter-out rtl/common/cmb_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
     rtl/top/cmb_top_pkg.sv $(filter-out rtl/top/cmb_top_pkg.sv,$(sort $(wildcard rtl/top/*.sv))) \
     rtl/bank/cmb_bank_pkg.sv rtl/bank/cmb_bank.sv
 export TOP_SDC = constraints/cmb_top_func.sdc
 export TOP_THREADS
 
-.PHONY: top-views top-layout top-synth top-floorplan top-place top-cts top-grt top-detail-route top-finish top-timing top-def top-route top-picture top-final-picture top-report
+.PHONY: top-budget-views top-views top-layout top-synth top-floorplan top-place top-cts top-grt top-detail-route top-finish top-timing top-def top-route top-picture top-final-picture top-report
 
 top-synth: $(TOP_BUILD)/synth/cmb_top.v
 
-$(TOP_BUILD)/synth/cmb_top.v: $(TOP_RTL) $(TOP_SDC) tools/top_synth.tcl $(wildcard $(TOP_BANK_LIB))
+# partition views held to the port budgets, for synthesis and layout
+top-budget-views: $(TOP_BANK_LIB)
+
+$(TOP_BANK_LIB): $(TOP_BANK_VIEWS)/cmb_bank_slow.lib $(TOP_BANK_VIEWS)/cmb_bank_fast.lib \
+    $(TOP_BANK_VIEWS)/cmb_bank_slow.mean $(TOP_BANK_VIEWS)/cmb_bank_fast.mean \
+    flow/top/budget_views.py signoff/cmb_bank.toml signoff/cmb_bank.limits.toml
+	python3 flow/top/budget_views.py --views $(TOP_BANK_VIEWS) --config signoff/cmb_bank.toml --out $(TOP_BUDGET_VIEWS)
+
+# Synthesis takes the budget views once the partition has timing views, and
+# runs with the partition as a black box before that, as in CI.
+$(TOP_BUILD)/synth/cmb_top.v: $(TOP_RTL) $(TOP_SDC) tools/top_synth.tcl $(if $(wildcard $(TOP_BANK_VIEWS)/cmb_bank_slow.lib),$(TOP_BANK_LIB))
 	mkdir -p $(@D)
 	gatesyn tools/top_synth.tcl $(@D) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	grep -E "FLOW-040|cmb_bank" $(@D)/synth.log | head -5
@@ -41,7 +52,7 @@ $(TOP_BUILD)/synth/cmb_top.v: $(TOP_RTL) $(TOP_SDC) tools/top_synth.tcl $(wildca
 # named as old, so they are listed with -o.
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_ORFS) LEVEL_BUILD=$(abspath $(TOP_BUILD)) \
-    PARTITION_VIEWS=$(TOP_BANK_VIEWS) PARTITION_GDS=$(TOP_BANK_GDS) \
+    PARTITION_VIEWS=$(TOP_BANK_VIEWS) PARTITION_TIMING=$(TOP_BUDGET_VIEWS) PARTITION_GDS=$(TOP_BANK_GDS) \
     OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_LAYOUT_DONT_USE)" \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -76,6 +87,7 @@ top-finish:
 
 # every stage in order, from synthesis to the finished layout
 top-layout:
+	$(MAKE) --no-print-directory top-budget-views
 	$(MAKE) --no-print-directory top-synth
 	$(MAKE) --no-print-directory top-floorplan
 	$(MAKE) --no-print-directory top-place
