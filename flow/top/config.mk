@@ -15,13 +15,17 @@ export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/cmb_top.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/cmb_top_func.sdc
 
 # libraries, corners and the partition's views
+# Layout times the partitions by views whose input checks are raised to the
+# port budgets, so that repair holds the top's side of every budget. Sign-off
+# reads the partition's own views.
+PARTITION_TIMING ?= $(LEVEL_BUILD)/budget_views
 export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/cmb_bank.lef
-export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/cmb_bank_slow.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cmb_bank_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cmb_bank_fast.lib
+export ADDITIONAL_LIBS = $(PARTITION_TIMING)/cmb_bank_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_TIMING)/cmb_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_TIMING)/cmb_bank_fast.lib
 export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 # floorplan from the generator
@@ -78,7 +82,7 @@ include $(PROJECT_DIR)/flow/top/cts.mk
 
 # Repair timing on extracted wires once the detailed routes stand.
 # The flow clears its own margins before this stage, so they are passed again.
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/top/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/top_route_repair.tcl
 export TOP_ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export TOP_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 

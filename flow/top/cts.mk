@@ -18,6 +18,8 @@ export TOP_SDC_FILE = $(PROJECT_DIR)/constraints/cmb_top_func.sdc
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 40 \
   -sink_clustering_size 20 -sink_clustering_max_diameter 15 -max_skew 40 -clone_clock_gates
 
-# Repair margins of the tree stage and later ones
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 10
+# Repair margins of the tree stage and later ones. Flat timing takes the port
+# budgets from the mean arrival over the partitions' registers too, which
+# moved the top's port paths by up to 15 ps against the top alone.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 25
