@@ -23,9 +23,10 @@ ROW_HEIGHT = 0.270
 # Keep pins this far inside a channel, off the partitions' corners
 PIN_INSET = 0.5
 
-# Bump sites: 50 um pitch, at least 20 um inside the die and centred on it,
-# VDD where i + j is even
-BUMP_PITCH = 50.0
+# Bump sites on a 25 um lattice, at least 20 um inside the die and centred on
+# it. Each rail takes every other column and row, so its own bumps stand 50 um
+# apart and the two rails' arrays are offset by half that.
+BUMP_PITCH = 25.0
 BUMP_OFFSET = 20.0
 
 
@@ -130,7 +131,9 @@ def bumps(die):
     y_first = (die[3] - BUMP_PITCH * (rows - 1)) / 2
     for i in range(columns):
         for j in range(rows):
-            net = "VDD" if (i + j) % 2 == 0 else "VSS"
+            if (i + j) % 2 == 0:
+                continue
+            net = "VDD" if i % 2 == 0 else "VSS"
             sites.append({"net": net, "x": round(x_first + BUMP_PITCH * i, 3),
                           "y": round(y_first + BUMP_PITCH * j, 3)})
     return sites

@@ -42,12 +42,17 @@ add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 1
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 1.5
 
 # vias between them
-# The cut pitches keep the V6 and V8 arrays to the deck's spacing.
+# The deck limits M6 and M7 to 0.64 um across, and the stacks land on both
+# layers, so each stack from M5 to M8 is cut to seven rows of vias. The cut
+# pitches keep the V6 and V8 arrays to the deck's spacing.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 7
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Feed each partition from every M9 stripe that crosses its M6 pins.
+# The stack lands on M7 and M8 under the 2 um stripe, so it is cut to one
+# column, which keeps the M7 landing within 0.64 um. The 0.288 um long V6
+# cuts over the M6 pins need a 0.34 um pitch along them.
 define_pdn_grid -name partitions -macro -cells {cmb_bank} -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 1
