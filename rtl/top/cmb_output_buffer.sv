@@ -21,8 +21,9 @@ module cmb_output_buffer
   logic pop;
   logic queue_empty;
   logic head_free;
-  logic load_push;
-  logic load_queue;
+  logic head_idle;
+  logic [2:0] count_if_free;
+  logic [2:0] count_if_held;
   logic head_may_load;
   logic entry_may_load;
   logic head_clk;
@@ -37,9 +38,7 @@ module cmb_output_buffer
   assign pop = head_valid && (rsp_ready || discarding);
   assign rsp_valid = head_valid && !discarding;
   assign queue_empty = queue_count == '0;
-  assign head_free = !head_valid || pop;
-  assign load_queue = head_free && !queue_empty;
-  assign load_push = head_free && queue_empty && push_valid;
+  assign head_free = rsp_ready || head_idle;
 
   // Clock the head and the entries by enables that rsp_ready does not reach,
   // because it arrives late from the port and a clock gate's enable is due
@@ -49,6 +48,12 @@ module cmb_output_buffer
   assign head_may_load = !queue_empty || push_valid;
   assign entry_may_load = push_valid && (head_valid || !queue_empty);
 
+  // Work out the next state for both outcomes of rsp_ready ahead of it, so
+  // that the late port input only selects between them.
+  assign head_idle = !head_valid || discarding;
+  assign count_if_free = queue_count + 3'(push_valid && !queue_empty) - 3'(!queue_empty);
+  assign count_if_held = queue_count + 3'(push_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
@@ -57,14 +62,15 @@ module cmb_output_buffer
       queue_count <= '0;
       popped <= 1'b0;
     end else begin
-      head_valid <= !head_free || load_queue || load_push;
-      if (push_valid && !load_push) begin
-        write_pointer <= write_pointer + 1'b1;
+      if (head_free) begin
+        head_valid <= !queue_empty || push_valid;
+        write_pointer <= write_pointer + 2'(push_valid && !queue_empty);
+        read_pointer <= read_pointer + 2'(!queue_empty);
+        queue_count <= count_if_free;
+      end else begin
+        write_pointer <= write_pointer + 2'(push_valid);
+        queue_count <= count_if_held;
       end
-      if (load_queue) begin
-        read_pointer <= read_pointer + 1'b1;
-      end
-      queue_count <= queue_count + 3'(push_valid && !load_push) - 3'(load_queue);
       popped <= pop;
     end
   end

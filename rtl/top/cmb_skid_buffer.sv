@@ -17,16 +17,21 @@ module cmb_skid_buffer #(
   logic [WIDTH-1:0] skid_data;
   logic push;
   logic pop;
-  logic main_load;
-  logic skid_load;
+  logic main_may_load;
+  logic skid_may_load;
   logic main_clk;
   logic skid_clk;
 
   assign in_ready = !skid_valid;
   assign push = in_valid && !skid_valid;
   assign pop = out_valid && out_ready;
-  assign main_load = skid_valid ? pop : push && (!out_valid || pop);
-  assign skid_load = push && out_valid && !pop;
+
+  // Clock the data registers by enables that in_valid does not reach,
+  // because at a port it arrives late and a clock gate's enable is due well
+  // before the registers behind it are clocked. A register clocked without a
+  // push takes data that its valid bit marks as unused.
+  assign main_may_load = pop || (!skid_valid && !out_valid);
+  assign skid_may_load = !skid_valid && out_valid && !pop;
 
   // track the occupancy
   always_ff @(posedge clk) begin
@@ -45,10 +50,10 @@ module cmb_skid_buffer #(
   end
 
   // Load the data registers through clock gates, so that they need no
-  // enable multiplexers and hold still while the stage is idle.
+  // enable multiplexers.
   cmb_clock_gate u_main_gate (
     .clk(clk),
-    .enable(main_load),
+    .enable(main_may_load),
     .test_enable(scan_en),
     .gated_clk(main_clk)
   );
@@ -59,7 +64,7 @@ module cmb_skid_buffer #(
 
   cmb_clock_gate u_skid_gate (
     .clk(clk),
-    .enable(skid_load),
+    .enable(skid_may_load),
     .test_enable(scan_en),
     .gated_clk(skid_clk)
   );
