@@ -30,9 +30,9 @@ set outside [at_mean_arrival clk]
 set input_arrival 400
 set output_required 600
 
-# The request payload and the injection settings have 550 ps outside. They
-# cross the half's spine to four banks, or the die from the register file,
-# and go to queue entries or one pipeline register inside.
+# The request payload, the injection settings and the weights have 550 ps
+# outside. They cross the half's spine to four banks, or the die from the
+# register file, and go to queue entries or one register inside.
 set payload_arrival 550
 
 # request ports from the distribution stages
@@ -58,12 +58,12 @@ set_output_delay {*}$outside -max $output_required $response_outputs
 set_output_delay {*}$outside -min 0 $response_outputs
 
 # configuration and status
-set config_inputs [get_ports -filter "direction == input" {rst_n cfg_weight* cfg_clear_*}]
+set config_inputs [get_ports -filter "direction == input" {rst_n cfg_clear_*}]
 set_input_delay {*}$outside -max $input_arrival $config_inputs
 set_input_delay {*}$outside -min 0 $config_inputs
-set inject_inputs [get_ports cfg_inject_*]
-set_input_delay {*}$outside -max $payload_arrival $inject_inputs
-set_input_delay {*}$outside -min 0 $inject_inputs
+set setting_inputs [get_ports {cfg_inject_* cfg_weight*}]
+set_input_delay {*}$outside -max $payload_arrival $setting_inputs
+set_input_delay {*}$outside -min 0 $setting_inputs
 set status_outputs [get_ports {cfg_busy epoch_* err_*}]
 set_output_delay {*}$outside -max $output_required $status_outputs
 set_output_delay {*}$outside -min 0 $status_outputs

@@ -14,16 +14,34 @@ module cmb_arbiter
 
   logic [1:0] pointer;
   logic [3:0] credit;
+  logic [3:0] setting0;
+  logic [3:0] setting1;
+  logic [3:0] setting2;
   logic [3:0] weight [ARBITER_SOURCES];
   logic [1:0] granted;
   logic [1:0] following;
   logic [3:0] available;
   logic [3:0] spent;
 
-  // Read a zero weight as one, and give the clear source one grant a turn
-  assign weight[0] = (weight0 == '0) ? 4'd1 : weight0;
-  assign weight[1] = (weight1 == '0) ? 4'd1 : weight1;
-  assign weight[2] = (weight2 == '0) ? 4'd1 : weight2;
+  // Register the weights, reading a zero weight as one. They come from the
+  // top's register file across the die and change only by a register write,
+  // which reaches the bank several cycles before any request that must see it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      setting0 <= 4'd1;
+      setting1 <= 4'd1;
+      setting2 <= 4'd1;
+    end else begin
+      setting0 <= (weight0 == '0) ? 4'd1 : weight0;
+      setting1 <= (weight1 == '0) ? 4'd1 : weight1;
+      setting2 <= (weight2 == '0) ? 4'd1 : weight2;
+    end
+  end
+
+  // weights by source, the clear source taking one grant a turn
+  assign weight[0] = setting0;
+  assign weight[1] = setting1;
+  assign weight[2] = setting2;
   assign weight[SOURCE_CLEAR] = 4'd1;
 
   // Grant the first eligible source from the pointer on
