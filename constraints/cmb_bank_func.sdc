@@ -27,12 +27,13 @@ set_load 10 [all_outputs]
 
 # port budgets from the floorplan
 set outside [at_mean_arrival clk]
-set input_arrival 400
+set input_arrival 450
 set output_required 600
 
-# The request payload, the injection settings and the weights have 550 ps
+# The request payload and the settings from the register file have 550 ps
 # outside. They cross the half's spine to four banks, or the die from the
-# register file, and go to queue entries or one register inside.
+# register file, and go to queue entries or one register inside. Every other
+# input has 450 ps.
 set payload_arrival 550
 
 # request ports from the distribution stages
@@ -58,10 +59,9 @@ set_output_delay {*}$outside -max $output_required $response_outputs
 set_output_delay {*}$outside -min 0 $response_outputs
 
 # configuration and status
-set config_inputs [get_ports -filter "direction == input" {rst_n cfg_clear_*}]
-set_input_delay {*}$outside -max $input_arrival $config_inputs
-set_input_delay {*}$outside -min 0 $config_inputs
-set setting_inputs [get_ports {cfg_inject_* cfg_weight*}]
+set_input_delay {*}$outside -max $input_arrival [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set setting_inputs [get_ports {cfg_inject_* cfg_weight* cfg_clear_*}]
 set_input_delay {*}$outside -max $payload_arrival $setting_inputs
 set_input_delay {*}$outside -min 0 $setting_inputs
 set status_outputs [get_ports {cfg_busy epoch_* err_*}]

@@ -24,19 +24,19 @@ name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
 # Partition budgets: the top's registers, the spine and the channel wire take
-# 550 ps before the request payload, the injection settings and the weights
-# reach the partition edge, and 400 ps before every other input. The outside keeps
+# 550 ps before the request payload and the settings from the register file
+# reach the partition edge, and 450 ps before every other input. The outside keeps
 # 600 ps of every output for the spine wire and the top's logic. In shift,
 # the top's scan ports take 4 ns outside the die and its wires the rest of 5 ns.
 [[timing.port]]
-name = ["req*_write", "req*_word*", "req*_wdata*", "req*_be*", "req*_tag*", "req*_func", "req*_private", "req*_epoch", "cfg_inject_*", "cfg_weight*"]
+name = ["req*_write", "req*_word*", "req*_wdata*", "req*_be*", "req*_tag*", "req*_func", "req*_private", "req*_epoch", "cfg_inject_*", "cfg_weight*", "cfg_clear_*"]
 modes = ["func"]
 input_ns = [0.0, 0.55]
 
 [[timing.port]]
-name = ["req0_valid", "req1_valid", "req2_valid", "rsp_grant*", "cfg_*", "rst_n", "scan_en", "scan_in*"]
+name = ["req0_valid", "req1_valid", "req2_valid", "rsp_grant*", "rst_n", "scan_en", "scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.45]
 
 [[timing.port]]
 name = ["req0_ready", "req1_ready", "req2_ready", "rsp_read*", "rsp_data*", "rsp_tag*", "rsp_status*", "cfg_busy", "epoch_*", "err_*", "scan_out*"]

@@ -13,6 +13,24 @@ module cmb_clear_engine (
 
   logic [8:0] final_word;
   logic done;
+  logic requested;
+  logic [8:0] requested_first;
+  logic [8:0] requested_last;
+
+  // Register the request at the partition edge. It comes from the top's
+  // register file across the die, and the clear starts a cycle later for it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      requested <= 1'b0;
+    end else begin
+      requested <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    requested_first <= first;
+    requested_last <= last;
+  end
 
   assign done = granted && (word == final_word);
 
@@ -32,10 +50,10 @@ module cmb_clear_engine (
       if (granted) begin
         word <= word + 1'b1;
       end
-    end else if (start) begin
-      active <= (first <= last);
-      word <= first;
-      final_word <= last;
+    end else if (requested) begin
+      active <= (requested_first <= requested_last);
+      word <= requested_first;
+      final_word <= requested_last;
     end
   end
 
