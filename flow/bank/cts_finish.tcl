@@ -47,16 +47,22 @@ set register_depth [expr {round(double([tcl::mathop::+ {*}$sink_depths]) / [llen
 # Their 50 ps input hold then needs no repair, their clock to output of at
 # least 196 ps still covers the lead at the read data registers, and the read
 # path gains it.
-set tap_depth 2
+# A tree built with inverters may have no upright net there, so take the
+# next depth that has one.
 set branches {}
-foreach entry $tree_nets {
-  lassign $entry net depth inverted
-  if {$depth == $tap_depth && !$inverted} {
-    lappend branches $net
+foreach tap_depth {2 3 1 4} {
+  foreach entry $tree_nets {
+    lassign $entry net depth inverted
+    if {$depth == $tap_depth && !$inverted} {
+      lappend branches $net
+    }
+  }
+  if {[llength $branches]} {
+    break
   }
 }
 if {![llength $branches]} {
-  error "bank clock: no upright tree net at depth $tap_depth"
+  error "bank clock: no upright tree net at depths 1 to 4"
 }
 puts "bank clock: registers hang at depth $register_depth, SRAMs tap [llength $branches] nets at depth $tap_depth"
 
