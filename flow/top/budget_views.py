@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Partition timing views held to the port budgets, for the top's layout"""
+"""Partition timing view held to the input budgets at the slow corner, for the top's layout"""
 
 import argparse
 import fnmatch
@@ -43,13 +43,13 @@ def input_budget(ports, port):
 def clock_figures(clocks):
     for entry in clocks:
         if MODE in entry.get("modes", [MODE]) and matches(CLOCK, entry["name"]):
-            hold, setup = entry["uncertainty_ns"]
-            return 1000.0 * entry["period_ns"], 1000.0 * hold, 1000.0 * setup
+            setup = entry["uncertainty_ns"][1]
+            return 1000.0 * entry["period_ns"], 1000.0 * setup
     raise ValueError(f"no {MODE} entry for clock {CLOCK}")
 
 
 def hold_to_budget(lines, check, floor_of):
-    """Raise each input pin's setup or hold constraint to its budget's floor."""
+    """Raise each input pin's constraint of one kind to its budget's floor."""
     pin = None
     kind = None
     related = None
@@ -108,42 +108,40 @@ def main():
     args = parser.parse_args()
 
     clocks, ports = load_config(args.config)
-    period, hold_uncertainty, setup_uncertainty = clock_figures(clocks)
+    period, setup_uncertainty = clock_figures(clocks)
     os.makedirs(args.out, exist_ok=True)
 
-    # Setup at the slow corner: an input must arrive by the partition's mean
-    # clock arrival plus its budget. Hold at the fast corner: not before the
-    # mean plus the budget's minimum.
+    # An input must arrive at the slow corner by the partition's mean clock
+    # arrival plus its budget. Hold stays the view's own, because a floor at
+    # the budget's minimum put delay cells on the very paths that setup binds.
     status = 0
-    for corner, check in (("slow", "setup_rising"), ("fast", "hold_rising")):
-        with open(os.path.join(args.views, f"cmb_bank_{corner}.mean")) as handle:
-            mean = float(handle.read().split()[0])
-        with open(os.path.join(args.views, f"cmb_bank_{corner}.lib")) as handle:
-            lines = handle.read().split("\n")
-        if not any(re.match(r'\s*time_unit\s*:\s*"1ps"', line) for line in lines):
-            print(f"budget_views: FAIL, cmb_bank_{corner}.lib is not in ps")
-            return 1
+    corner = "slow"
+    with open(os.path.join(args.views, f"cmb_bank_{corner}.mean")) as handle:
+        mean = float(handle.read().split()[0])
+    with open(os.path.join(args.views, f"cmb_bank_{corner}.lib")) as handle:
+        lines = handle.read().split("\n")
+    if not any(re.match(r'\s*time_unit\s*:\s*"1ps"', line) for line in lines):
+        print(f"budget_views: FAIL, cmb_bank_{corner}.lib is not in ps")
+        return 1
 
-        def floor_of(pin):
-            budget = input_budget(ports, pin)
-            if budget is None:
-                return None
-            if check == "setup_rising":
-                return period - setup_uncertainty - mean - budget[1]
-            return mean + budget[0] - hold_uncertainty
+    def floor_of(pin):
+        budget = input_budget(ports, pin)
+        if budget is None:
+            return None
+        return period - setup_uncertainty - mean - budget[1]
 
-        rows, raised, unbudgeted = hold_to_budget(lines, check, floor_of)
-        if unbudgeted:
-            print(f"budget_views: FAIL, no input budget for {', '.join(sorted(unbudgeted)[:5])}")
-            status = 1
-        path = os.path.join(args.out, f"cmb_bank_{corner}.lib")
-        with open(path, "w") as handle:
-            handle.write("\n".join(lines))
-        print(f"budget_views: {corner} corner, mean clock arrival {mean:.1f} ps, "
-              f"{raised} {check.split('_')[0]} values in {rows} table rows raised to the budgets, written to {path}")
-        if rows == 0:
-            print(f"budget_views: FAIL, cmb_bank_{corner}.lib has no {check} table on {CLOCK}")
-            status = 1
+    rows, raised, unbudgeted = hold_to_budget(lines, "setup_rising", floor_of)
+    if unbudgeted:
+        print(f"budget_views: FAIL, no input budget for {', '.join(sorted(unbudgeted)[:5])}")
+        status = 1
+    path = os.path.join(args.out, f"cmb_bank_{corner}.lib")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"budget_views: {corner} corner, mean clock arrival {mean:.1f} ps, "
+          f"{raised} setup values in {rows} table rows raised to the budgets, written to {path}")
+    if rows == 0:
+        print(f"budget_views: FAIL, cmb_bank_{corner}.lib has no setup table on {CLOCK}")
+        status = 1
     return status
 
 

@@ -15,9 +15,9 @@ export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/cmb_top.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/cmb_top_func.sdc
 
 # libraries, corners and the partition's views
-# Layout times the partitions by views whose input checks are raised to the
-# port budgets, so that repair holds the top's side of every budget. Sign-off
-# reads the partition's own views.
+# Layout times the partitions at the slow corner by a view whose input
+# checks are raised to the port budgets, so that repair holds the top's side
+# of every budget. Sign-off reads the partition's own views.
 PARTITION_TIMING ?= $(LEVEL_BUILD)/budget_views
 export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
@@ -25,7 +25,7 @@ export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/cmb_bank.lef
 export ADDITIONAL_LIBS = $(PARTITION_TIMING)/cmb_bank_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PARTITION_TIMING)/cmb_bank_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_TIMING)/cmb_bank_fast.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_VIEWS)/cmb_bank_fast.lib
 export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 # floorplan from the generator
