@@ -32,11 +32,10 @@ export TOP_THREADS
 
 top-synth: $(TOP_BUILD)/synth/cmb_top.v
 
-# partition views held to the port budgets, for synthesis and layout
+# partition view held to the input budgets, for synthesis and layout
 top-budget-views: $(TOP_BANK_LIB)
 
-$(TOP_BANK_LIB): $(TOP_BANK_VIEWS)/cmb_bank_slow.lib $(TOP_BANK_VIEWS)/cmb_bank_fast.lib \
-    $(TOP_BANK_VIEWS)/cmb_bank_slow.mean $(TOP_BANK_VIEWS)/cmb_bank_fast.mean \
+$(TOP_BANK_LIB): $(TOP_BANK_VIEWS)/cmb_bank_slow.lib $(TOP_BANK_VIEWS)/cmb_bank_slow.mean \
     flow/top/budget_views.py signoff/cmb_bank.toml signoff/cmb_bank.limits.toml
 	python3 flow/top/budget_views.py --views $(TOP_BANK_VIEWS) --config signoff/cmb_bank.toml --out $(TOP_BUDGET_VIEWS)
 
