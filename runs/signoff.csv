@@ -1,15 +1,15 @@
 name,figure,value
 cmb_bank,bench_port_rate_pct,100
 cmb_bank,bench_read_latency_cycles,9
-cmb_bank,cell_area_um2,3563.6
-cmb_bank,core_area_um2,11405.6
-cmb_bank,die_area_um2,11872.1
+cmb_bank,cell_area_um2,3653.53
+cmb_bank,core_area_um2,11417.7
+cmb_bank,die_area_um2,11884.5
 cmb_bank,excepted_endpoints,0
 cmb_bank,exceptions,2
-cmb_bank,hold_slack_ns,0.009417
+cmb_bank,hold_slack_ns,0.009443
 cmb_bank,period_ns,1
-cmb_bank,power_mw,22.128
-cmb_bank,setup_slack_ns,0.050389
-cmb_bank,synth_cells,13651
-cmb_bank,timed_endpoints,25748
-cmb_bank,wire_length_um,186556
+cmb_bank,power_mw,22.2597
+cmb_bank,setup_slack_ns,0.035985
+cmb_bank,synth_cells,13737
+cmb_bank,timed_endpoints,25872
+cmb_bank,wire_length_um,191582
