@@ -54,7 +54,8 @@ module cmb_fetch_port
   };
 
   cmb_skid_buffer #(
-    .WIDTH($bits(fetch_request_t))
+    .WIDTH($bits(fetch_request_t)),
+    .LATE_INPUT(1'b1)
   ) u_port_register (
     .clk(clk),
     .rst_n(rst_n),

@@ -79,7 +79,8 @@ module cmb_host_port
   };
 
   cmb_skid_buffer #(
-    .WIDTH($bits(host_request_t))
+    .WIDTH($bits(host_request_t)),
+    .LATE_INPUT(1'b1)
   ) u_port_register (
     .clk(clk),
     .rst_n(rst_n),

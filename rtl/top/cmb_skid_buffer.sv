@@ -1,6 +1,7 @@
 // Two-entry skid buffer
 module cmb_skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter bit LATE_INPUT = 1'b0
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -26,12 +27,18 @@ module cmb_skid_buffer #(
   assign push = in_valid && !skid_valid;
   assign pop = out_valid && out_ready;
 
-  // Clock the data registers by enables that in_valid does not reach,
-  // because at a port it arrives late and a clock gate's enable is due well
+  // Behind a port, clock the data registers by enables that in_valid does
+  // not reach, because it arrives late and a clock gate's enable is due well
   // before the registers behind it are clocked. A register clocked without a
-  // push takes data that its valid bit marks as unused.
-  assign main_may_load = pop || (!skid_valid && !out_valid);
-  assign skid_may_load = !skid_valid && out_valid && !pop;
+  // push takes data that its valid bit marks as unused. Elsewhere the enables
+  // wait for a push, so that an idle stage holds still.
+  if (LATE_INPUT) begin : gen_late_input
+    assign main_may_load = pop || (!skid_valid && !out_valid);
+    assign skid_may_load = !skid_valid && out_valid && !pop;
+  end else begin : gen_registered_input
+    assign main_may_load = skid_valid ? pop : push && (!out_valid || pop);
+    assign skid_may_load = push && out_valid && !pop;
+  end
 
   // track the occupancy
   always_ff @(posedge clk) begin
