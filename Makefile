@@ -78,4 +78,5 @@ signoff:
 
 # supply feed points of the top at its bump sites, for the sign-off configuration
 top-bumps:
-	$(PYTHON) flow/top/bump_sources.py --def $(TOP_BUILD)/final.def --out signoff/cmb_top.bumps.toml
+	$(PYTHON) flow/top/bump_sources.py --def $(TOP_BUILD)/final.def --floorplan $(TOP_BUILD)/floorplan/floorplan.json \
+	  --out signoff/cmb_top.bumps.toml

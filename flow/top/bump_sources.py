@@ -2,12 +2,9 @@
 """Supply feed points at the bump sites, on the top's M9 stripes."""
 
 import argparse
+import json
 import re
 import sys
-from pathlib import Path
-
-sys.path.insert(0, str(Path(__file__).resolve().parent))
-from floorplan import bumps  # noqa: E402
 
 
 def stripes(def_path, layer):
@@ -52,6 +49,7 @@ def die_area(def_path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="the top's final DEF")
+    parser.add_argument("--floorplan", required=True, help="the floorplan record with the bump sites")
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad width in um")
     parser.add_argument("--out", required=True)
@@ -63,7 +61,12 @@ def main():
     if die is None:
         print("bump_sources: FAIL, the DEF has no DIEAREA")
         return 1
-    sites = bumps(die)
+    with open(args.floorplan) as handle:
+        record = json.load(handle)
+    if any(abs(a - b) > 0.001 for a, b in zip(record["die"], die)):
+        print(f"bump_sources: FAIL, the floorplan's die {record['die']} is not the DEF's {die}")
+        return 1
+    sites = record["bumps"]
     print(f"bump_sources: {len(sites)} bump sites, stripes " +
           ", ".join(f"{net} {len(xs)}" for net, xs in sorted(lines.items())))
     if not sites or any(net not in lines for net in ("VDD", "VSS")):

@@ -23,11 +23,20 @@ ROW_HEIGHT = 0.270
 # Keep pins this far inside a channel, off the partitions' corners
 PIN_INSET = 0.5
 
-# Bump sites on a 25 um lattice, at least 20 um inside the die and centred on
-# it. Each rail takes every other column and row, so its own bumps stand 50 um
-# apart and the two rails' arrays are offset by half that.
-BUMP_PITCH = 25.0
+# Bump sites, at least 20 um inside the die. The partitions draw their
+# current over their M6 stripes about the middle of each stripe, so the bumps
+# stand in pairs of columns, VDD and VSS 5 um apart, beside each partition
+# column's centre line and every 40 um between. Each column sits midway
+# between two M9 stripes of its net (VSS at 1.5 um and VDD at 6.5 um past each
+# 10 um of the grid), so that its pad covers both. Along a column the sites are
+# 50 um apart, and the two rails' rows are offset by 25 um, which keeps the
+# pads of a pair 25 um apart.
+BUMP_PAIR_PITCH = 40.0
+BUMP_RAIL_OFFSET = 5.0
+BUMP_ROW_PITCH = 25.0
 BUMP_OFFSET = 20.0
+GRID_PITCH = 10.0
+VDD_BUMP_PHASE = 1.5
 
 
 def snap_up(value, grid):
@@ -121,21 +130,22 @@ def plain_bands(die, slots, channels):
     return bands
 
 
-def bumps(die):
+def bumps(die, slots):
     sites = []
-    columns = int((die[2] - 2 * BUMP_OFFSET) // BUMP_PITCH) + 1
-    rows = int((die[3] - 2 * BUMP_OFFSET) // BUMP_PITCH) + 1
+    west = [slot["box"] for slot in slots if slot["column"] == "west"][0]
+    centre = (west[0] + west[2]) / 2
+    first = VDD_BUMP_PHASE + GRID_PITCH * round((centre - BUMP_RAIL_OFFSET / 2 - VDD_BUMP_PHASE) / GRID_PITCH)
+    first -= BUMP_PAIR_PITCH * math.floor((first - BUMP_OFFSET) / BUMP_PAIR_PITCH)
+    pairs = int((die[2] - BUMP_OFFSET - BUMP_RAIL_OFFSET - first) // BUMP_PAIR_PITCH) + 1
 
-    # Centre the array, so that no edge is farther from a bump than the others.
-    x_first = (die[2] - BUMP_PITCH * (columns - 1)) / 2
-    y_first = (die[3] - BUMP_PITCH * (rows - 1)) / 2
-    for i in range(columns):
-        for j in range(rows):
-            if (i + j) % 2 == 0:
-                continue
-            net = "VDD" if i % 2 == 0 else "VSS"
-            sites.append({"net": net, "x": round(x_first + BUMP_PITCH * i, 3),
-                          "y": round(y_first + BUMP_PITCH * j, 3)})
+    # Centre the rows, so that neither end is farther from a bump.
+    rows = int((die[3] - 2 * BUMP_OFFSET) // BUMP_ROW_PITCH) + 1
+    y_first = (die[3] - BUMP_ROW_PITCH * (rows - 1)) / 2
+    for pair in range(pairs):
+        x = first + BUMP_PAIR_PITCH * pair
+        for net, column, phase in (("VDD", x, 0), ("VSS", x + BUMP_RAIL_OFFSET, 1)):
+            for j in range(phase, rows, 2):
+                sites.append({"net": net, "x": round(column, 3), "y": round(y_first + BUMP_ROW_PITCH * j, 3)})
     return sites
 
 
@@ -286,7 +296,7 @@ def main():
     scan_ports = scan_width(args.netlist)
     groups = pin_groups(die, spine, channels, scan_ports)
     bands = plain_bands(die, slots, channels)
-    sites = bumps(die)
+    sites = bumps(die, slots)
     print(f"floorplan: {len(groups)} pin regions, {scan_ports} scan ports each way, {len(sites)} bump sites")
 
     # write the results
