@@ -78,6 +78,7 @@
       "+test=hazards",
       "+test=flush",
       "+test=ecc",
+      "+test=errors",
       "+test=isolation",
       "+test=windows",
       "+test=stalls",

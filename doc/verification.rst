@@ -37,6 +37,7 @@ run:
   it
 - no port accepts a request from the fourth ``clk`` edge of a core reset until the sweep ends, and a request
   marked as the first after a reset is taken in the first cycle that its port is ready
+- no bank raises a ``reqN_ready`` before its sweep ends, seen on the ports of every partition instance
 - every APB transfer completes within 200 ``apb_pclk`` cycles with the expected ``apb_pslverr`` and read data
 - no port control output is unknown once the power-up reset has acted
 
@@ -79,6 +80,13 @@ Runs
        each lane counted once, injection into a converted full write, arming banks one after another, every
        check bit of every bank, and isolation winning over a bad data lane
      - DR-12
+   * - errors
+     - one flipped bit in each lane at every data and check position of bank 0, a partial write merged
+       onto a pending write-back whose lane was corrected, the error kind and address captured after each
+       kind of error on a partial write and a read, and reads and a partial write of a word private to the
+       other function whose upper lane is uncorrectable. The bench builds this run itself and has no case
+       file.
+     -
    * - isolation
      - partial writes by host 0 and the fetch port into host 1's private word, the private mark on a pending
        write-back, fetch writes with the private bit 0 and 1, private regions of both hosts, and a full write
