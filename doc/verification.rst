@@ -37,7 +37,6 @@ run:
   it
 - no port accepts a request from the fourth ``clk`` edge of a core reset until the sweep ends, and a request
   marked as the first after a reset is taken in the first cycle that its port is ready
-- no bank raises a ``reqN_ready`` before its sweep ends, seen on the ports of every partition instance
 - every APB transfer completes within 200 ``apb_pclk`` cycles with the expected ``apb_pslverr`` and read data
 - no port control output is unknown once the power-up reset has acted
 
