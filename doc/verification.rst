@@ -178,22 +178,21 @@ through the top-level bench.
      - ``cmb_bank``
      - ``cmb_top``
    * - lines
-     - 100% (274 of 274)
-     - 99.2% (746 of 752)
+     - 100% (288 of 288)
+     - 100% (779 of 779)
    * - branches
-     - 100% (104 of 104)
-     - 99.3% (279 of 281)
+     - 100% (108 of 108)
+     - 99.7% (290 of 291)
    * - mutants, all logic
-     - 26 of 30 caught
+     - 29 of 30 caught
      - 28 of 30 caught
    * - mutants, control logic
-     - 18 of 20 caught
+     - 19 of 20 caught
      - 20 of 20 caught
 
 The figures come from ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants`` on the
-current RTL, which passed at both levels. The two branches of ``cmb_top`` that the runs do not reach are an
-APB transfer that waits when the core enters reset (``cmb_apb_slave``) and a saturated error counter
-(``cmb_error_log``). The two survivors of the top's draw are listed below.
+current RTL, which passed at both levels. The branch of ``cmb_top`` that the runs do not reach is a
+saturated error counter (``cmb_error_log``). The survivors of both draws are listed below.
 
 What is not covered
 -------------------
@@ -203,6 +202,11 @@ The following are known gaps of the bench.
 - Mutant survivors in the return allocator's port priority, which changes only the order among its
   candidates, and an inverted clock-gate clock on one response entry, which a zero-delay simulation cannot
   show.
+- A partition survivor that lets the fetch queue's ready rise during the sweep. The top holds its ports
+  closed until every sweep ends, so no request can reach the queue, and the bench may not reach inside the
+  design to watch the partition's port.
+- A partition survivor that toggles the error kind while no error is reported. The top reads the kind only
+  with the error's valid, and the error runs show every kind correctly captured.
 - Several errors in one cycle, so the capture priority of FIRST_ERROR_INFO is not exercised.
 - The flush-pending bits of STATUS seen high.
 - Requests to words inside a range while it is being cleared, whose order against the clear write is free.
