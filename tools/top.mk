@@ -83,6 +83,7 @@ top-finish:
 	$(TOP_FLOW) do-finish do-gds
 	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
 
 # every stage in order, from synthesis to the finished layout
 top-layout:
