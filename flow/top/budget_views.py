@@ -100,6 +100,33 @@ def hold_to_budget(lines, check, floor_of):
     return rows, raised, unbudgeted
 
 
+def set_insertion(lines, value):
+    """Give the clock pin's insertion delay one value for every slew, in place of its extremes."""
+    pin = None
+    kind = None
+    in_values = False
+    rows = 0
+    for number, line in enumerate(lines):
+        was_in_values = in_values or re.match(r"\s*values\s*\(", line) is not None
+        in_values = was_in_values and not line.rstrip().endswith(");")
+        start = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
+        if start:
+            pin = start.group(1)
+            continue
+        found = re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", line)
+        if found:
+            kind = found.group(1)
+            continue
+        if not was_in_values or pin != CLOCK or kind not in ("min_clock_tree_path", "max_clock_tree_path"):
+            continue
+        rows += 1
+        head, quoted, tail = line.partition('"')
+        body, close, rest = tail.rpartition('"')
+        body = re.sub(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", f"{value:.2f}", body)
+        lines[number] = head + quoted + body + close + rest
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="folder of the partition's timing views")
@@ -131,6 +158,14 @@ def main():
         return period - setup_uncertainty - mean - budget[1]
 
     rows, raised, unbudgeted = hold_to_budget(lines, "setup_rising", floor_of)
+
+    # The clock tree balances the partition's clock pin by its insertion
+    # delay. Taking the mean register arrival for it, rather than the latest,
+    # brings the partitions' registers level with the top's on average.
+    insertion = set_insertion(lines, mean)
+    if insertion == 0:
+        print(f"budget_views: FAIL, cmb_bank_{corner}.lib has no insertion delay on {CLOCK}")
+        status = 1
     if unbudgeted:
         print(f"budget_views: FAIL, no input budget for {', '.join(sorted(unbudgeted)[:5])}")
         status = 1
@@ -138,7 +173,8 @@ def main():
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
     print(f"budget_views: {corner} corner, mean clock arrival {mean:.1f} ps, "
-          f"{raised} setup values in {rows} table rows raised to the budgets, written to {path}")
+          f"{raised} setup values in {rows} table rows raised to the budgets, insertion delay set to the mean "
+          f"in {insertion} table rows, written to {path}")
     if rows == 0:
         print(f"budget_views: FAIL, cmb_bank_{corner}.lib has no setup table on {CLOCK}")
         status = 1
