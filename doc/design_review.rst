@@ -3,8 +3,7 @@ Makiling-CMB design review
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it
 and recomputing its budgets. Every finding below was shown with a failing case, and the plan was changed.
-A later change of the architecture was reviewed in the same way, and its five cases follow the first
-eleven.
+Later changes were reviewed in the same way, and their cases follow the first eleven.
 
 The last column names the test or run that covers each case and says whether it covers it now. Bench runs
 carry the names of the testbench runs in *Makiling-CMB verification*. A case counts as covered once that test
@@ -257,3 +256,43 @@ documents alone.
 The farthest ``rsp_grant`` (about 235 um, 355 ps of 400), the farthest ``rsp_read`` (234 um, 534 ps of 600),
 the response queue and output buffer credit loops at five entries, the epoch and outstanding counter widths,
 each reset alone edge by edge, a clear under full traffic, and the scan plan against the flop counts held.
+
+Review of the closure changes
+-----------------------------
+
+The changes made to close the first full pass (registered weights and clear request in the partition, new
+partition budgets, the output buffer's and the port registers' clock enables without the late port inputs)
+were reviewed in the same way, by simulation of each buffer against its earlier version and a queue model
+and by working the interface's rules through the extra registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - With clock enables that wait for no push, the half stages clock their data registers in every idle
+       cycle (about 1,540 of 1,573 flops in the workload run against about 200), and an idle half copies the
+       other half's requests to its four partitions' pins, which adds an estimated 2 to 3 mW to the spine.
+     - medium
+     - Only the port registers, whose ``in_valid`` comes from a pin, take the enables without it
+       (``LATE_INPUT``). The half stages keep the push-qualified enables.
+     - the top's power in sign-off (run record *Top grid, bumps and partition budgets*).
+   * - DR-24
+     - The first flat run's arrivals miss the new budgets on 307 partition pins, worst
+       ``u_bank6/cfg_inject_first[7]`` at 665 ps against 550.
+     - medium
+     - The top's layout now times the partitions by a view raised to the budgets.
+     - flat timing of both levels (``make check-flat-timing``) on the rebuilt top.
+
+The output buffer, over six runs of 400,000 cycles with ``rsp_ready`` patterns, discard and resets in
+mid-traffic, and the skid buffer, over four such runs with back-pressure and pushes in the cycle the stage
+drains, matched their earlier versions every cycle with no loss, duplicate or reordering. A weight reaches the
+partitions at least 35.9 ns before its APB write completes, and a clear's ``cfg_busy`` rises at least 33.9 ns
+before the write that starts it completes, so the registers at the partition edge change no rule of the
+interface. The four-state reset checks of both levels, the chain lengths (at most 443 flops) and the sum of
+each budget, the partition's own need and the uncertainty against the period held as well.

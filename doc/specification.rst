@@ -153,7 +153,8 @@ write granted from a request queue, converted or not, and then the bank disarms.
 Region clear
 ^^^^^^^^^^^^
 
-A ``cfg_clear_start`` pulse loads the range and starts the clear unless a sweep or a clear is running, in
+The partition registers ``cfg_clear_start`` and the range at its edge. The registered pulse loads the range
+and starts the clear one cycle after the pulse reaches the partition, unless a sweep or a clear is running, in
 which case it is ignored. Nothing starts when the first word is above the last. Clear writes are granted one
 word at a time as a fourth source and act as full writes. ``cfg_busy`` falls at the edge at which the last
 clear write is granted, and that write reaches the SRAM one edge later, before any read granted afterwards.
@@ -322,15 +323,19 @@ its east edge. The west column is placed R0 and the east column MY, so one maste
    * - Item
      - Size
    * - partition outline
-     - 103.95 x 114.21 um (derived below)
+     - 104.06 x 114.21 um (derived below)
    * - spine
      - 56 um wide, full height (derived below)
    * - row channels
      - 10 um, three between the four rows
    * - die width
-     - 2 x 103.95 + 56 = 263.9 um
+     - 2 x 104.06 + 56.05 = 264.17 um
    * - die height
      - 4 x 114.21 + 3 x 10 + 2 x 5 (north and south margins) = 496.8 um, 497.07 um on the row grid
+
+At RTL freeze the outline is 264.17 x 497.07 um (131,310 um2, 1.88 to 1) for ``cmb_top`` and 104.06 x
+114.21 um (11,884 um2) for ``cmb_bank``, as the floorplan generators make them from the frozen netlists at
+56% (run record *Top grid, bumps and partition budgets*). These are the figures that join the limits.
 
 Partition core
 ~~~~~~~~~~~~~~
@@ -369,7 +374,8 @@ counted as its scan twin (run record *Partition placement at a queue depth of si
 width W follow from the die's aspect. The die is 2W + 40 wide and about 4H + 40 tall, so an aspect of 1:2
 gives H = W + 10. With W(W + 10) = 11,347 um2 the core is 101.6 x 111.6 um. The floorplan generator, which
 snaps the macros and the core to the kit's grids, made a core of 101.79 x 112.05 um with a placeable area of
-5,593 um2 (55.8%) and a partition outline of 103.95 x 114.21 um. The macro row's 86 um then leaves about 13
+5,593 um2 (55.8%) and a partition outline of 103.95 x 114.21 um, which became 104.06 x 114.21 um with the 31
+registers that the partition's edge later took (Partition port budgets). The macro row's 86 um then leaves about 13
 um of rows north and south of it, and the 34 um east of it holds the queues between the macros and the spine
 edge. The flow's own figure (cells and macros over the core) was 60.1% after placement. The generator
 recomputes the core from the synthesized area, so these sizes move with the netlist.
@@ -529,15 +535,25 @@ grid on M8 (horizontal) and M9 (vertical), with VDD and VSS stripes 2 um wide at
 A via stack from each M9 stripe to every M6 supply stripe of a partition that it crosses feeds the partition
 every 10 um.
 
-Supply enters on M9 at a regular array of bump sites at a 50 um pitch, centred on the die and at least
-20 um inside every edge: at x = 31.98 + 50i (i = 0 to 4) and y = 23.54 + 50j (j = 0 to 9), in um from the
-die's south-west corner. A site carries VDD where i + j is even and
-VSS where it is odd, 25 sites each. Each bump lands on a 16 um pad, which feeds every M9 stripe of its net under it.
+Supply enters on M9 at bump sites that stand in pairs of columns, a VDD column and a VSS column 5 um east
+of it, because each partition draws its current over its M6 stripes about their middle. The first pair lies
+beside the centre line of the west partitions and the others follow every 40 um, which brings one pair beside
+the east partitions' centre line too: VDD at x = 51.5 + 40k and VSS at x = 56.5 + 40k (k = 0 to 4), in um from
+the die's south-west corner. Along a column the sites stand 50 um apart, VDD at y = 23.54 + 50j (j = 0 to 9)
+and VSS at y = 48.54 + 50j (j = 0 to 8), so the pads of a pair are 25 um apart. That gives 50 VDD and 45 VSS
+sites, at least 20 um inside every edge. Each column lies midway between two M9 stripes of its net, and each
+bump lands on a 16 um pad that feeds both. With the same grid, a 50 um lattice of each rail offset by 25 um
+(45 VDD and 40 VSS sites) read 3.33% on VDD, because its VDD columns missed the partitions' centre lines by
+20 um and more, while these pairs read 1.35% on VDD and 1.18% on VSS (run record *Top grid, bumps and
+partition budgets*).
+
+Each stack from M5 to M8 in the spine has seven rows of vias, and each stack from M9 down to a partition's M6
+stripe one column, because the kit limits M6 and M7 shapes to 0.64 um across and the stacks land on both.
+The V6 cuts over a partition's M6 stripes are 0.288 um long and stand at a 0.34 um pitch along the stripe.
 
 The static drop limit of 3% per rail is shared between the levels, because their drops add: 1% (7 mV of the
 0.7 V typical supply) inside a partition from its M6 pins, and 2% (14 mV) in the top from the bumps to the
-partition pins and the top's own cells. The budget of the top is derived from a planned estimate of the
-power.
+partition pins and the top's own cells.
 
 .. list-table::
    :header-rows: 1
@@ -547,28 +563,21 @@ power.
      - Value
    * - macros of one partition
      - 2 x 3 mW + 2 x 1 mW = 8 mW
-   * - logic of one partition
-     - about 6 mW (estimate)
-   * - eight partitions and the top (about 20 mW)
-     - about 140 mW, 200 mA at 0.7 V
-   * - current per VDD site (25 sites)
-     - 8 mA
-   * - effective sheet resistance of one net's grid
-     - 0.4 ohm/sq x 10 / 2 = 2 ohm/sq
-   * - area served by one VDD site
-     - 5,000 um2, a disc of radius 40 um
-   * - drop in the M8 and M9 grid
-     - 4 mV
-   * - left for the via stacks, M7 landings and the spine's lower grid
-     - 10 mV
+   * - one partition in the workload run, macros included
+     - 22.3 mW
+   * - eight partitions and the top
+     - 187 mW, 267 mA at 0.7 V
+   * - current per VDD site (50 sites)
+     - 5.3 mA
+   * - M6 sheet resistance in the drop analysis
+     - 0.38 ohm/sq, 1.3 ohm/um on a 0.288 um partition stripe
 
-The grid drop uses a disc of radius R = 40 um with uniform load, fed at its centre over r = 5 um, which gives
-a drop of (I x Rs / 2 pi) x (ln(R / r) - 1/2) = (8 mA x 2 ohm / 6.28) x 1.58 = 4 mV. The sheet resistance of
-M8 and M9 is taken as 0.4 ohm/sq, the value of M7 in the kit's RC settings, because the kit states none for
-the upper layers. A partition is fed every 10 um along each of its M6 stripes, so its own 7 mV covers only the
-path from M6 down to the cell rails and the macro pins (about 20 mA per partition). Every figure in this
-section rests on the abstract SRAM models and on planned power, so it is an estimate until the power-grid
-analysis of the routed design replaces it.
+The drop analysis draws each partition's current about the middle of its M6 stripes, and those stripes are
+narrow, so the top's drop is set mostly by the way from the bumps to the partitions' centre lines. With M6
+taken as nearly lossless the same grid read 0.77%, and with the via stacks nearly lossless 2.98%, which is why
+the bumps follow the partitions' centre lines rather than a plain lattice. The power figures come from the
+sign-off runs and rest on the abstract SRAM models and the specification's macro power, so they are
+estimates.
 
 Clocking and constraints
 ------------------------
@@ -651,12 +660,33 @@ registers, so each port keeps the rest of the cycle inside the block.
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every partition input arrives 400 ps after the clock edge, and every partition output must reach the
-partition edge 400 ps after the clock edge, leaving 600 ps outside. The minimum is 0 both ways. The figures
+Every partition budget counts from the mean clock arrival at the partition's registers. The request payload
+(``reqN_write``, ``reqN_word``, ``reqN_wdata``, ``reqN_be``, ``reqN_tag``, ``reqN_func``, ``reqN_private``,
+``reqN_epoch``) and the settings from the register file (``cfg_weightN``, ``cfg_inject_*``, ``cfg_clear_*``)
+arrive 550 ps after it, and every other input (``reqN_valid``, ``rsp_grant``, ``rst_n``, ``scan_en``,
+``scan_in``) 450 ps after it. Every output must reach the partition edge 400 ps after it, leaving 600 ps
+outside. The minimum is 0 both ways. In ``shift`` every partition port has 5 ns outside: the top's scan ports
+take 4 ns outside the die, and the top's wire between its ports and the partition pins the rest. The figures
 come from the distances in the floorplan and a planning figure of about 1 ps per um of repeated wire on M5
-and M7 at the slow corner, which the first placement of the top checks. Every path across the boundary runs
-from a register to a register, because every partition output and every top signal into a partition comes
-from a register.
+and M7 at the slow corner. Every path across the boundary runs from a register to a register, because every
+partition output and every top signal into a partition comes from a register.
+
+The first flat run (run record *Sign-off and flat timing of the top*) found the inputs reaching the
+partitions up to 665 ps after the mean, where the budget was 400 ps for every input. The payload and the
+injection settings go to queue entries or one pipeline register and need at most 350 ps inside, so their
+budget moved to 550 ps. The weights and the clear range fed the arbiter and the clear engine directly, which
+needed about 510 ps inside, so the partition now registers them at its edge, and they take the 550 ps budget
+too. A setting written by APB reaches the partitions several cycles before any request that must see it, and
+the APB transfer that starts a clear ends long after ``cfg_busy`` has risen, so the extra register changes no
+rule of the interface. The valid bits, ``rsp_grant`` and ``rst_n`` feed the arbiter and the queue pointers,
+which need about 510 ps inside, so they moved only to 450 ps. The top's layout times the partitions at the
+slow corner by a copy of their timing view whose input checks are raised to these budgets
+(``flow/top/budget_views.py``), so that its repair holds its own side of every budget, while its sign-off
+reads the partition's own views. The same copy states the partition's mean register arrival (308 ps at the
+slow corner) as its insertion delay, in place of the latest (363 ps), so that the top's clock tree brings the
+partitions' registers level with its own on average. Balanced by the latest, the partitions' registers were
+clocked about 56 ps before the top's, and flat timing, whose port budgets count from the mean over all
+registers, then missed on the top's own port paths.
 
 .. list-table::
    :header-rows: 1
@@ -669,15 +699,19 @@ from a register.
    * - ``rsp_grant`` from the allocator near the centre to a row 1 or row 4 partition
      - up to 245 um along the spine
      - 345 ps
-     - input at 400 ps
-   * - ``reqN_*`` from a half's last stage to its four banks
+     - input at 450 ps
+   * - ``reqN_*`` payload from a half's last stage to its four banks
      - up to 125 um, fan-out of four
      - 245 ps
-     - input at 400 ps
+     - input at 550 ps
+   * - ``reqN_valid`` from a half's last stage
+     - up to 125 um
+     - 245 ps
+     - input at 450 ps
    * - ``cfg_*`` from the register file to all eight banks
      - up to 245 um, fan-out of eight
      - 365 ps
-     - input at 400 ps
+     - input at 550 ps
    * - ``rsp_read`` to the allocator
      - up to 245 um, then the match logic
      - 545 ps
@@ -698,8 +732,8 @@ select about 100 ps) and 60 ps of setup and uncertainty. The tightest are ``rsp_
 the return data to the farther host, which is why the allocator sits near the spine centre and the AND-OR of
 each half near the centre of its half.
 
-Inside the partition an input keeps about 540 ps after setup and uncertainty for the wire from the spine edge
-to its first register and, for ``rsp_grant``, the select of a response queue head into the return register.
+Inside the partition an input keeps about 490 ps (390 ps for the payload and settings) after setup and
+uncertainty for the wire from the spine edge to its first register and, for ``rsp_grant``, the select of a response queue head into the return register.
 An output keeps 400 ps for clock-to-output and up to 105 um of wire to the edge. The top's clock tree must
 balance each partition's ``clk`` pin against the top's registers, counting the partition's own insertion
 delay, because every budget is taken from one clock edge on both sides.

@@ -24,3 +24,13 @@ cmb_top,final routed,"Top clock tree, routing and repair",detailed route,+16.2,0
 cmb_top,rebuilt with the closed register port,Sign-off and flat timing of the top,detailed route,+21.5,0,+10.3,,,,flow's figures after the last repair; scan_out nets renamed after stitching
 cmb_top,sign-off,Sign-off and flat timing of the top,sign-off,+20.9,0,+7.3,,drc failed (4 rules in the grid),6955,"ir 5.66% VDD with one feed point a bump, 3.44% VDD and 3.90% VSS with 16 um pads"
 both,flat timing,Sign-off and flat timing of the top,sign-off,-0.8,-0.8,-6.8,,,,"2,159 of 5,904 partition pins over their budget at the slow corner"
+cmb_bank,sign-off with 550 ps payload budgets,"Top grid, bumps and partition budgets",sign-off,+34.7,0,+9.2,,0,3553,"SIGNOFF PASS; payload and injection inputs at 550 ps, others 400 ps, shift 5 ns"
+cmb_bank,sign-off with registered weights and clear,"Top grid, bumps and partition budgets",sign-off,+36.0,0,+9.4,,0,3654,"SIGNOFF PASS, recorded; settings at 550 ps, other inputs 450 ps"
+cmb_top,run A: budget views and new grid,"Top grid, bumps and partition budgets",detailed route,-33.3,-75.4,+11.5,,1,7043,"one short between host 1 pins; fetch_rsp_ready to the output buffer's entry gates"
+cmb_top,run B: output buffer enables,"Top grid, bumps and partition budgets",detailed route,-23.2,-1103.7,+25.0,,0,7364,"-37.7 ps by the partition's own views, fetch port count and head registers"
+cmb_top,run C: next state ahead of rsp_ready,"Top grid, bumps and partition budgets",global route,-130.2,-12170.8,+22.0,,,,"stopped; budget paths to far partitions with hold floors in the budget view"
+cmb_top,run D: registered settings and 450/550 ps budgets,"Top grid, bumps and partition budgets",detailed route,+22.3,0,+25.1,,0,7787,"static drop 3.33% on VDD with the 50 um lattice of bumps"
+cmb_top,run E: push-qualified enables in the half stages,"Top grid, bumps and partition budgets",detailed route,+21.8,0,+25.1,,0,7892,flow's figures after the last repair
+cmb_top,sign-off of run E,"Top grid, bumps and partition budgets",sign-off,+14.9,0,+22.2,,0,7546,"SIGNOFF PASS, recorded; static drop 1.35% VDD and 1.18% VSS; 185 mW"
+both,flat timing of run E,"Top grid, bumps and partition budgets",sign-off,-73.2,-228.5,-8.7,,,,"every partition pin within its budget; misses on the top's port paths against the flat mean reference"
+cmb_top,run F: partitions balanced by their mean arrival,"Top grid, bumps and partition budgets",detailed route,+21.7,0,+25.1,,0,7832,"flat with the flow's parasitics: setup +3.5 ps, hold +10.3 ps"

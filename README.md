@@ -8,35 +8,42 @@ of pending shared writes by epoch. The top level (`cmb_top`) holds the per-host 
 request and response crossbar in a spine between the two columns of partitions, the flush logic and the
 APB registers. The block is built in ASAP7 and runs at 1.0 GHz.
 
-![Routed top level: eight partitions in two columns beside the spine, from the run of *Top clock tree, routing and repair*](runs/top/cmb_top.png)
+![Routed top level: eight partitions in two columns beside the spine, from run F of *Top grid, bumps and partition budgets*](runs/top/cmb_top.png)
 
-**The design is not signed off.** The partition passes its whole sign-off run (SIGNOFF PASS). The top
-passes 27 checks of its run and fails the static drop (3.4% on VDD and 3.9% on VSS against its 2%), DRC
-(four rules in its supply grid) and the recorded figures. Flat timing across both levels misses setup by
-0.8 ps, hold by 6.8 ps and the partition budgets on 2,159 pins. `signoff/pending` lists every open item with its figure.
+**The design is not signed off.** Each level passes its whole sign-off run on its own (SIGNOFF PASS:
+`cmb_bank` with 27 checks, `cmb_top` with 29, the partitions as hardened blocks), and the project's own
+scripts for scan shift, four-state reset, SLVT share, layout figures and the IR split pass. Flat timing
+across both levels meets every partition budget but misses on the top's own port paths, by 73.2 ps of
+setup and 8.7 ps of hold, and the outline is 1.88:1 against about 2:1. `signoff/pending` lists both with
+their cause.
+
+The RTL is frozen at this point (run record *Top grid, bumps and partition budgets*). A later RTL change needs a
+reason from a report, a review or a failing test. The outline at freeze is 264.17 x 497.07 um for `cmb_top`
+and 104.06 x 114.21 um for `cmb_bank`, as the specification states.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, each level | 1.0 GHz | partition +50.4 ps; top +20.9 ps, partitions by their views | *Sign-off of the routed partition*; *Sign-off and flat timing of the top* |
-| Hold at FF, each level | met | partition +9.4 ps; top +7.3 ps | same runs |
-| Flat timing of both levels, extracted | met in both modes at both corners | setup -0.8 ps, hold -6.8 ps | `make check-flat-timing` (*Sign-off and flat timing of the top*) |
-| Partition port budgets in the flat run | every pin | 2,159 of 5,904 pins miss, worst -265 ps | same run |
-| APB clock, scan shift | 100 MHz, 100 MHz | met at each level (both modes timed) | same runs |
+| Core clock, setup at SS 0.63 V 100 C, each level | 1.0 GHz | partition +36.0 ps; top +14.9 ps, partitions by their views | sign-off runs recorded in `runs/signoff.csv` |
+| Hold at FF, each level | met | partition +9.4 ps; top +22.2 ps | same runs |
+| Flat timing of both levels, extracted | met in both modes at both corners | setup -73.2 ps and hold -8.7 ps on the top's port paths, shift setup met | `make check-flat-timing` |
+| Partition port budgets in the flat run | every pin | every pin in both modes at both corners, worst +19.6 ps (`u_bank7/rsp_grant[2]`) | same run |
+| APB clock, scan shift | 100 MHz, 100 MHz | met at each level (both modes timed) | sign-off runs |
 | Sustained port rate, ports on different banks | 100% | 100% | testbench workload run, `FIGURE port_rate_pct` |
 | Read latency, uncontended, port to port | at most 12 cycles | 9 (host), 8 (fetch) | testbench workload run, `FIGURE read_latency_cycles` |
 | Partition starting utilization | 56% | 55.9% of the placeable area | *Partition placement at a queue depth of six* |
 | SLVT share | at most 28% of cells | 0% at both levels | `make check-slvt` |
-| Static IR drop | 1% partition, 2% top, 3% per rail | partition 0.33%; top 3.44% (VDD), 3.90% (VSS) | partition sign-off; top `--only power,ir` |
-| Scan chains | at most 500 flops, one domain | partition 14 of 440 to 441; top 19 of 413 to 414 and one APB chain of 88; all 132 shift as stitched | `make check-scan` |
-| Outline | about 2:1 | 263.9 x 497.1 um, 1.88:1 (spine 56 um) | *Top spine cut and congestion* |
-| Partition size | 21,000 cells (estimate) | 13,651 cells after synthesis at `QUEUE_DEPTH` 6 | `make bank-synth` |
-| Top's own logic | 14,000 cells (estimate) | 24,994 cells after synthesis | `make top-synth` |
-| DRC and LVS | clean | partition clean; top LVS clean, DRC fails four rules in its supply grid | sign-off runs |
+| Static IR drop | 1% partition, 2% top, 3% per rail | partition 0.34%; top 1.35% (VDD), 1.18% (VSS); 1.69% per rail at most | sign-off runs, `make check-ir-split` |
+| Scan chains | at most 500 flops, one domain | partition 14 of 442 to 443; top 19 of 413 to 414 and one APB chain of 89; all 132 shift as stitched | `make check-scan` |
+| Outline | about 2:1 | 264.2 x 497.1 um, 1.88:1 (spine 56 um) | *Top spine cut and congestion* |
+| Partition size | 21,000 cells (estimate) | 13,737 cells after synthesis at `QUEUE_DEPTH` 6 | partition sign-off |
+| Top's own logic | 14,000 cells (estimate) | 25,527 cells after synthesis | top sign-off |
+| DRC and LVS | clean | clean at both levels | sign-off runs |
+| Coverage, mutants | 90% lines and branches | partition 100% and 100%, 29 of 30 mutants; top 100% and 99.7%, 28 of 30 | `make test` |
 
-Figures that rest on the SRAM macros' typical-only timing views are estimates. The partition's setup,
-hold and IR figures include the SRAMs, so they are estimates in that sense.
+Figures that rest on the SRAM macros' typical-only timing views are estimates. The setup, hold, power and IR
+figures include the SRAMs, so they are estimates in that sense.
 
 ## Layout of the repository
 
