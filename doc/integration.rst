@@ -80,7 +80,7 @@ Ports and budgets
 
 Every input goes to a register and every output comes from a register. The constraints drive each input
 with ``BUFx4_ASAP7_75t_R`` and load each output with 10 fF. Positions are in um from the south-west corner,
-for the partition outline of 103.95 x 114.21 um and the 56 um spine of the specification. Each group lies
+for the partition outline of 104.06 x 114.21 um and the 56 um spine of the specification. Each group lies
 in a 10 um row channel or at an end of the spine.
 
 .. list-table::
@@ -126,18 +126,19 @@ Scan
 ----
 
 The block has 132 scan chains, each with its own ``scan_in`` and ``scan_out`` bit, and each holds at most 500
-flops of one clock domain. Bits 14b to 14b + 13 are the chains of bank b (440 or 441 flops each), bits 112 to
-130 the top's ``clk`` domain (at most 414 flops each) and bit 131 its ``apb_pclk`` domain (88 flops). In
+flops of one clock domain. Bits 14b to 14b + 13 are the chains of bank b (442 or 443 flops each), bits 112 to
+130 the top's ``clk`` domain (at most 414 flops each) and bit 131 its ``apb_pclk`` domain (89 flops). In
 shift both clocks run at 100 MHz and ``scan_en`` is held at 1, which also opens every clock gate. The chain
 lengths are printed by the scan stitching of each level.
 
 Supply
 ------
 
-VDD and VSS enter on M9 at 50 bump sites on a 50 um grid centred on the die, at x = 31.98 + 50i (i = 0 to 4)
-and y = 23.54 + 50j (j = 0 to 9). A site carries VDD where i + j is even and VSS where it is odd. The chip must feed every site.
-The static drop limit of 3% per rail is counted from the bump sites down, 2% in the top's grid and 1% inside
-each partition. The planned power is about 140 mW at 0.7 V, or 8 mA per VDD site, and the macros count 3 mW
+VDD and VSS enter on M9 at 95 bump sites in pairs of columns, VDD at x = 51.5 + 40k and VSS at x = 56.5 + 40k
+(k = 0 to 4), VDD at y = 23.54 + 50j (j = 0 to 9) and VSS at y = 48.54 + 50j (j = 0 to 8), in um from the
+die's south-west corner. The chip must feed every site over a pad of at least 16 um. The static drop limit of
+3% per rail is counted from the bump sites down, 2% in the top's grid and 1% inside each partition. The
+block draws about 185 mW at 0.7 V in the workload run, or 5.3 mA per VDD site, and the macros count 3 mW
 per ``fakeram_256x128`` and 1 mW per ``fakeram7_256x32``.
 
 Estimates
