@@ -1,7 +1,7 @@
 # Top level synthesis and layout through placement
 
 TOP_BUILD ?= build/top
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 LAYOUT_TOOL := /usr/local/bin/laypnr
 TOP_ORFS = $(abspath $(TOP_BUILD))/orfs
 TOP_RESULTS = $(TOP_ORFS)/results/asap7/cmb_top/base
