@@ -74,6 +74,6 @@ OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, KLay
 | `make model` | model checking (outside CI) |
 | `make bank-gds`, `make top-layout` | each level to GDS |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the own checks and the hand-off views |
-| `make handoff` | GDS, LEF, Liberty, netlist, parasitics and constraints of each level in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty, netlist, parasitics, constraints, budgets and pin assignment of each level, and the flat timing reports, in `build/handoff/` (after `make check-flat-timing`) |
 
 `build/` holds every result and is never committed.
