@@ -34,3 +34,5 @@ cmb_top,run E: push-qualified enables in the half stages,"Top grid, bumps and pa
 cmb_top,sign-off of run E,"Top grid, bumps and partition budgets",sign-off,+14.9,0,+22.2,,0,7546,"SIGNOFF PASS, recorded; static drop 1.35% VDD and 1.18% VSS; 185 mW"
 both,flat timing of run E,"Top grid, bumps and partition budgets",sign-off,-73.2,-228.5,-8.7,,,,"every partition pin within its budget; misses on the top's port paths against the flat mean reference"
 cmb_top,run F: partitions balanced by their mean arrival,"Top grid, bumps and partition budgets",detailed route,+21.7,0,+25.1,,0,7832,"flat with the flow's parasitics: setup +3.5 ps, hold +10.3 ps"
+cmb_top,sign-off of run F,"Top grid, bumps and partition budgets",sign-off,+23.6,0,+22.3,,0,7486,"SIGNOFF PASS, recorded; static drop 1.35% VDD and 1.18% VSS; 185 mW"
+both,flat timing of run F,"Top grid, bumps and partition budgets",sign-off,-0.5,-0.6,+10.3,,,,"every partition pin within its budget in both modes; two fetch port endpoints miss setup"

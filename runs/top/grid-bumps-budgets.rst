@@ -188,3 +188,29 @@ or a failing test.
 Sign-off
 --------
 
+Run F passed its whole run with the partition's recorded run (``signoff run signoff/cmb_top.toml --record``),
+and the partition's whole run passed on the registered settings and new budgets
+(``signoff run signoff/cmb_bank.toml --record``)::
+
+   SIGNOFF PASS cmb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: synth_cells=25393 cell_area_um2=7485.6 power_mw=185.11 setup_slack_ns=0.023558 hold_slack_ns=0.022313
+   SIGNOFF PASS cmb_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   figures: synth_cells=13737 cell_area_um2=3653.5 power_mw=22.26 setup_slack_ns=0.035985 hold_slack_ns=0.009443
+
+The top's static drop read 1.35% on VDD and 1.18% on VSS, as the bump study gave, and DRC and LVS were clean.
+``make check-own`` then ran the project's own scripts on both runs. Scan shift (all 132 chains), the four-state
+reset check, the SLVT share (0% of 215,332 cells), the layout figures and the IR split (1.69% on VDD and
+1.50% on VSS over both levels) passed. Flat timing read::
+
+   | func  | slow | setup |  -0.5 |  -0.6 | 5904 | 0 | 34.6 ps at u_bank7/req0_wdata[15] |
+   | func  | fast | hold  |  10.3 |   0.0 | 5792 | 0 | 14.7 ps at u_bank5/cfg_clear_last[7] |
+   | shift | slow | setup | 654.9 |   0.0 | 5904 | 0 | 348.8 ps at u_bank2/scan_in[5] |
+   | shift | fast | hold  |  10.3 |   0.0 | 5904 | 0 | 8.3 ps at u_bank6/scan_in[1] |
+
+Every partition pin meets its budget in both modes at both corners. Two endpoints on the fetch port miss
+setup, ``u_fetch_port.u_port_register.skid_data[27]`` by 0.5 ps and ``fetch_rsp_valid`` by 0.1 ps, both of
+which the top alone meets. The layout figures at the slow corner were a flop insertion delay of 271 to 403 ps
+in the partition and 589 to 721 ps in the top, and the top's rows were 27.8% filled by its own cells.
+
+Not run: the partition's Liberty views against its layout at the top, which sign-off does not judge, and
+``make signoff`` from a clean checkout in one go, whose parts ran here one by one.
