@@ -13,9 +13,8 @@ APB registers. The block is built in ASAP7 and runs at 1.0 GHz.
 **The design is not signed off.** Each level passes its whole sign-off run on its own (SIGNOFF PASS:
 `cmb_bank` with 27 checks, `cmb_top` with 29, the partitions as hardened blocks), and the project's own
 scripts for scan shift, four-state reset, SLVT share, layout figures and the IR split pass. Flat timing
-across both levels meets every partition budget but misses on the top's own port paths, by 73.2 ps of
-setup and 8.7 ps of hold, and the outline is 1.88:1 against about 2:1. `signoff/pending` lists both with
-their cause.
+across both levels meets every partition budget, hold and shift, but misses setup by 0.5 ps on two paths of
+the fetch port, and the outline is 1.88:1 against about 2:1. `signoff/pending` lists both with their cause.
 
 The RTL is frozen at this point (run record *Top grid, bumps and partition budgets*). A later RTL change needs a
 reason from a report, a review or a failing test. The outline at freeze is 264.17 x 497.07 um for `cmb_top`
@@ -25,10 +24,10 @@ and 104.06 x 114.21 um for `cmb_bank`, as the specification states.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, each level | 1.0 GHz | partition +36.0 ps; top +14.9 ps, partitions by their views | sign-off runs recorded in `runs/signoff.csv` |
-| Hold at FF, each level | met | partition +9.4 ps; top +22.2 ps | same runs |
-| Flat timing of both levels, extracted | met in both modes at both corners | setup -73.2 ps and hold -8.7 ps on the top's port paths, shift setup met | `make check-flat-timing` |
-| Partition port budgets in the flat run | every pin | every pin in both modes at both corners, worst +19.6 ps (`u_bank7/rsp_grant[2]`) | same run |
+| Core clock, setup at SS 0.63 V 100 C, each level | 1.0 GHz | partition +36.0 ps; top +23.6 ps, partitions by their views | sign-off runs recorded in `runs/signoff.csv` |
+| Hold at FF, each level | met | partition +9.4 ps; top +22.3 ps | same runs |
+| Flat timing of both levels, extracted | met in both modes at both corners | func setup -0.5 ps (two fetch port paths); hold +10.3 ps; shift setup +654.9 ps | `make check-flat-timing` |
+| Partition port budgets in the flat run | every pin | every pin in both modes at both corners, worst +8.3 ps (`u_bank6/scan_in[1]`, shift hold) | same run |
 | APB clock, scan shift | 100 MHz, 100 MHz | met at each level (both modes timed) | sign-off runs |
 | Sustained port rate, ports on different banks | 100% | 100% | testbench workload run, `FIGURE port_rate_pct` |
 | Read latency, uncontended, port to port | at most 12 cycles | 9 (host), 8 (fetch) | testbench workload run, `FIGURE read_latency_cycles` |
@@ -38,7 +37,7 @@ and 104.06 x 114.21 um for `cmb_bank`, as the specification states.
 | Scan chains | at most 500 flops, one domain | partition 14 of 442 to 443; top 19 of 413 to 414 and one APB chain of 89; all 132 shift as stitched | `make check-scan` |
 | Outline | about 2:1 | 264.2 x 497.1 um, 1.88:1 (spine 56 um) | *Top spine cut and congestion* |
 | Partition size | 21,000 cells (estimate) | 13,737 cells after synthesis at `QUEUE_DEPTH` 6 | partition sign-off |
-| Top's own logic | 14,000 cells (estimate) | 25,527 cells after synthesis | top sign-off |
+| Top's own logic | 14,000 cells (estimate) | 25,393 cells after synthesis | top sign-off |
 | DRC and LVS | clean | clean at both levels | sign-off runs |
 | Coverage, mutants | 90% lines and branches | partition 100% and 100%, 29 of 30 mutants; top 100% and 99.7%, 28 of 30 | `make test` |
 
