@@ -281,13 +281,15 @@ and by working the interface's rules through the extra registers.
      - medium
      - Only the port registers, whose ``in_valid`` comes from a pin, take the enables without it
        (``LATE_INPUT``). The half stages keep the push-qualified enables.
-     - the top's power in sign-off (run record *Top grid, bumps and partition budgets*).
+     - the top's power in sign-off: 185.0 mW with the change (run E) against 187.1 mW without it (run D),
+       run record *Top grid, bumps and partition budgets*.
    * - DR-24
      - The first flat run's arrivals miss the new budgets on 307 partition pins, worst
        ``u_bank6/cfg_inject_first[7]`` at 665 ps against 550.
      - medium
      - The top's layout now times the partitions by a view raised to the budgets.
-     - flat timing of both levels (``make check-flat-timing``) on the rebuilt top.
+     - flat timing of both levels (``make check-flat-timing``) on the rebuilt top (run F): every partition
+       pin meets its budget in both modes at both corners.
 
 The output buffer, over six runs of 400,000 cycles with ``rsp_ready`` patterns, discard and resets in
 mid-traffic, and the skid buffer, over four such runs with back-pressure and pushes in the cycle the stage
