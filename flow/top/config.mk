@@ -83,7 +83,10 @@ include $(PROJECT_DIR)/flow/top/cts.mk
 # Repair timing on extracted wires once the detailed routes stand.
 # The flow clears its own margins before this stage, so they are passed again.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/top_route_repair.tcl
-export TOP_ROUTE_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+# The setup margin after routing is wider, because flat timing takes the port
+# reference from every register and read the fetch port's paths up to 24 ps
+# worse than the top alone.
+export TOP_ROUTE_SETUP_MARGIN = 40
 export TOP_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # final report
