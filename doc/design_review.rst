@@ -9,7 +9,7 @@ The last column names the test or run that covers each case and says whether it 
 carry the names of the testbench runs in *Makiling-CMB verification*. A case counts as covered once that test
 or run passes on the current design. The bench runs pass on the current RTL and ``make model`` passes
 (*Makiling-CMB model checking*, Results), so every row that rests on them alone is covered. Rows DR-07 and
-DR-09 are not covered yet, and DR-11 and DR-16 only in part.
+DR-09 are not covered yet, DR-11 and DR-16 only in part, and DR-17 stays open.
 
 First review
 ------------
@@ -228,8 +228,9 @@ documents alone.
        grid drop at the north-east corner comes to about 8.6 mV against the 4 mV planned for M8 and M9.
      - medium
      - The bump array is centred on the die, 25 sites a rail at least 20 um inside every edge.
-     - the top's drop with each bump fed over a 16 um pad (run record *Sign-off and flat timing of the top*):
-       3.44% on VDD and 3.90% on VSS against 2%, so the grid or the bump array needs more. Open.
+     - the top's drop with each bump fed over a 16 um pad: 3.44% on VDD and 3.90% on VSS with this array,
+       and 1.35% and 1.18% with the bumps in column pairs beside the partitions' centre lines (run record
+       *Top grid, bumps and partition budgets*).
    * - DR-20
      - The return path from bank 7 to host 0's output buffer is about 409 um, not 370, leaving 31 ps of the
        600 ps outside the partition, and ``cfg`` inputs from a register file at the spine's east edge could
@@ -237,9 +238,10 @@ documents alone.
      - low
      - None yet; both meet at the top's routed timing by the partition's views. Flipping the south rows
        north to south would bring the return pins toward the centre.
-     - flat timing of both levels (``make check-flat-timing``, run record *Sign-off and flat timing of the
-       top*): 2,159 of 5,904 partition pins miss their budget, most of them request data from the half
-       stages and ``cfg`` inputs, worst by 265 ps, while the paths meet as wholes within 0.8 ps. Open.
+     - flat timing of both levels (``make check-flat-timing``). The first run missed the budgets on 2,159
+       of 5,904 partition pins. With the budgets of the specification and the registered settings, run G
+       meets every pin in both modes at both corners, and the worst return pin has 52 ps left (run record
+       *Top grid, bumps and partition budgets*).
    * - DR-21
      - A region that wraps past offset 0xFFF0 gives CLEAR_FIRST above CLEAR_LAST, so the handover clears
        nothing and the new host reads the old host's data.

@@ -36,3 +36,6 @@ both,flat timing of run E,"Top grid, bumps and partition budgets",sign-off,-73.2
 cmb_top,run F: partitions balanced by their mean arrival,"Top grid, bumps and partition budgets",detailed route,+21.7,0,+25.1,,0,7832,"flat with the flow's parasitics: setup +3.5 ps, hold +10.3 ps"
 cmb_top,sign-off of run F,"Top grid, bumps and partition budgets",sign-off,+23.6,0,+22.3,,0,7486,"SIGNOFF PASS, recorded; static drop 1.35% VDD and 1.18% VSS; 185 mW"
 both,flat timing of run F,"Top grid, bumps and partition budgets",sign-off,-0.5,-0.6,+10.3,,,,"every partition pin within its budget in both modes; two fetch port endpoints miss setup"
+cmb_top,run G: 40 ps setup margin after routing,"Top grid, bumps and partition budgets",detailed route,+41.9,0,+25.1,,0,7886,repeated from run F's global route
+cmb_top,sign-off of run G,"Top grid, bumps and partition budgets",sign-off,+27.2,0,+24.0,,0,7540,"SIGNOFF PASS, recorded; static drop 1.35% VDD and 1.18% VSS; 185 mW"
+both,flat timing of run G,"Top grid, bumps and partition budgets",sign-off,+11.2,0,+10.3,,,,"every partition pin within its budget in both modes; shift setup +653.7 ps"

@@ -120,7 +120,12 @@ Top runs
      - partitions' clock pins balanced by their mean register arrival
      - +21.7 ps, TNS 0
      - +25.1 ps
-     - signed off below
+     - SIGNOFF PASS, flat setup missed by 0.5 ps
+   * - G
+     - run F from detailed routing, with a 40 ps setup margin in the repair after routing
+     - +41.9 ps, TNS 0
+     - +25.1 ps
+     - SIGNOFF PASS, flat timing met
 
 Run A's short lay between ``host1_req_addr[25]`` and ``host1_req_wdata[57]`` at (0.12, 126.66) on M6,
 among the dense port pins of the west channel, where the router stopped improving after 20 rounds. The top's
@@ -180,7 +185,7 @@ flat again on sign-off's parasitics (below).
 RTL freeze
 ----------
 
-The RTL is frozen with run F. Both levels reached GDS from it, each passed its whole sign-off run, and the
+The RTL is frozen with runs F and G, which share it. Both levels reached GDS from it, each passed its whole sign-off run, and the
 floorplan generators made the outline that the specification now states (264.17 x 497.07 um for
 ``cmb_top``, 104.06 x 114.21 um for ``cmb_bank``). A later RTL change needs a reason from a report, a review
 or a failing test.
@@ -214,3 +219,24 @@ in the partition and 589 to 721 ps in the top, and the top's rows were 27.8% fil
 
 Not run: the partition's Liberty views against its layout at the top, which sign-off does not judge, and
 ``make signoff`` from a clean checkout in one go, whose parts ran here one by one.
+
+Run G
+-----
+
+Both fetch port endpoints met by about 20 ps in the top alone, and the flat reference costs the fetch port's
+paths up to 24 ps against it, so the repair after detailed routing now keeps 40 ps of setup in hand instead
+of 20 (``TOP_ROUTE_SETUP_MARGIN``). Run G repeated run F from its global route with that margin, and the
+flow's routed setup slack went from +21.7 ps to +41.9 ps for 54 um2 of cells. Its whole run and the own
+scripts read::
+
+   SIGNOFF PASS cmb_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: synth_cells=25393 cell_area_um2=7540.3 power_mw=185.17 setup_slack_ns=0.027248 hold_slack_ns=0.023997
+   | func  | slow | setup |  11.2 |   0.0 | 5904 | 0 | 52.3 ps at u_bank0/req1_wdata[88] |
+   | func  | fast | hold  |  10.3 |   0.0 | 5792 | 0 | 12.5 ps at u_bank4/req0_wdata[19] |
+   | shift | slow | setup | 653.7 |   0.0 | 5904 | 0 | 352.5 ps at u_bank2/scan_in[5] |
+   | shift | fast | hold  |  10.3 |   0.0 | 5904 | 0 | 8.7 ps at u_bank6/scan_in[1] |
+   PASS flat: 4 of 4 runs timed, 0 misses
+
+Flat timing of both levels with sign-off's parasitics now meets setup and hold in both modes at both corners,
+and every partition pin meets its budget. Scan shift, the four-state reset check, the SLVT share (0% of
+215,610 cells), the layout figures and the IR split passed on run G as well.

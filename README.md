@@ -8,13 +8,14 @@ of pending shared writes by epoch. The top level (`cmb_top`) holds the per-host 
 request and response crossbar in a spine between the two columns of partitions, the flush logic and the
 APB registers. The block is built in ASAP7 and runs at 1.0 GHz.
 
-![Routed top level: eight partitions in two columns beside the spine, from run F of *Top grid, bumps and partition budgets*](runs/top/cmb_top.png)
+![Routed top level: eight partitions in two columns beside the spine, from run G of *Top grid, bumps and partition budgets*](runs/top/cmb_top.png)
 
-**The design is not signed off.** Each level passes its whole sign-off run on its own (SIGNOFF PASS:
-`cmb_bank` with 27 checks, `cmb_top` with 29, the partitions as hardened blocks), and the project's own
-scripts for scan shift, four-state reset, SLVT share, layout figures and the IR split pass. Flat timing
-across both levels meets every partition budget, hold and shift, but misses setup by 0.5 ps on two paths of
-the fetch port, and the outline is 1.88:1 against about 2:1. `signoff/pending` lists both with their cause.
+**The design is not signed off.** Each level passes its whole sign-off run (SIGNOFF PASS: `cmb_bank` with
+27 checks, `cmb_top` with 29, the partitions as hardened blocks), flat timing across both levels meets setup,
+hold and every partition budget in both modes at both corners, and the project's own scripts for scan shift,
+four-state reset, SLVT share, layout figures and the IR split pass. The outline is 1.88:1 against about
+2:1, and `make signoff` has not yet been run from a clean checkout in one go, since its parts were run one
+by one. `signoff/pending` lists the open item with its cause.
 
 The RTL is frozen at this point (run record *Top grid, bumps and partition budgets*). A later RTL change needs a
 reason from a report, a review or a failing test. The outline at freeze is 264.17 x 497.07 um for `cmb_top`
@@ -24,10 +25,10 @@ and 104.06 x 114.21 um for `cmb_bank`, as the specification states.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, each level | 1.0 GHz | partition +36.0 ps; top +23.6 ps, partitions by their views | sign-off runs recorded in `runs/signoff.csv` |
-| Hold at FF, each level | met | partition +9.4 ps; top +22.3 ps | same runs |
-| Flat timing of both levels, extracted | met in both modes at both corners | func setup -0.5 ps (two fetch port paths); hold +10.3 ps; shift setup +654.9 ps | `make check-flat-timing` |
-| Partition port budgets in the flat run | every pin | every pin in both modes at both corners, worst +8.3 ps (`u_bank6/scan_in[1]`, shift hold) | same run |
+| Core clock, setup at SS 0.63 V 100 C, each level | 1.0 GHz | partition +36.0 ps; top +27.2 ps, partitions by their views | sign-off runs recorded in `runs/signoff.csv` |
+| Hold at FF, each level | met | partition +9.4 ps; top +24.0 ps | same runs |
+| Flat timing of both levels, extracted | met in both modes at both corners | func setup +11.2 ps, hold +10.3 ps; shift setup +653.7 ps, hold +10.3 ps | `make check-flat-timing` |
+| Partition port budgets in the flat run | every pin | every pin in both modes at both corners, worst +8.7 ps (`u_bank6/scan_in[1]`, shift hold) | same run |
 | APB clock, scan shift | 100 MHz, 100 MHz | met at each level (both modes timed) | sign-off runs |
 | Sustained port rate, ports on different banks | 100% | 100% | testbench workload run, `FIGURE port_rate_pct` |
 | Read latency, uncontended, port to port | at most 12 cycles | 9 (host), 8 (fetch) | testbench workload run, `FIGURE read_latency_cycles` |
