@@ -10,7 +10,7 @@ include tools/top.mk
 include tools/bench.mk
 include $(sort $(wildcard mk/*.mk))
 
-.PHONY: top-bumps signoff bank-legal bank-legal-case help ci test model-tests signoff-function-bank signoff-function-top signoff-early-bank signoff-early-top clean
+.PHONY: top-bumps signoff signoff-bank signoff-top bank-legal bank-legal-case help ci test model-tests signoff-function-bank signoff-function-top signoff-early-bank signoff-early-top clean
 
 help:
 	@echo "make test               model self-tests and the testbench on the RTL (what CI runs first)"
@@ -18,8 +18,12 @@ help:
 	@echo "make model              model checking of the flush protocol and the bank pipeline (outside CI)"
 	@echo "make bank-place         partition synthesis, floorplan and placement"
 	@echo "make top-place          top level synthesis, floorplan and placement"
+	@echo "make bank-gds           partition to GDS, through the ECO stage"
+	@echo "make top-layout         partition views, then the top level to GDS through the ECO stage"
+	@echo "make check-own          the project's own checks on the built levels"
+	@echo "make bench-simulator    every testbench run in the four-state simulator"
 	@echo "make signoff            both levels to GDS, the sign-off command, the own checks and the hand-off views"
-	@echo "make handoff            GDS, LEF, Liberty, netlist, parasitics and constraints of each level"
+	@echo "make handoff            GDS, LEF, Liberty, netlist, parasitics and constraints of each level, and the flat timing reports"
 
 # reference model self-tests
 model-tests:
@@ -71,15 +75,22 @@ bank-legal-case: bank-def
 signoff:
 	@status=0; mkdir -p $(BUILD)/signoff; \
 	$(MAKE) --no-print-directory bank-gds bank-views || status=1; \
-	signoff run signoff/cmb_bank.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/cmb_bank > $(BUILD)/signoff/cmb_bank.log 2>&1 & bank=$$!; \
+	$(MAKE) --no-print-directory signoff-bank > $(BUILD)/signoff/cmb_bank.log 2>&1 & bank=$$!; \
 	$(MAKE) --no-print-directory top-layout || status=1; \
 	wait $$bank || status=1; \
 	tail -3 $(BUILD)/signoff/cmb_bank.log; \
-	signoff run signoff/cmb_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/cmb_top || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-sdc-check || status=1; \
 	exit $$status
+
+# sign-off command on each level
+signoff-bank:
+	signoff run signoff/cmb_bank.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/cmb_bank
+
+signoff-top:
+	signoff run signoff/cmb_top.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/cmb_top
 
 # supply feed points of the top at its bump sites, for the sign-off configuration
 top-bumps:

@@ -4,6 +4,11 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
 TOP_RESULTS_DIR = $(abspath $(BUILD))/top/orfs/results/asap7/cmb_top/base
 
+# Parasitics are sign-off's extraction at each corner, which its timing and
+# the flat timing read. The flow's own extraction (6_final.spef) reads the
+# top's worst setup path about 39 ps worse, so it is not handed over.
+signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+
 # View name, the make target that builds it, whether its figures rest on the
 # SRAMs' typical-only timing views, and the built file it is copied from.
 bank_HANDOFF_VIEWS = \
@@ -13,7 +18,9 @@ bank_HANDOFF_VIEWS = \
   cmb_bank_fast.lib:bank-views:yes:$(bank_BUILD)/views/cmb_bank_fast.lib \
   cmb_bank_typical.lib:bank-views:yes:$(bank_BUILD)/views/cmb_bank_typical.lib \
   cmb_bank.v:bank-final:no:$(bank_BUILD)/final.v \
-  cmb_bank.spef:bank-final:yes:$(bank_RESULTS)/6_final.spef \
+  cmb_bank_slow.spef:signoff-parasitics:yes:$(call signoff_spef,cmb_bank,SS) \
+  cmb_bank_fast.spef:signoff-parasitics:yes:$(call signoff_spef,cmb_bank,FF) \
+  cmb_bank_typical.spef:signoff-parasitics:yes:$(call signoff_spef,cmb_bank,TT) \
   cmb_bank_budgets.toml:none:no:signoff/cmb_bank.toml \
   cmb_bank_pins.tcl:bank-floorplan:no:$(bank_BUILD)/floorplan/pins.tcl \
   cmb_bank_floorplan.json:bank-floorplan:no:$(bank_BUILD)/floorplan/floorplan.json
@@ -24,7 +31,9 @@ top_HANDOFF_VIEWS = \
   cmb_top_fast.lib:top-views:yes:$(TOP_BUILD)/views/cmb_top_fast.lib \
   cmb_top_typical.lib:top-views:yes:$(TOP_BUILD)/views/cmb_top_typical.lib \
   cmb_top.v:top-finish:no:$(TOP_RESULTS_DIR)/6_final.v \
-  cmb_top.spef:top-finish:yes:$(TOP_RESULTS_DIR)/6_final.spef \
+  cmb_top_slow.spef:signoff-parasitics:yes:$(call signoff_spef,cmb_top,SS) \
+  cmb_top_fast.spef:signoff-parasitics:yes:$(call signoff_spef,cmb_top,FF) \
+  cmb_top_typical.spef:signoff-parasitics:yes:$(call signoff_spef,cmb_top,TT) \
   cmb_top_pins.tcl:top-floorplan:no:$(TOP_BUILD)/floorplan/pins.tcl \
   cmb_top_floorplan.json:top-floorplan:no:$(TOP_BUILD)/floorplan/floorplan.json \
   cmb_top_bumps.toml:top-bumps:no:signoff/cmb_top.bumps.toml
@@ -66,18 +75,18 @@ define copy_views
 endef
 
 # Write a level's constraints for each mode and corner: $(1) is the design,
-# $(2) the level, $(3) its LEFs, $(4) its routed DEF and $(5) its parasitics.
+# $(2) the level, $(3) its LEFs and $(4) its routed DEF.
 define write_sdcs
 	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_LOGS)
 	@for entry in $($(2)_HANDOFF_SDCS); do \
 	  view=$${entry%%:*}; source=$${entry##*:}; corner=$${view%.sdc}; corner=$${corner##*_}; \
 	  case $$corner in \
-	    slow) libraries="$(call $(2)_handoff_libs,slow)";; \
-	    fast) libraries="$(call $(2)_handoff_libs,fast)";; \
+	    slow) libraries="$(call $(2)_handoff_libs,slow)"; parasitics=$(call signoff_spef,$(1),SS);; \
+	    fast) libraries="$(call $(2)_handoff_libs,fast)"; parasitics=$(call signoff_spef,$(1),FF);; \
 	    *) echo "handoff: no Liberty for the $$corner corner"; exit 1;; \
 	  esac; \
 	  echo "handoff: $(1)/$$view from $$source at the $$corner corner"; \
-	  env $(addprefix -u ,$(LAYOUT_ONLY_VARIABLES)) HANDOFF_LEFS="$(3)" HANDOFF_LIBS="$$libraries" HANDOFF_DEF=$(4) HANDOFF_SPEF=$(5) \
+	  env $(addprefix -u ,$(LAYOUT_ONLY_VARIABLES)) HANDOFF_LEFS="$(3)" HANDOFF_LIBS="$$libraries" HANDOFF_DEF=$(4) HANDOFF_SPEF=$$parasitics \
 	    HANDOFF_SDC=$$source HANDOFF_OUT=$(HANDOFF)/$(1)/$$view \
 	    $(CHECKS_TIMER) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$${view%.sdc}.log 2>&1 || \
 	    { tail -5 $(HANDOFF_LOGS)/$${view%.sdc}.log; echo "handoff: FAIL $(1)/$$view"; exit 1; }; \
@@ -85,15 +94,28 @@ define write_sdcs
 	done
 endef
 
-handoff-bank: bank-gds bank-views
+# Extract a level alone where no sign-off run has read its final layout.
+# A whole run writes the same files, so after make signoff this does nothing.
+$(call signoff_spef,cmb_bank,SS): $(bank_BUILD)/final.def
+	signoff run signoff/cmb_bank.toml --only parasitics --out $(BUILD)/signoff/cmb_bank
+
+$(call signoff_spef,cmb_top,SS): $(TOP_BUILD)/final.def
+	signoff run signoff/cmb_top.toml --only parasitics --out $(BUILD)/signoff/cmb_top
+
+handoff-bank: bank-gds bank-views $(call signoff_spef,cmb_bank,SS)
 	$(call copy_views,cmb_bank,$(bank_HANDOFF_VIEWS))
-	$(call write_sdcs,cmb_bank,bank,$(bank_LEFS),$(bank_BUILD)/final.def,$(bank_RESULTS)/6_final.spef)
+	$(call write_sdcs,cmb_bank,bank,$(bank_LEFS),$(bank_BUILD)/final.def)
 
-handoff-top: top-views
+handoff-top: bank-views top-layout top-views $(call signoff_spef,cmb_top,SS)
 	$(call copy_views,cmb_top,$(top_HANDOFF_VIEWS))
-	$(call write_sdcs,cmb_top,top,$(TOP_PICTURE_LEFS),$(TOP_BUILD)/final.def,$(TOP_RESULTS_DIR)/6_final.spef)
+	$(call write_sdcs,cmb_top,top,$(TOP_PICTURE_LEFS),$(TOP_BUILD)/final.def)
 
-handoff-flat:
+# Run the flat timing where its reports are missing or older than either
+# level's parasitics.
+$(FLAT_REPORTS)/func/slow.log: $(call signoff_spef,cmb_bank,SS) $(call signoff_spef,cmb_top,SS)
+	$(MAKE) --no-print-directory check-flat-timing
+
+handoff-flat: handoff-bank handoff-top $(FLAT_REPORTS)/func/slow.log
 	$(call copy_views,flat_timing,$(flat_HANDOFF_VIEWS))
 
 # One row for each view: $(1) is the hand-off folder, $(2) the build

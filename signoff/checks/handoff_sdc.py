@@ -17,8 +17,8 @@ FIGURES = ("wns_ps", "tns_ps", "ports", "port_slack_sum_ps")
 LAYOUT_ONLY_VARIABLES = ("SCAN_ENABLE_FREE", "TOP_INPUT_MARGIN")
 
 
-def level_inputs(level, corner):
-    """Abstracts, Liberty, routed layout and parasitics of one level at one corner."""
+def level_inputs(level, corner, handoff):
+    """Abstracts, Liberty, routed layout and handed-over parasitics of one level at one corner."""
     entry = levels.LEVELS[level]
     # The layout and the hand-off read the first release of each cell group,
     # so a later release that would override its delays is left out.
@@ -26,7 +26,8 @@ def level_inputs(level, corner):
     if level == "top":
         libraries.append(levels.partition_library(corner))
     return {"lefs": levels.lefs(level), "libraries": libraries,
-            "def": f"{entry['build']}/final.def", "spef": levels.flow_spef(level)}
+            "def": f"{entry['build']}/final.def",
+            "spef": os.path.join(handoff, entry["design"], f"{entry['design']}_{corner}.spef")}
 
 
 def time_once(label, sdc, check, inputs, log_path, args):
@@ -102,7 +103,7 @@ def main():
                 handoff[level, mode, corner] = os.path.join(args.handoff, design, f"{design}_{mode}_{corner}.sdc")
                 needed.append(handoff[level, mode, corner])
         for corner, _ in RUNS:
-            inputs = level_inputs(level, corner)
+            inputs = level_inputs(level, corner, args.handoff)
             needed += inputs["lefs"] + inputs["libraries"] + [inputs["def"], inputs["spef"]]
     absent = levels.missing(sorted(set(needed)))
     if absent:
@@ -127,7 +128,7 @@ def main():
             for corner, check in RUNS:
                 analysis = "setup" if check == "max" else "hold"
                 label = f"{design} {mode} {corner} {analysis}"
-                inputs = level_inputs(level, corner)
+                inputs = level_inputs(level, corner, args.handoff)
                 own = time_once(f"{label} own", levels.LEVELS[level]["sdc"][mode], check, inputs,
                                 os.path.join(folder, f"{corner}_own.log"), args)
                 written = time_once(f"{label} hand-off", handoff[level, mode, corner], check, inputs,
