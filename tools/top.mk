@@ -124,7 +124,7 @@ top-finish: top-eco
 	    cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v'
 
 # every stage in order, from synthesis to the finished layout
-top-layout:
+top-layout: bank-views
 	$(MAKE) --no-print-directory top-budget-views
 	$(MAKE) --no-print-directory top-finish
 
