@@ -8,10 +8,8 @@ pins hung back on it afterwards, and then repaired setup and hold at the slow an
 What failed
 -----------
 
-Hold repair stopped at its own buffer cap::
-
-   [INFO RSZ-0046] Found 5315 endpoints with hold violations.
-   [WARNING RSZ-0508] Max buffer count reached: hold repair stopped after inserting 3491 buffers
+Hold repair found 5,315 endpoints under the hold margin after the tree, and stopped at its own buffer cap
+after inserting 3,491 buffers. The log lines stand in ``tools/log_excerpts.rst``.
 
 Global routing then added 1,500 more hold buffers, so 5,081 buffers (4,570 of them HB1xp67) held the
 partition's hold, more than a third of its cells. Freeing the HB delay cells for hold repair, in synthesis

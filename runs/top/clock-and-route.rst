@@ -11,10 +11,9 @@ is the worst over the slow and fast corners, from the stage timing report
 Partition pins off the tracks
 -----------------------------
 
-The first global route with the partition's own abstract stopped at pin access::
-
-   [ERROR DRT-0073] No access point for u_bank0/req0_ready (cmb_bank). 6032 pins have none
-   ... 6032 pins of blocks lie on no track of their layer (place_macro puts them on tracks)
+The first global route with the partition's own abstract stopped at pin access. None of the 6,032
+partition pins had an access point, since none lay on a track of its layer. The log lines stand in
+``tools/log_excerpts.rst``.
 
 The floorplan placed the partitions at their exact slots, which left their M4 and
 M6 pins between tracks. Placed without ``-exact``, each partition moves up by at

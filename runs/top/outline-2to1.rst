@@ -85,7 +85,7 @@ Top runs
      - -64.2 ps
      - stopped: every figure equal to run H's
    * - J
-     - ``set_opt_config -area_per_period 20`` in every stage
+     - repair allowed to spend the spine's free area on slack in every stage (``tools/top_settings.tcl``)
      - +24.1 ps
      - +2.4 ps, overflow 650
      - +7.8 ps, hold +10.3 ps
