@@ -186,8 +186,9 @@ RTL freeze
 ----------
 
 The RTL is frozen with runs F and G, which share it. Both levels reached GDS from it, each passed its whole sign-off run, and the
-floorplan generators made the outline that the specification now states (264.17 x 497.07 um for
-``cmb_top``, 104.06 x 114.21 um for ``cmb_bank``). A later RTL change needs a reason from a report, a review
+floorplan generators made the outline of the first full pass (264.17 x 497.07 um for ``cmb_top``,
+104.06 x 114.21 um for ``cmb_bank``), which the outline at 2:1 later replaced (run record *Outline at 2:1,
+spare cells and the ECO stage*). A later RTL change needs a reason from a report, a review
 or a failing test.
 
 Sign-off

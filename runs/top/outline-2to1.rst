@@ -137,8 +137,8 @@ In the top alone the same reference, the mean over the top's own registers, lay 
 reference counted the inputs 78 ps later. The partitions' registers outnumber the top's six to one, and they
 arrived later in the flat run than the budget view had promised the top's tree: the view's insertion delay
 (308.3 ps) was measured without the clock port's driving cell, which sign-off and flat timing include
-(333.7 ps in the partition's sign-off). The partition's mean now comes from a session of its own with the
-full constraints (``tools/bank_mean.tcl``), 334.7 ps at the slow corner.
+(333.7 ps in the partition's sign-off). Run L measured the partition's mean in a session of its own with
+the full constraints, 334.7 ps at the slow corner.
 
 Run L took the corrected mean into the budget view. The top's tree then kept its registers later to meet
 the partitions' later registers, and its latency rose from 408 to 736 ps (run J) to 592 to 981 ps, with
