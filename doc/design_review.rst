@@ -97,8 +97,10 @@ First review
        Counting halos and pin-access channels the placeable area is full to 95%.
      - high
      - Utilization is measured against the placeable area (the core less the macros with halos and
-       channels), and the core is derived from it, 101.8 x 112.1 um at the synthesized area.
-     - floorplan and placement of ``cmb_bank`` at 55.9% of the placeable area (run record *Partition
+       channels), and the core is derived from it, 98.12 x 116.37 um at the synthesized area in run N
+       (101.8 x 112.1 um on the first outline, run record *Partition placement at a queue depth of six*).
+     - floorplan of ``cmb_bank`` at 56.0% of the placeable area in the clean run N (run record *Outline at
+       2:1, spare cells and the ECO stage*), and at 55.9% on the first outline (run record *Partition
        placement at a queue depth of six*), ``make bank-check`` (utilization and keep-outs). Covered.
    * - DR-09
      - Both host buses (about 664 wires) need the middle west channel, which has about 640 tracks. Spread
@@ -115,18 +117,19 @@ First review
      - medium
      - The top is sized from its own structure count (18,000 to 20,000 cells), and the number of stages is
        set by timing within the latency budget.
-     - synthesis of ``cmb_top`` (``make top-synth``): about 25,100 cells and 7,950 flops, above the plan's
-       count, in 3,970 um2 of cell area, 14% of the 56 um spine. Covered.
+     - synthesis of ``cmb_top`` (``make top-synth``) in the clean run N: 25,239 cells and 7,956 flops,
+       above the plan's count, in 4,015 um2 of cell area, 14% of the 56 um spine, and 7,687 um2 (27%) as
+       routed (run record *Outline at 2:1, spare cells and the ECO stage*). Covered.
    * - DR-11
      - The partition holds about 5,000 flops, and its 360 SRAM input pins need several hold buffers each at
        the fast corner. Nine chains of 500 flops cannot hold 5,000 flops.
      - medium
      - The partition area counts its synthesized flops and the hold buffers on top of them, and the chain
        count follows the flop count (14 per partition at a queue depth of 6).
-     - synthesis of ``cmb_bank`` (6,164 flops at a queue depth of 6), scan insertion and ``make bank-check``
-       (14 chains of 440 or 441 flops), and the shift simulation of every chain of both levels (``make
-       check-scan``, 132 chains) on the routed netlists of top run G (run record *Top grid, bumps and
-       partition budgets*). Covered.
+     - synthesis of ``cmb_bank`` (6,195 flops at a queue depth of 6), scan insertion (14 chains of 442 or
+       443 flops) and the shift simulation of every chain of both levels (``make check-scan``, 132 chains)
+       on the routed netlists of the clean run N (run record *Outline at 2:1, spare cells and the ECO
+       stage*), and ``make bank-check`` (14 chains of at most 500 flops). Covered.
 
 Second review
 -------------
@@ -177,8 +180,9 @@ Second review
      - medium
      - Each reset passes three stages. The first feeds only the second, ready falls from the second, and the
        logic resets from the third.
-     - resets run, and the clock-domain-crossing check of sign-off on ``cmb_top`` in top run G, which gave
-       SIGNOFF PASS (run record *Top grid, bumps and partition budgets*). Covered.
+     - resets run, and the clock-domain-crossing check of sign-off on ``cmb_top`` in top run G and in the
+       clean run N, both of which gave SIGNOFF PASS (run records *Top grid, bumps and partition budgets* and
+       *Outline at 2:1, spare cells and the ECO stage*). Covered.
 
 Cases that held
 ---------------
@@ -210,13 +214,13 @@ documents alone.
      - Fix
      - Covered by
    * - DR-17
-     - The spine, widened to 56 um by its worst cut, makes the die 263.9 x 496.8 um, 1.88 to 1, where the
+     - The spine, widened to 56 um by its worst cut, makes the die 264.17 x 497.07 um, 1.88 to 1, where the
        slot asks for about 2 to 1.
      - medium
      - Taller, narrower partitions (100.28 x 118.53 um, H = W + 18 um), sized by both floorplan generators
        from one outline file, restore 2 to 1 at 256.61 x 514.08 um (design review DR-25 to DR-29).
      - the clean sign-off run N (``make signoff`` from a clean clone) and ``make check-outline`` in it, run
-       record *Outline at 2:1, spare cells and the ECO stage*.
+       record *Outline at 2:1, spare cells and the ECO stage*. Covered.
    * - DR-18
      - A core reset shorter than an ``apb_pclk`` period is not seen by the APB side, which keeps its request
        high, so the core performs after the reset a register write that began before it (a window enabled
@@ -224,7 +228,7 @@ documents alone.
      - medium
      - After every reset the core's register port stays closed until the APB side's view of the reset has
        come back through a synchronizer and its request has fallen, so the transfer ends with pslverr.
-     - resets run (APB writes straddling core reset pulses of one to three cycles).
+     - resets run (APB writes straddling core reset pulses of one to three cycles). Covered.
    * - DR-19
      - With the bump array placed from the die's west edge, the wider die leaves a 39 um east margin, and the
        grid drop at the north-east corner comes to about 8.6 mV against the 4 mV planned for M8 and M9.
@@ -232,7 +236,9 @@ documents alone.
      - The bump array is centred on the die, 25 sites a rail at least 20 um inside every edge.
      - the top's drop with each bump fed over a 16 um pad: 3.44% on VDD and 3.90% on VSS with this array,
        and 1.35% and 1.18% with the bumps in column pairs beside the partitions' centre lines (run record
-       *Top grid, bumps and partition budgets*).
+       *Top grid, bumps and partition budgets*). On the 2:1 die, with the pairs of DR-27, the sign-off of
+       the clean run N reads 1.29% on VDD and 1.51% on VSS against 2% (run record *Outline at 2:1, spare
+       cells and the ECO stage*). Covered.
    * - DR-20
      - The return path from bank 7 to host 0's output buffer is about 409 um, not 370, leaving 31 ps of the
        600 ps outside the partition, and ``cfg`` inputs from a register file at the spine's east edge could
@@ -243,19 +249,23 @@ documents alone.
      - flat timing of both levels (``make check-flat-timing``). The first run missed the budgets on 2,159
        of 5,904 partition pins. With the budgets of the specification and the registered settings, run G
        meets every pin in both modes at both corners, and the worst return pin has 52 ps left (run record
-       *Top grid, bumps and partition budgets*).
+       *Top grid, bumps and partition budgets*). The clean run N meets every pin as well, with 106.0 ps
+       left on the worst return pin and 56.3 ps on the worst ``cfg`` input (run record *Outline at 2:1,
+       spare cells and the ECO stage*). Covered.
    * - DR-21
      - A region that wraps past offset 0xFFF0 gives CLEAR_FIRST above CLEAR_LAST, so the handover clears
        nothing and the new host reads the old host's data.
      - low
      - The handover procedure clears a wrapped region as two ranges.
-     - interface specification, Region handover. No bench case yet.
+     - interface specification, Region handover. Not covered, because no bench case hands over a wrapped
+       region. The failover run shows only that a range whose first offset lies above its last clears
+       nothing.
    * - DR-22
      - After ``rst_n`` is released, APB transfers can end with pslverr for up to about five ``apb_pclk``
        cycles, not three.
      - low
      - The interface states five cycles.
-     - resets run (the bench waits 100 core cycles after each release).
+     - resets run (the bench waits 100 core cycles after each release). Covered.
 
 The farthest ``rsp_grant`` (about 235 um, 355 ps of 400), the farthest ``rsp_read`` (234 um, 534 ps of 600),
 the response queue and output buffer credit loops at five entries, the epoch and outstanding counter widths,
@@ -286,14 +296,15 @@ and by working the interface's rules through the extra registers.
      - Only the port registers, whose ``in_valid`` comes from a pin, take the enables without it
        (``LATE_INPUT``). The half stages keep the push-qualified enables.
      - the top's power in sign-off: 185.0 mW with the change (run E) against 187.1 mW without it (run D),
-       run record *Top grid, bumps and partition budgets*.
+       run record *Top grid, bumps and partition budgets*. Covered.
    * - DR-24
      - The first flat run's arrivals miss the new budgets on 307 partition pins, worst
        ``u_bank6/cfg_inject_first[7]`` at 665 ps against 550.
      - medium
      - The top's layout now times the partitions by a view raised to the budgets.
      - flat timing of both levels (``make check-flat-timing``) on the rebuilt top (run F): every partition
-       pin meets its budget in both modes at both corners.
+       pin meets its budget in both modes at both corners, and again in the clean run N (run record
+       *Outline at 2:1, spare cells and the ECO stage*). Covered.
 
 The output buffer, over six runs of 400,000 cycles with ``rsp_ready`` patterns, discard and resets in
 mid-traffic, and the skid buffer, over four such runs with back-pressure and pushes in the cycle the stage
@@ -329,7 +340,7 @@ abstracts of the old and new partition outlines.
        2%, and the partitions stand on the track step (DR-26), which gives 131,917 um2. The own outline
        check (``make check-outline``) holds the routed levels to the same bounds, and fails on the die of
        the first full pass.
-     - floorplan of the top in runs H to N, and ``make check-outline`` in the clean run N.
+     - floorplan of the top in runs H to N, and ``make check-outline`` in the clean run N. Covered.
    * - DR-26
      - The generator put the partitions on the 0.27 um row grid, and the placer moved them to the 0.192 um
        step of the M4 and M6 tracks, so the channel between rows 2 and 3 was built 10.11 um high, over the
@@ -337,7 +348,7 @@ abstracts of the old and new partition outlines.
      - medium
      - The partitions stand on multiples of 0.192 um and the row pitch is a multiple of it, so every channel
        is 9.92 um as placed, and the plain bands and pin regions match the placed partitions.
-     - floorplan of the top in runs H to N (channels 9.918 um as placed).
+     - floorplan of the top in runs H to N (channels 9.918 um as placed). Covered.
    * - DR-27
      - The bump pairs followed the west column's centre line every 40 um, which on the narrower die left the
        east pair 5 um (VDD) and 10 um (VSS) from the east partitions' centre line, and the worst distance
@@ -346,14 +357,16 @@ abstracts of the old and new partition outlines.
      - medium
      - One pair straddles each partition column's centre line and the other pairs stand evenly between them,
        at most 40 um apart. The static drop is measured again on the new die.
-     - static drop of the top in the sign-off of the clean run N, and the IR split (``make check-ir-split``) in it.
+     - static drop of the top in the sign-off of the clean run N (1.29% on VDD, 1.51% on VSS), and the IR
+       split (``make check-ir-split``) in it (1.61% and 1.88% per rail against 3%). Covered.
    * - DR-28
      - The top's generator still took a spine width on its command line, which the partition's generator
        never saw. With 40 um it made a die of 2.14 to 1 with no error.
      - low
      - The option is gone, so both generators take the spine width from the shared file alone, and the aspect
        check of DR-25 fails any other outline.
-     - floorplan of the top in runs H to N.
+     - floorplan of the top in runs H to N, and in the clean run N the aspect check of DR-25, which passed
+       at 2.003 to 1. Covered.
    * - DR-29
      - The specification kept figures of the old outline: the pin edge's track counts, the spine's area, the
        frozen netlist's cell and flop counts, and the longest port paths (250 um rather than 245, 380 um
@@ -361,7 +374,8 @@ abstracts of the old and new partition outlines.
      - low
      - The specification gives the new figures. The return path's extra 12 um costs about 12 ps of the 70 ps
        that the path had left of its 600 ps budget.
-     - flat timing of both levels in the clean run N (``make check-flat-timing``).
+     - flat timing of both levels in the clean run N (``make check-flat-timing``), which met setup by
+       0.5 ps and every partition pin's budget. Covered.
 
 The pins on the longer edge (754 at a 0.151 um pitch, on M4 and M6 off the supply straps, the clock pin near
 the edge's middle), the spine's worst cut and the channels' tracks (unchanged at 56 um and 637 tracks a

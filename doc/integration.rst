@@ -88,8 +88,8 @@ whether its figures rest on the SRAMs' typical-only views.
      - gate level with scan chains and spare cells
      - gate level, partitions as instances ``u_bank0`` to ``u_bank7``
    * - SPEF
-     - the flow's extraction
-     - the flow's extraction, for the top's own nets
+     - sign-off's extraction, slow, fast and typical
+     - sign-off's extraction of the top's own nets, slow, fast and typical
    * - SDC
      - ``func`` and ``shift`` at each corner, stand-alone
      - ``func`` and ``shift`` at each corner, stand-alone
@@ -99,8 +99,9 @@ SDC has that reference written out as a plain ``-reference_pin`` for every port,
 timer, and ``make handoff-sdc-check`` times each level with both sets and finds the same WNS, TNS and port
 slack in all eight runs of run N. The hand-off also carries the partition budgets (``cmb_bank_budgets.toml``),
 both levels' pin assignment and floorplan records, the bump plan and the flat timing reports of both levels.
-Note that the handed-over SPEF is the flow's own extraction: with it the top's worst setup reads -9.2 ps on
-``fetch_rsp_rdata[114]``, where sign-off's extraction reads +29.9 ps.
+The SPEF of each corner is the extraction that sign-off and the flat timing read. One set of extraction rules
+serves every corner, so the three files are equal. The layout flow's own extraction is not handed over,
+because it times the top's worst setup path about 39 ps worse (-9.2 ps on ``fetch_rsp_rdata[114]`` in run N).
 
 Clocks and resets
 -----------------
@@ -206,8 +207,9 @@ VDD and VSS enter on M9 at 95 bump sites in pairs of columns, VDD at x = 51.5, 9
 8), in um from the die's south-west corner. ``build/handoff/cmb_top/cmb_top_bumps.toml`` lists the feed points
 under each pad. Feed every site over a pad of at least 16 um.
 
-The block draws 185.6 mW at 0.7 V in the sustained workload run of sign-off (178.4 mW of it in the 32 SRAM
-macros by the specification's macro power, 3.2 mW in the clock trees), about 265 mA on each rail, or
+The block draws 185.6 mW at 0.7 V in the sustained workload run of sign-off (178.4 mW of it in the eight
+partitions, 19.3 mW of each partition's 22.3 mW in its four SRAM macros, and 3.2 mW in the top's clock tree),
+about 265 mA on each rail, or
 5.3 mA per VDD site and 5.9 mA per VSS site. The static drop of that run is 1.29% on VDD and 1.51% on VSS in
 the top's grid and 0.32% and 0.37% inside a partition, 1.61% and 1.88% per rail in all (``make
 check-ir-split``).

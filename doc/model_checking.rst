@@ -242,7 +242,7 @@ sequence on the RTL.
 Results
 -------
 
-The figures below are from ``make model`` with two threads on the shared machine, so the run times vary with
+The figures below are from ``make model`` with two threads on the build machine, so the run times vary with
 its load.
 
 .. list-table::

@@ -372,7 +372,7 @@ rows that narrow beside a macro get no well taps.
    * - area blocked by the macro row
      - 67.6 x 86 = 5,813 um2
    * - standard-cell area after synthesis, with scan flops
-     - 3,136 um2 (13,737 cells, 6,195 flops)
+     - 3,136 um2 (13,737 cells, 6,195 flops, run N)
    * - placeable area at 56%
      - 3,136 / 0.56 = 5,600 um2
    * - core area
@@ -381,23 +381,28 @@ rows that narrow beside a macro get no well taps.
 Utilization is standard-cell area over the placeable area, the core less the macro row with its halos and
 channels. The standard-cell area is that of the synthesized partition at ``QUEUE_DEPTH`` 6 with every flop
 counted as its scan twin. With H = W + 18 um from the die's aspect (Die and placement) and the core 2.16 um
-smaller than the outline each way, W(W + 18) = 11,413 um2 gives a core of about 98.2 x 116.2 um. The
-floorplan generator, which snaps the macros and the core to the kit's grids, made a core of 98.12 x 116.37 um
-with a placeable area of 5,605 um2 (56.0%) and a partition outline of 100.28 x 118.53 um (11,886 um2). The
-macro row's 86 um then leaves about 15 um of rows north and south of it, and the 30 um east of it holds the
-queues between the macros and the spine edge. The generator recomputes the core from the synthesized area,
-so these sizes move with the netlist.
+smaller than the outline each way, W(W + 18) = 11,413 um2 gives a core of about 98.2 x 116.2 um. In the clean
+run N (run record *Outline at 2:1, spare cells and the ECO stage*) the floorplan generator, which snaps the
+macros and the core to the kit's grids, made a core of 98.12 x 116.37 um at the synthesized area, with a
+placeable area of 5,605 um2 (56.0%) and a partition outline of 100.28 x 118.53 um (11,886 um2). The macro
+row's 86 um then leaves about 15 um of rows north and south of it, and the 30 um east of it holds the queues
+between the macros and the spine edge. The generator recomputes the core from the synthesized area, so these
+sizes move with the netlist. On the first outline, from the netlist of the run record *Partition placement at
+a queue depth of six*, it made a core of 101.8 x 112.1 um.
 
-The hold buffers on the SRAM inputs and the ports come on top of this area. After the clock tree and global
-routing the standard-cell area was 3,542 um2 with about 2,000 hold buffers, 63% of the placeable area (run
-record *Clock tree and hold repair of the partition*).
+The hold buffers on the SRAM inputs and the ports, the clock tree and the spare cells come on top of this
+area. In run N the routed partition held 3,646.5 um2 of cells after the ECO, 65% of the placeable area. On
+the first outline, after the clock tree and global routing, the standard-cell area was 3,542 um2 with about
+2,000 hold buffers, 63% of the placeable area (run record *Clock tree and hold repair of the partition*).
 
 Queue depth
 ~~~~~~~~~~~
 
 The customer's estimate was 21,000 cells per partition, and the architecture allows 2 to 6 entries per source
-queue. Trial synthesis at each depth (``make bank-synth bank_PARAMETERS=QUEUE_DEPTH=N``) counted the
-following.
+queue. Synthesis at each depth counted the following. The figures at depth 2 come from a trial synthesis
+(``make bank-synth bank_PARAMETERS=QUEUE_DEPTH=2``), and those at depths 4 and 6 from the run record
+*Partition placement at a queue depth of six*, which synthesized and placed the partition with each depth as
+its default.
 
 .. list-table::
    :header-rows: 1
@@ -413,13 +418,13 @@ following.
      - 12,190
      - 5,216
    * - 6
-     - 13,683
+     - 13,655
      - 6,164
 
 Every depth stays below the estimate, so the default of ``QUEUE_DEPTH`` in ``cmb_bank`` is 6, the depth
 nearest to it, and the top uses the default. The rates do not depend on the depth in this range, because
 the queue runs at one transfer per cycle from two entries up. The frozen netlist at depth 6 counts 13,737
-cells.
+cells and 6,195 flops in run N.
 
 The requirements estimate about 182,000 cells as placed (21,000 in each partition and 14,000 in the top's own
 logic). The corrected planned size is the frozen design's count, from the clean sign-off run N (run record
@@ -487,11 +492,12 @@ halfway up rows 2 and 3 (run record *Top spine cut and congestion*). At 38 usabl
 wires need 55 um, so the spine is 56 um wide. A 40 um spine overflowed by 51,387 tracks at global route with
 the same netlist and views, and the 56 um spine by 256, with 74% of the worst cut's tracks in use.
 
-The spine's area (about 28,800 um2) also holds the top's standard cells. The plan counted 18,000 to 20,000
-cells against the customer's estimate of 14,000. Synthesis of ``cmb_top`` (``make top-synth``) counted about
-25,100 cells and 7,950 flops in the top's own logic, with 3,970 um2 of cell area, 14% of the spine. The flops
-are mainly the window tables, the port, half stage and output buffer registers, and the skid buffers that
-each hold two full requests.
+The spine's area (56.05 x 514.08 um, about 28,800 um2) also holds the top's standard cells. The plan counted
+18,000 to 20,000 cells against the customer's estimate of 14,000. In run N, synthesis of ``cmb_top``
+(``make top-synth``) counted 25,239 cells and 7,956 flops in the top's own logic, with 4,015 um2 of cell
+area, 14% of the spine. The routed top of run N, with its clock tree, repair buffers and spare cells, holds
+7,687 um2 of cells, 27% of the spine. The flops are mainly the window tables, the port, half stage and output
+buffer registers, and the skid buffers that each hold two full requests.
 
 Channels and port pins
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -603,23 +609,33 @@ partition pins and the top's own cells.
 
    * - Quantity
      - Value
-   * - macros of one partition
+   * - macros of one partition, the requirements' count for the drop (3 mW per 256x128, 1 mW per 256x32)
      - 2 x 3 mW + 2 x 1 mW = 8 mW
-   * - one partition in the workload run, macros included
+   * - SRAM macros of one partition in the workload run (run N)
+     - 19.3 mW, an estimate
+   * - one partition in the workload run, macros included (run N)
      - 22.3 mW
-   * - eight partitions and the top
-     - 187 mW, 267 mA at 0.7 V
-   * - current per VDD site (50 sites)
+   * - eight partitions and the top in the workload run (run N)
+     - 185.6 mW, 265 mA at 0.7 V
+   * - current per VDD site (50 sites, run N)
      - 5.3 mA
    * - M6 sheet resistance in the drop analysis
      - 0.38 ohm/sq, 1.3 ohm/um on a 0.288 um partition stripe
 
+The 8 mW row is the count that the requirements set for the drop, and the partition's sign-off limits state
+it (``[power.macro_mw]`` in ``signoff/cmb_bank.limits.toml``). The workload figures come from
+the sign-off runs of the clean run N (run record *Outline at 2:1, spare cells and the ECO stage*). Sign-off
+adds that count to the power that the SRAMs' Liberty views give for the run, so the macros' 19.3 mW is
+11.3 mW from the views and 8 mW from the count. The views are the kit's abstract models, characterized at
+the typical corner only, so the figure is an estimate. In the top's sign-off figures ``macro_power_mw``
+(178.4 mW) counts the eight partitions at 22.3 mW each, not the SRAMs.
+
 The drop analysis draws each partition's current about the middle of its M6 stripes, and those stripes are
 narrow, so the top's drop is set mostly by the way from the bumps to the partitions' centre lines. With M6
-taken as nearly lossless the same grid read 0.77%, and with the via stacks nearly lossless 2.98%, which is why
-the bumps follow the partitions' centre lines rather than a plain lattice. The power figures come from the
-sign-off runs and rest on the abstract SRAM models and the specification's macro power, so they are
-estimates.
+taken as nearly lossless the same grid read 0.77%, and with the via stacks nearly lossless 2.98% (run record
+*Top grid, bumps and partition budgets*), which is why the bumps follow the partitions' centre lines rather
+than a plain lattice. The power figures rest on the abstract SRAM models and the requirements' macro power, so
+they are estimates.
 
 Spare cells
 ~~~~~~~~~~~
@@ -753,11 +769,12 @@ rule of the interface. The valid bits, ``rsp_grant`` and ``rst_n`` feed the arbi
 which need about 510 ps inside, so they moved only to 450 ps. The top's layout times the partitions at the
 slow corner by a copy of their timing view whose input checks are raised to these budgets
 (``flow/top/budget_views.py``), so that its repair holds its own side of every budget, while its sign-off
-reads the partition's own views. The same copy states the partition's mean register arrival (308 ps at the
-slow corner) as its insertion delay, in place of the latest (363 ps), so that the top's clock tree brings the
-partitions' registers level with its own on average. Balanced by the latest, the partitions' registers were
-clocked about 56 ps before the top's, and flat timing, whose port budgets count from the mean over all
-registers, then missed on the top's own port paths.
+reads the partition's own views. The same copy states the partition's mean register arrival (308.3 ps at the
+slow corner in run N) as its insertion delay, in place of the latest, so that the top's clock tree brings the
+partitions' registers level with its own on average. In top run E the view stated the latest (363 ps), the
+partitions' registers were clocked about 56 ps before the top's, and flat timing, whose port budgets count
+from the mean over all registers, then missed on the top's own port paths (run record *Top grid, bumps and
+partition budgets*).
 
 .. list-table::
    :header-rows: 1
@@ -812,11 +829,14 @@ delay, because every budget is taken from one clock edge on both sides.
 Test plan
 ---------
 
-Each chain holds at most 500 flops of one clock domain. A partition at ``QUEUE_DEPTH`` 6 has 6,164 flops,
-so it has 14 chains (``BANK_SCAN_CHAINS`` in ``cmb_pkg``) of 440 or 441 flops (run record *Partition
-placement at a queue depth of six*). The frozen netlist has 6,195 flops in chains of 442 or 443. A depth of 4 would have fitted 12. The top has 20 chains of its own
-(``TOP_SCAN_CHAINS``): 19 for its 7,852 ``clk`` flops, of at most 414 each, and one for the 88 flops of the
-APB slave on ``apb_pclk`` (the top's scan stitching in ``make top-place``).
+Each chain holds at most 500 flops of one clock domain. A partition at ``QUEUE_DEPTH`` 6 has 6,195 flops in
+the clean run N (run record *Outline at 2:1, spare cells and the ECO stage*), so it has 14 chains
+(``BANK_SCAN_CHAINS`` in ``cmb_pkg``) of 442 or 443 flops. The first netlist at that depth had 6,164 flops in
+chains of 440 or 441 (run record *Partition placement at a queue depth of six*). A depth of 4 would have
+fitted 12. The top has 20 chains of its own (``TOP_SCAN_CHAINS``). In run N, 19 hold its 7,855 ``clk`` flops,
+413 or 414 each, and one holds the 89 flops of the APB slave on ``apb_pclk`` (the top's scan stitching in
+``make top-place``). Synthesis counts 12 more ``clk`` flops, bit 168 of both registers of the skid buffer in
+each of the six half stages, which the layout removes as unused at the floorplan before the scan flops go in.
 
 .. list-table::
    :header-rows: 1

@@ -140,8 +140,8 @@ The workload run prints two figures that the sign-off run reads.
      - the longest uncontended read latency over every port and bank
      - at most 12
 
-On the current RTL the bench run of ``signoff run signoff/cmb_top.toml --only lock,design,bench,coverage``
-printed 100 and 9 (24 uncontended reads of 8 to 9 cycles).
+In the sign-off runs of both levels in the clean run N (run record *Outline at 2:1, spare cells and the ECO
+stage*) the workload run printed 100 and 9 (24 uncontended reads of 8 to 9 cycles).
 
 Running it
 ~~~~~~~~~~
@@ -153,8 +153,8 @@ Running it
    * - Command
      - What it runs
    * - ``make test``
-     - the model self-tests, then the sign-off function checks (lock, design, bench, mutants) of both levels,
-       as CI does
+     - the model self-tests, then the sign-off function checks (lock, design, bench, coverage, mutants) of
+       both levels, as CI does
    * - ``signoff run signoff/cmb_top.toml --only design,bench``
      - the bench alone, every run in a two-state simulation, about a minute
    * - ``make bench-simulator``
@@ -190,9 +190,11 @@ through the top-level bench.
      - 19 of 20 caught
      - 20 of 20 caught
 
-The figures come from ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants`` on the
-current RTL, which passed at both levels. The branch of ``cmb_top`` that the runs do not reach is a
-saturated error counter (``cmb_error_log``). The survivors of both draws are listed below.
+The figures come from the sign-off runs of both levels in the clean run N (run record *Outline at 2:1, spare
+cells and the ECO stage*), which passed. On the RTL alone you run the same checks with
+``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants``. The branch of ``cmb_top`` that
+the runs do not reach is a saturated error counter (``cmb_error_log``). The survivors of both draws are
+listed below.
 
 What is not covered
 -------------------
@@ -257,11 +259,14 @@ each check on a bad input, where it must fail. The scripts are in ``signoff/chec
      - the static IR drop of the partition (at most 1%) and of the top (at most 2%) on each rail, and their
        sum (at most 3%)
      - a partition report over its share, and a missing report
+   * - ``check-outline``
+     - the die area of each level against its outline goal (12,000 um2 for the partition, 132,000 um2 for the
+       top), and the top's aspect, 2:1 within 2%
+     - the die of the first full pass, 1.88 to 1 (``tests/cases/checks/outline_first_pass.def``)
 
 ``make bank-check``, which CI runs, holds the placed partition and its flow settings to the floorplan and
 scan targets: utilization of the placeable area, keep-outs, pin side and layers, macro orientation, 14 chains
 of at most 500 flops, and routing layers.
 
-The four-state check passes on both levels with the current RTL. The other own checks wait for the routed
-databases of both levels and the top's sign-off run, and the last full ``make check-own`` failed for that
-reason.
+In the clean run N (run record *Outline at 2:1, spare cells and the ECO stage*) every own check passed on the
+routed levels, and ``make check-own`` passed all seven.
