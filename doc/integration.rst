@@ -5,9 +5,9 @@ Makiling-CMB is delivered as one hardened block, ``cmb_top``, 256.608 x 514.080 
 copies of the hardened partition ``cmb_bank``, 100.278 x 118.530 um. It sits in the slot between the two PCIe
 controllers on the west and the flash fabric on the east. This note lists what you need to place it in the
 chip. The ports and registers are specified in *Makiling-CMB interface*, and the floorplan and budgets are
-derived in *Makiling-CMB specification*. Every figure below comes from run N, the ``make signoff`` run from
-a clean clone that the run record *Outline at 2:1, spare cells and the ECO stage* describes, unless another
-run is named.
+derived in *Makiling-CMB specification*. This note describes release 1.0, commit ``1a08124``. Every figure
+below comes from run O, the release run, a ``make signoff`` from a clean clone of that commit followed by
+``signoff run --release`` at both levels (run record *Release 1.0*), unless another run is named.
 
 Outline and pins
 ----------------
@@ -97,7 +97,7 @@ whether its figures rest on the SRAMs' typical-only views.
 The constraints of the project measure each port budget's reference on the built clock tree. The handed-over
 SDC has that reference written out as a plain ``-reference_pin`` for every port, so it needs nothing beyond a
 timer, and ``make handoff-sdc-check`` times each level with both sets and finds the same WNS, TNS and port
-slack in all eight runs of run N. The hand-off also carries the partition budgets (``cmb_bank_budgets.toml``),
+slack in all eight runs of run O. The hand-off also carries the partition budgets (``cmb_bank_budgets.toml``),
 both levels' pin assignment and floorplan records, the bump plan and the flat timing reports of both levels.
 The SPEF of each corner is the extraction that sign-off and the flat timing read. One set of extraction rules
 serves every corner, so the three files are equal. The layout flow's own extraction is not handed over,
@@ -130,7 +130,7 @@ their pins with no insertion of its own to balance.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Clock figure (run N)
+   * - Clock figure (run O)
      - ``cmb_bank`` alone
      - ``cmb_top``
      - Corner
@@ -197,7 +197,7 @@ flops of one clock domain. Bits 14b to 14b + 13 are the chains of bank b (442 or
 130 the top's ``clk`` domain (413 or 414 flops each) and bit 131 its ``apb_pclk`` domain (89 flops). In shift
 both clocks run at 100 MHz and ``scan_en`` is held at 1, which also opens every clock gate. Every chain of
 both levels shifts a pattern through from ``scan_in`` to ``scan_out`` in the project's shift simulation of
-run N (``make check-scan``). The spare flops are on no chain.
+run O (``make check-scan``). The spare flops are on no chain.
 
 Supply
 ------
@@ -240,12 +240,10 @@ What was not checked
 --------------------
 
 * The partitions' register arrivals in the top's own sign-off come from their timing views, and only the
-  project's flat timing reads both levels together. Its setup margin in run N is +0.5 ps, the smallest of any check.
+  project's flat timing reads both levels together. Its setup margin in run O is +0.5 ps, the smallest of any check.
 * Metal fill was not inserted and density was not checked, because the flow defines no fill for its ASAP7 platform.
 * Antenna rules were not checked, since the kit has none (sign-off marks the check not applicable).
 * Dynamic IR drop and electromigration were not analysed. The static drop counts the macros' fixed power.
 * Gate-level simulation ran without delays (sign-off's gatesim), so glitches and timing were judged by
   static timing alone.
 * The spare cells were placed and are sign-off clean, but no metal-only change has been made with them.
-* The top's release run of sign-off (``--release``) has not run to its end. The partition's passed on the
-  commit of run N.

@@ -210,6 +210,7 @@ The following are known gaps of the bench.
 - A partition survivor that toggles the error kind while no error is reported. The top reads the kind only
   with the error's valid, and the error runs show every kind correctly captured.
 - Several errors in one cycle, so the capture priority of FIRST_ERROR_INFO is not exercised.
+- A region handover that wraps past offset 0xFFF0 and is cleared as two ranges (design review DR-21).
 - The flush-pending bits of STATUS seen high.
 - Requests to words inside a range while it is being cleared, whose order against the clear write is free.
 - An APB transfer in flight when ``apb_presetn`` is asserted (the core reset case is covered).

@@ -12,4 +12,4 @@ views and are estimates.
    :header-rows: 1
 
 The records are in ``bank/`` for the partition and ``top/`` for the top level, each with a picture of the
-level's layout.
+level's layout. ``release-1.0.rst`` records the release run.

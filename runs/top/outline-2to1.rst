@@ -191,7 +191,8 @@ The record check was not compared, because the run wrote its figures to ``runs/s
 top's added 499 cells, resized 87 and rerouted 4,779 nets (``build/top/eco/changes.txt``). After run N, the
 partition's release run (``signoff run signoff/cmb_bank.toml --release``, same clone and commit) gave
 ``SIGNOFF PASS cmb_bank: 29 passed``. The top's release run was started but stopped before its end, so it
-gave no verdict.
+gave no verdict. Run O later repeated the whole run with both release runs on one commit (run record
+*Release 1.0*).
 
 .. list-table::
    :header-rows: 1

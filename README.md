@@ -8,34 +8,35 @@ of pending shared writes by epoch. The top level (`cmb_top`) holds the per-host 
 request and response crossbar in a spine between the two columns of partitions, the flush logic and the
 APB registers. The block is built in ASAP7 and runs at 1.0 GHz.
 
-![Routed top level: eight partitions in two columns beside the spine, from run N of *Outline at 2:1, spare cells and the ECO stage*](runs/top/cmb_top.png)
+![Routed top level: eight partitions in two columns beside the spine (run N; run O's layout is the same)](runs/top/cmb_top.png)
 
-**The design is signed off.** Run N, one `make signoff` from a clean clone of commit `d358e89` with an empty
-build folder, rebuilt both levels to GDS with their ECOs and gave SIGNOFF PASS for `cmb_bank` (28 checks and
-the record written) and for `cmb_top` (29 checks, the partitions as hardened blocks), and every one of the
-project's own scripts passed: flat timing of both levels with extracted parasitics at both corners in both
-modes with every partition port within its budget, the scan shift of all 132 chains, the four-state reset
-run, the SLVT share, the layout figures, the IR split, the outline and the hand-off constraints.
-`signoff/pending` is empty. Release 1.0 has not been made yet: the partition's release run passed on the
-same commit, and the top's release run has not been run to its end.
+**Release 1.0 is commit `1a08124`, and it is signed off.** Run O, the release run, was one `make signoff`
+from a clean clone of that commit with an empty build folder. It rebuilt both levels to GDS with their ECOs
+and gave SIGNOFF PASS for `cmb_bank` (29 checks) and for `cmb_top` (30 checks, the partitions as hardened
+blocks). Every one of the project's own scripts passed, and `make handoff` built all 40 views with its
+manifest. `signoff run --release` then gave SIGNOFF PASS at both levels on the same build
+(29 and 30 checks). `signoff/pending` is empty. The design counts as signed off only because
+this run gave SIGNOFF PASS at both levels with the own scripts passing (run record *Release 1.0*).
+
+The own scripts are flat timing of both levels with extracted parasitics at both corners in both modes,
+with every partition port within its budget, the scan shift of all 132 chains, the four-state reset run,
+the SLVT share, the layout figures, the IR split, the outline and the hand-off constraints.
 
 The RTL is frozen (run record *Top grid, bumps and partition budgets*). A later RTL change needs a reason
 from a report, a review or a failing test. The outline is 256.61 x 514.08 um for `cmb_top` and
-100.28 x 118.53 um for `cmb_bank`, as the specification derives it. The tools and their versions are listed in
-`tools/README.rst`.
+100.28 x 118.53 um for `cmb_bank`, as the specification derives it. The tools and their versions are listed
+in `tools/README.rst`.
 
 ## Targets and results
 
-Every figure below comes from run N, `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit
-`d358e89` with an empty build folder (run record *Outline at 2:1, spare cells and the ECO stage*), unless
-another run is named.
+Every figure below comes from run O, the release run on commit `1a08124` (run record *Release 1.0*).
 
 | Target | Required | Measured | Check |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C, each level | 1.0 GHz | partition +45.7 ps; top +29.9 ps, partitions by their views | sign-off of each level |
 | Hold at FF, each level | met | partition +8.4 ps; top +20.1 ps | sign-off of each level |
 | Flat timing of both levels, extracted | met in both modes at both corners | func setup +0.5 ps, hold +10.1 ps; shift setup +713.9 ps, hold +10.1 ps | `make check-flat-timing` |
-| Partition port budgets in the flat run | every pin | all 5,904 pins in both modes at both corners, worst +4.6 ps (`u_bank6/scan_in[6]`, shift hold) | `make check-flat-timing` |
+| Partition port budgets in the flat run | every pin | every pin in both modes at both corners (5,904 pins, 5,792 in func hold), worst +4.6 ps (`u_bank6/scan_in[6]`, shift hold) | `make check-flat-timing` |
 | APB clock, scan shift | 100 MHz, 100 MHz | met at each level (both modes timed) | sign-off of each level |
 | Sustained port rate, ports on different banks | 100% | 100% | testbench workload run, `FIGURE port_rate_pct` |
 | Read latency, uncontended, port to port | at most 12 cycles | 9 (host), 8 (fetch) | testbench workload run, `FIGURE read_latency_cycles` |
@@ -44,12 +45,23 @@ another run is named.
 | SLVT share | at most 28% of cells | 0% at both levels | `make check-slvt` |
 | Static IR drop | 1% partition, 2% top, 3% per rail | partition 0.37%; top 1.29% (VDD), 1.51% (VSS); 1.88% per rail at most | sign-off, `make check-ir-split` |
 | Scan chains | at most 500 flops, one domain | partition 14 of 442 to 443; top 19 of 413 to 414 and one APB chain of 89; all 132 shift as stitched | `make check-scan` |
-| Cells as placed, all levels | about 182,000 (estimate) | 134,993 logic cells (partition 13,722, top 25,217); 215,751 placed with buffers, clock tree and spare cells | sign-off `all_levels_cells`, `placed_cells` |
+| Cells as placed, all levels | about 182,000 (estimate) | 134,993 logic cells (sign-off figure `logic_cells`: partition 13,722, top 25,217); 215,751 placed with buffers, clock tree and spare cells | sign-off `all_levels_cells`, `placed_cells` |
 | DRC and LVS | clean | clean at both levels | sign-off of each level |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | partition 100% and 100%, 29 of 30 and 19 of 20 mutants; top 100% and 99.7%, 28 of 30 and 20 of 20 | sign-off of each level |
 
 Figures that rest on the SRAM macros' typical-only timing views are estimates. The setup, hold, power and IR
 figures include the SRAMs, so they are estimates in that sense.
+
+## Open items
+
+Nothing is on the sign-off command's open list. The following gaps are known and stay listed.
+
+| Item | Figure | Cause |
+|---|---|---|
+| Region handover across offset 0xFFF0 (design review DR-21) | no bench case | the interface's procedure clears such a region as two ranges, and the bench runs only one range whose first offset lies above its last |
+| Mutant survivors | partition 1 of 30, top 2 of 30 | an error kind toggled while no error is reported, the return allocator's port priority among its candidates, and an inverted clock-gate clock that a zero-delay simulation cannot show (`doc/verification.rst`) |
+| Flat setup margin | +0.5 ps (func, slow corner) | met, with little margin on the top's input paths |
+
 
 ## Layout of the repository
 
@@ -78,8 +90,8 @@ OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, KLay
 | `bash .ci/run` | what CI runs: `make test`, the partition through placement, its floorplan, scan and legality checks, equivalence, and the early constraint checks of both levels |
 | `make bench-simulator` | every testbench run in the four-state simulator |
 | `make model` | model checking (outside CI) |
-| `make bank-gds`, `make top-layout` | each level to GDS, through the ECO stage on the routed database (`make bank-eco`, `make top-eco`) |
+| `make bank-gds`, `make top-layout` | each level to GDS, through the ECO stage on the routed database (`make bank-eco`, `make top-eco`); `make top-layout` builds the partition's views first, since the top reads them |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the own checks (`make check-own`), the hand-off views and their constraint check; give `SIGNOFF_ARGS=--record` after a change that moves the recorded figures |
-| `make handoff` | GDS, LEF, Liberty at three corners, netlist, parasitics, stand-alone constraints by mode and corner, budgets, pin assignment and bump plan of each level, the flat timing reports and a manifest, in `build/handoff/` (after `make check-flat-timing`) |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, sign-off's parasitics at three corners, stand-alone constraints by mode and corner, budgets, pin assignment and bump plan of each level, the flat timing reports and a manifest, in `build/handoff/`; from a clean checkout it builds both levels, extracts them and runs the flat timing first |
 
 `build/` holds every result and is never committed.
