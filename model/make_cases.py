@@ -2,6 +2,7 @@
 # Makiling-CMB testbench case generator
 
 import argparse
+import copy
 import random
 import sys
 from pathlib import Path
@@ -20,6 +21,7 @@ from case_file import (  # noqa: E402
     Case, host_address, fetch_address, offset_of, pattern, PRIVATE_REGION, CORE_RELEASE_SETTLE,
     READY_HIGH, READY_LOW, READY_ALTERNATE, READY_RANDOM,
     REPORT_PORT_RATE, REPORT_EACH_RATE, REPORT_LATENCY, REPORT_INFO,
+    CMD_APB_READ, CMD_APB_WRITE, CMD_APB_RESET_ASSERT, FLAG_BLOCKING,
 )
 
 CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -36,6 +38,20 @@ def address(port, offset):
 def fill(case, offsets, salt, port=FETCH, func=0):
     for offset in offsets:
         case.write(port, address(port, offset), pattern(offset, salt), func=func)
+
+
+def status_read(case, mask, value):
+    """Read STATUS against a value that the timeless model cannot give."""
+    case.emit(f"apb read 000 -> {value:08x}/{mask:08x} pslverr 0", command=CMD_APB_READ,
+              arg0=REG_STATUS, flags=FLAG_BLOCKING, data=value & mask, alt_data=mask)
+
+
+def read_either_value(case, register, other):
+    """Read a register that may hold the model's value or another one."""
+    value, error = case.model.apb_read(register)
+    case.emit(f"apb read {register:03x} -> {value:08x} or {other:08x} pslverr {error}",
+              command=CMD_APB_READ, op=1, arg0=register, status=error, flags=FLAG_BLOCKING,
+              wdata=other, data=value, alt_data=0xFFFFFFFF)
 
 
 # sustained workload
@@ -450,6 +466,34 @@ def case_flush(case):
     case.apb_write(REG_WEIGHTS, 0)
     case.sync()
     case.apb_read(REG_STATUS, mask=0x3F)
+
+    # Each host stops taking responses with eleven reads of one bank queued
+    # and a shared write behind them, so its flush stays pending until
+    # rsp_ready rises again, and STATUS is read in that time.
+    case.say("STATUS flush pending bits during and after")
+    case.sync()
+    tags = []
+    for host in (HOST0, HOST1):
+        case.rsp_ready(host, READY_LOW)
+        bank = 3 + host
+        for index in range(11):
+            case.read(host, address(host, offset_of(bank, index)), at=1 if index == 0 else 0)
+        offset = offset_of(bank, 100)
+        case.write(host, address(host, offset), pattern(offset, 150 + host))
+        tags.append(case.flush(host))
+    case.wait(200)
+    status_read(case, 0x3F, case.model.status() | 0x30)
+    case.wait(100)
+    status_read(case, 0x3F, case.model.status() | 0x30)
+    for host in (HOST0, HOST1):
+        case.rsp_ready(host, READY_HIGH)
+    case.wait_response(HOST0, tags[0], 600)
+    case.wait_response(HOST1, tags[1], 600)
+    case.apb_read(REG_STATUS, mask=0x3F)
+    for host in (HOST0, HOST1):
+        offset = offset_of(3 + host, 100)
+        case.read(1 - host, address(1 - host, offset))
+    case.sync()
 
     case.say("a flush after private writes")
     first, last = PRIVATE_REGION[HOST1]
@@ -1072,6 +1116,8 @@ def case_failover(case):
                      REG_STATUS):
         case.apb_read(register, mask=0xFFFF if register != REG_STATUS else 0x3)
 
+    wrapped_handover(case)
+
     case.say("a region clear with first after last clears nothing")
     case.apb_write(REG_CLEAR_FIRST, 0x610 << 4)
     case.apb_write(REG_CLEAR_LAST, 0x60F << 4)
@@ -1117,6 +1163,98 @@ def case_failover(case):
         case.read(HOST1, host_address(HOST1, offset))
     for offset in range(0xA00, 0xB2C, 7):
         case.read(HOST0, host_address(HOST0, offset))
+    case.sync()
+
+    clear_races(case)
+
+
+def wrapped_handover(case):
+    """Hand over a region that wraps past offset 0xFFF0, cleared as two ranges (DR-21)."""
+    case.say("DR-21 handover of a region wrapping past 0xFFF0")
+    every_private = EVERY | WINDOW_PRIVATE
+    region_first, region_words, base = 0xFE8, 40, 0x5000
+    region = [(region_first + index) & 0xFFF for index in range(region_words)]
+    case.set_window(HOST0, 3, base, region_words, region_first, every_private)
+    for index, offset in enumerate(region):
+        case.write(HOST0, host_address(HOST0, base + index), pattern(offset, 650))
+    for offset in (0xFE7, 0x010):
+        case.write(FETCH, fetch_address(offset), pattern(offset, 651))
+    case.sync()
+    for offset in region[::7]:
+        case.read(HOST1, host_address(HOST1, offset))
+    case.sync()
+
+    # Steps 1 to 3, then steps 4 and 5 for the upper and the lower part.
+    case.apb_write(REG_CONTROL, 0x2)
+    case.apb_write(REG_CONTROL, 0x6)
+    case.apb_poll(REG_OUTSTANDING0, 0xFFFF, 0)
+    case.apb_write(window_register(HOST0, 3, 3), 0)
+    for first, last in ((region_first, 0xFFF), (0x000, region[-1])):
+        case.apb_write(REG_CLEAR_FIRST, first << 4)
+        case.apb_write(REG_CLEAR_LAST, last << 4)
+        case.apb_write(REG_CLEAR_START, 1)
+        case.apb_poll(REG_STATUS, 0x2, 0)
+    case.set_window(HOST1, 3, base, region_words, region_first, every_private)
+    case.apb_write(REG_CONTROL, 0x3)
+    case.sync()
+
+    case.say("DR-21 the new owner reads zero in both parts")
+    for index in range(region_words):
+        case.read(HOST1, host_address(HOST1, base + index))
+    for offset in (0xFE7, 0x010):
+        case.read(FETCH, fetch_address(offset))
+    case.sync()
+    case.apb_write(window_register(HOST1, 3, 3), 0)
+
+
+def clear_races(case):
+    """Requests to words of a range while it is cleared, each order accepted."""
+    case.say("requests inside a range while it is cleared")
+    first, last = 0x800, 0xFFF
+    case.apb_write(REG_CLEAR_FIRST, first << 4)
+    case.apb_write(REG_CLEAR_LAST, last << 4)
+    for offset in range(first, last + 1):
+        case.write(FETCH, fetch_address(offset), pattern(offset, 660))
+    case.sync()
+
+    # Early requests go to the top of each bank's range, which the clear
+    # reaches last, and later ones to the bottom, which it reaches first, so
+    # both orders occur. Each word gets one request.
+    old = case.fork()
+    case.apb_write(REG_CLEAR_START, 1, blocking=False)
+    erased = case.fork()
+    words = []
+    for index in range(96):
+        if index < 48:
+            offset = last - 8 * index - index % 8
+        else:
+            offset = first + 8 * (index - 48) + index % 8
+        words.append(offset)
+        at = 1 + 5 * index
+        if index % 3 == 0:
+            kept = old.request(HOST0, OP_READ, host_address(HOST0, offset), func=HOST0)
+            case.read(HOST0, host_address(HOST0, offset), at=at, alternative=kept)
+        elif index % 3 == 1:
+            data = pattern(offset, 661)
+            be = FULL_BE if index % 2 else 0x0FF0
+            case.write(HOST1, host_address(HOST1, offset), data, be=be, at=at)
+            written = copy.deepcopy(old)
+            written.request(HOST1, OP_WRITE, host_address(HOST1, offset), data, be, HOST1)
+            written.region_clear()
+            erased.memory[offset] = written.memory[offset]
+        else:
+            kept = old.request(FETCH, OP_READ, fetch_address(offset), func=0)
+            case.read(FETCH, fetch_address(offset), at=at, alternative=kept)
+    case.apb_idle()
+    case.apb_poll(REG_STATUS, 0x2, 0)
+    case.sync()
+
+    case.say("after the clear, written or erased, outside kept")
+    for offset in words:
+        other = erased.request(FETCH, OP_READ, fetch_address(offset), func=0)
+        case.read(FETCH, fetch_address(offset), alternative=other)
+    for offset in (0x7FF, 0x7F8, 0x7F0):
+        case.read(FETCH, fetch_address(offset))
     case.sync()
 
 
@@ -1215,6 +1353,46 @@ def apb_resets(case):
             case.apb_read(register)
         case.sync()
         case.apb_read(REG_STATUS, mask=0x3)
+
+    # The bench asserts the APB reset at the first apb_pclk edge after the
+    # wait and checks that the transfer is still under way. The written
+    # register may hold the old or the new value.
+    abandoned = (
+        (REG_WEIGHTS, 0x0A5, 0),
+        (REG_CLEAR_FIRST, 0x0123_4560, 8),
+        (REG_CLEAR_LAST, 0x0000_ABC0, 18),
+        (REG_WEIGHTS, 0x3C6, 28),
+        (REG_CLEAR_FIRST, 0x0000_0770, 38),
+    )
+    for register, value, delay in abandoned:
+        case.say(f"apb reset with a write in flight, {delay} cycles in")
+        case.sync()
+        traffic_burst(case, 30, 820 + delay)
+        case.apb_idle()
+        case.emit(f"apb write {register:03x} {value:08x}, abandoned", command=CMD_APB_WRITE,
+                  arg0=register, wdata=value)
+        case.wait(delay)
+        case.emit("apb reset asserted with a transfer in flight", command=CMD_APB_RESET_ASSERT, op=1)
+        case.wait(60)
+        case.apb_reset_release()
+        written = case.fork()
+        written.apb_write(register, value)
+        other, _ = written.apb_read(register)
+        read_either_value(case, register, other)
+        case.apb_write(register, case.model.apb_read(register)[0])
+        case.apb_read(REG_CONTROL)
+        case.sync()
+
+    case.say("apb reset with a read in flight")
+    case.apb_idle()
+    case.emit("apb read 02c, abandoned", command=CMD_APB_READ, arg0=REG_COUNT_DENIED, alt_data=0)
+    case.wait(20)
+    case.emit("apb reset asserted with a transfer in flight", command=CMD_APB_RESET_ASSERT, op=1)
+    case.wait(60)
+    case.apb_reset_release()
+    case.apb_read(REG_COUNT_DENIED)
+    case.apb_write(REG_WEIGHTS, 0x241)
+    case.apb_read(REG_WEIGHTS)
 
     case.say("the core keeps its settings")
     case.read(HOST0, host_address(HOST0, 0x5000))
