@@ -1,0 +1,271 @@
+# Metal-only change with spare cells
+
+# The change is a list of gates and pin moves in $::env(ECO_GATES), written
+# with the procedures below. Each gate takes the nearest free spare of its
+# kind, so no cell is added, moved or resized and the fill stays as it is.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+global eco_touched eco_used eco_new_nets
+
+# find an instance by its name, with the brackets in either form
+proc eco_inst {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\\[ \[ \\\] \]} $name] [string map {\[ \\\[ \] \\\]} $name]] {
+    set inst [$block findInst $candidate]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  error "eco: no instance $name"
+}
+
+# net on one pin of an instance
+proc eco_net {name pin} {
+  set iterm [[eco_inst $name] findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: no net on $name/$pin"
+  }
+  return [[$iterm getNet] getName]
+}
+
+# centre of an instance
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# List the free spares: cells named spare_* whose output has no net.
+set eco_free {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set free 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set free 0
+    }
+  }
+  set master [[$inst getMaster] getName]
+  if {$free && ![string match SDF* $master] && ![string match TIE* $master]} {
+    lappend eco_free $inst
+  }
+}
+puts "eco: [llength $eco_free] free spare gates"
+set eco_touched {}
+set eco_used {}
+set eco_new_nets {}
+
+# Take the free spare of a master nearest a point.
+proc eco_take {prefix point} {
+  global eco_free
+  lassign $point x y
+  set best ""
+  set best_distance Inf
+  foreach inst $eco_free {
+    if {![string match $prefix* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [eco_centre $inst] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free spare $prefix left"
+  }
+  set index [lsearch -exact $eco_free $best]
+  set eco_free [lreplace $eco_free $index $index]
+  return $best
+}
+
+# place of a net's driver, or of its first load
+proc eco_net_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [eco_centre [$iterm getInst]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return [eco_centre [[lindex [$net getITerms] 0] getInst]]
+}
+
+# move one pin to a net
+proc eco_connect {iterm net} {
+  global eco_touched
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+    lappend eco_touched [$old getName]
+    $iterm disconnect
+  }
+  $iterm connect $net
+  lappend eco_touched [$net getName]
+}
+
+# Build one gate from a spare: eco_gate MASTER_PREFIX OUTPUT_NET {PIN NET ...}
+# ?INSTANCE ...?. The gate goes nearest the centre of its input drivers and
+# of the instances named after the pins.
+proc eco_gate {prefix output pins args} {
+  global eco_used eco_new_nets
+  set block [ord::get_db_block]
+  set points {}
+  foreach {pin name} $pins {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name"
+    }
+    lappend points [eco_net_point $net]
+  }
+  foreach name $args {
+    lappend points [eco_centre [eco_inst $name]]
+  }
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  set point [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+  set inst [eco_take $prefix $point]
+  $inst setDoNotTouch 0
+
+  # connect the inputs, then the output
+  foreach {pin name} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: [$inst getName] has no pin $pin"
+    }
+    eco_connect $iterm [$block findNet $name]
+  }
+  set net [odb::dbNet_create $block $output]
+  lappend eco_new_nets $output
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      eco_connect $iterm $net
+    }
+  }
+  lassign [eco_centre $inst] cx cy
+  set dbu [$block getDbUnitsPerMicron]
+  lappend eco_used [list [$inst getName] [[$inst getMaster] getName] \
+    [format %.2f [expr {double($cx) / $dbu}]] [format %.2f [expr {double($cy) / $dbu}]] $output]
+  puts [format "eco: %s (%s) at %.2f %.2f drives %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] $output]
+  return $output
+}
+
+# move a pin of a design cell to a new net
+proc eco_move {name pin net_name} {
+  set block [ord::get_db_block]
+  set iterm [[eco_inst $name] findITerm $pin]
+  eco_connect $iterm [$block findNet $net_name]
+  puts "eco: $name/$pin now on $net_name"
+}
+
+# record each net's routed length
+proc eco_lengths {} {
+  set lengths {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set lengths [$net getName] [$wire getLength]
+    }
+  }
+  return $lengths
+}
+set lengths_before [eco_lengths]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# apply the change
+source $::env(ECO_GATES)
+
+# Route the changed nets again: remove their wires, and let the global and
+# detailed router join their pins.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set eco_touched [lsort -unique $eco_touched]
+foreach name $eco_touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set ::route_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+detailed_route -output_drc $::route_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+source [file join [file dirname [info script]] route_faults.tcl]
+
+# Hold the base layers: every cell keeps its master, place and orientation.
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    error "eco: cell $name was added"
+  }
+  lassign [dict get $cells_before $name] master location orient
+  if {[[$inst getMaster] getName] ne $master} {
+    incr resized
+  }
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    incr moved
+  }
+}
+if {[llength [$block getInsts]] != [dict size $cells_before] || $moved || $resized} {
+  error "eco: the base layers changed ($moved moved, $resized resized)"
+}
+
+# time the new logic on extracted wires
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set new_nets [get_nets $eco_new_nets]
+set record [open $::env(ECO_RECORD) w]
+puts $record "# spare cells used: instance, master, x and y in um, net driven"
+foreach used $eco_used {
+  puts $record "spare $used"
+}
+set lengths_after [eco_lengths]
+set rerouted 0
+set added 0
+dict for {name length} $lengths_after {
+  if {![dict exists $lengths_before $name]} {
+    incr rerouted
+    set added [expr {$added + $length}]
+  } elseif {[dict get $lengths_before $name] != $length} {
+    incr rerouted
+    set added [expr {$added + $length - [dict get $lengths_before $name]}]
+  }
+}
+puts $record "cells_added 0"
+puts $record "cells_removed 0"
+puts $record "cells_moved $moved"
+puts $record "cells_resized $resized"
+puts $record "spares_used [llength $eco_used]"
+puts $record "nets_rerouted $rerouted"
+puts $record [format "wire_added_um %.1f" [expr {double($added) / $dbu}]]
+close $record
+puts "eco: [llength $eco_used] spares used, $rerouted nets rerouted, [format %.1f [expr {double($added) / $dbu}]] um of wire added"
+
+# worst paths through the new logic
+puts "eco: worst setup path through the new logic"
+report_checks -through $new_nets -path_delay max -format full_clock_expanded -digits 1
+puts "eco: worst hold path through the new logic"
+report_checks -through $new_nets -path_delay min -format full_clock_expanded -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_db $::env(RESULTS_DIR)/5_eco.odb
