@@ -23,6 +23,8 @@ help:
 	@echo "make top-layout         partition views, then the top level to GDS through the ECO stage"
 	@echo "make check-own          the project's own checks on the built levels"
 	@echo "make bench-simulator    every testbench run in the four-state simulator"
+	@echo "make bench-depth        the workload run at the partition queue depths in BENCH_DEPTHS (default 2 4)"
+	@echo "make bank-eco11         release 1.1's spare-cell change of the partition on release 1.0's database"
 	@echo "make signoff            both levels to GDS, the sign-off command, the own checks and the hand-off views"
 	@echo "make handoff            GDS, LEF, Liberty, netlist, parasitics and constraints of each level, and the flat timing reports"
 

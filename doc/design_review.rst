@@ -382,3 +382,57 @@ the edge's middle), the spine's worst cut and the channels' tracks (unchanged at
 channel), the sites of each rail over each partition (four of each), the partition's own supply straps
 (shorter, and one pair more), the distance from the partition's clock pin to its farthest register (163 um
 against 164) and the utilization derivation held.
+
+Review of the wrapped region clear (release 1.1)
+------------------------------------------------
+
+The change of release 1.1 (``eco/rtl.patch``) makes one clear with CLEAR_FIRST above CLEAR_LAST clear the
+wrapped range. It was reviewed from the requirements, the specification and the patch alone. The per-bank
+ranges were checked for all 16.7 million pairs of CLEAR_FIRST and CLEAR_LAST against the definition, and
+found equal. With CLEAR_FIRST above CLEAR_LAST every bank's 1.0 range reads empty, and with it at or below
+CLEAR_LAST the patch gives 1.0's ranges. Busy banks, traffic to the cleared words, a core reset during a
+wrapped clear and STATUS[1] behave as for any other clear. The findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-30
+     - The two-word wrap 0xFFF0 to 0x0000 gives banks 1 to 6 a first word of 512 and a last word of -1.
+       Taken modulo 512 words, that reads as the whole bank, and six banks would clear every word.
+     - high
+     - The top sends no start to a bank that neither part of a wrapped range reaches. Banks 0 and 7 are
+       always reached.
+     - the 1.1 bench's failover run (two-word wrap, banks 1 to 6 keep their data), which passes on the
+       patched RTL and fails on 1.0's. The layout of 1.1 is not signed off. Not covered at the top.
+   * - DR-31
+     - A spare-cell copy of a 12-bit compare of CLEAR_FIRST with CLEAR_LAST, the per-bank empty tests and
+       the muxes needs about 35 of the top's 62 spare clusters, spread over 290 um of the spine. Two 150 um
+       nets driven by x1 spares leave about -286 ps of setup slack at the slow corner (estimate).
+     - high
+     - The wrap is taken as the NOR of the eight 1.0 start terms, which equals the compare, so the top's
+       change needs about 70 spare gates and no compare.
+     - the top's ECO stage and its timing, not yet run. Not covered.
+   * - DR-32
+     - Firmware written for 1.0 that computes CLEAR_LAST as CLEAR_FIRST plus the size less 0x10 for a
+       region of size 0 clears nothing in 1.0 and the whole buffer in 1.1, the other host's regions included.
+     - medium
+     - The interface states the new rule and that a clear must never be started for an empty region.
+     - *Makiling-CMB interface* (Region clear). Covered by the document only.
+   * - DR-33
+     - The interface, the specification and handover step 5 still said that nothing is cleared when
+       CLEAR_FIRST is above CLEAR_LAST, so a bench written from them would expect nothing cleared in 1.1.
+     - medium
+     - The interface describes release 1.1 and states what 1.0 does instead.
+     - *Makiling-CMB interface* (Region clear), and the 1.1 bench's wrapped cases. Covered.
+   * - DR-34
+     - The partition's change leaves its 9-bit compare of the first and last word unobserved, a small loss of
+       stuck-at coverage in each partition.
+     - low
+     - None. The compare stays in the base layers of a metal-only change.
+     - none. Not covered.

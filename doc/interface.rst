@@ -502,8 +502,10 @@ Region clear
 ------------
 
 Writing 1 to CLEAR_START rewrites every word whose offset lies from CLEAR_FIRST to CLEAR_LAST, in every
-bank, with zero data, valid check bits, owner 0 and shared. Nothing is cleared when CLEAR_FIRST is above
-CLEAR_LAST. STATUS[1] is high until every bank has finished. Traffic continues during the clear. Each clear
+bank, with zero data, valid check bits, owner 0 and shared. In release 1.1, a clear with CLEAR_FIRST above
+CLEAR_LAST clears the wrapped range, every word from CLEAR_FIRST up to offset 0xFFF0 and from 0x0000 up to
+CLEAR_LAST. Release 1.0 clears nothing in that case. Because any pair of offsets now names a range, you must
+never start a clear for an empty region. STATUS[1] is high until every bank has finished. Traffic continues during the clear. Each clear
 write acts as a full write and takes one bank slot as a fourth source of weight 1. Clear writes are not
 counted in an epoch, report no error and do not take an armed injection. A bank that is still sweeping or
 clearing ignores CLEAR_START, so wait until STATUS[1] reads 0 before you start another clear. STATUS[1] falls
@@ -533,8 +535,9 @@ follow these steps:
 2. Wait until its OUTSTANDING count reads 0.
 3. Disable the old host's window for the region.
 4. Write CLEAR_FIRST and CLEAR_LAST, then write 1 to CLEAR_START.
-5. Wait until STATUS[1] reads 0. A region that wraps past offset 0xFFF0 is cleared as two ranges, its
-   upper part up to 0xFFF0 and its lower part from 0x0000, with steps 4 and 5 for each.
+5. Wait until STATUS[1] reads 0. In release 1.0, a region that wraps past offset 0xFFF0 is cleared as two
+   ranges, its upper part up to 0xFFF0 and its lower part from 0x0000, with steps 4 and 5 for each. In
+   release 1.1 one clear serves any region.
 6. Enable the new host's window.
 7. If the old host stays in use, clear its discard bit and set its enable bit again.
 

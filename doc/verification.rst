@@ -209,12 +209,24 @@ The following are known gaps of the bench.
   design to watch the partition's port.
 - A partition survivor that toggles the error kind while no error is reported. The top reads the kind only
   with the error's valid, and the error runs show every kind correctly captured.
-- Several errors in one cycle, so the capture priority of FIRST_ERROR_INFO is not exercised.
-- A region handover that wraps past offset 0xFFF0 and is cleared as two ranges (design review DR-21).
-- The flush-pending bits of STATUS seen high.
-- Requests to words inside a range while it is being cleared, whose order against the clear write is free.
-- An APB transfer in flight when ``apb_presetn`` is asserted (the core reset case is covered).
-- Only the default ``QUEUE_DEPTH`` of 6, because the bench cannot override parameters.
+
+- The capture order of several errors in one cycle is judged at the ports. Which cycle each error reaches
+  the error log was seen once by a copy of the bench that looked inside the design, which is not kept.
+
+The errors run now also checks several errors in one cycle (three banks and both hosts' denials) with the
+capture order and every counter. The flush run checks STATUS[5:4] high during flushes and low after. The
+resets run asserts ``apb_presetn`` with a write or a read in flight and checks the first transfer after it.
+The failover run hands over a region that wraps past 0xFFF0 as two ranges (DR-21) and checks requests inside
+a range while it is cleared against the interface's table. All twelve runs pass on the released RTL.
+
+``make bench-depth`` runs the workload case at partition queue depths 2 and 4 on a copy of the partition RTL
+that differs only in its ``QUEUE_DEPTH`` default. At both depths, and at 6, it printed a port rate of 100%
+and a read latency of 9 cycles.
+
+Release 1.1's bench (``eco/bench.patch`` with ``eco/model.patch``) checks wrapped clears in every bank,
+including the two-word wrap 0xFFF0 to 0x0000, wraps whose upper or lower part misses banks, a wrap of all but
+one word and a handover with one clear. On a copy of the tree with ``eco/rtl.patch`` applied, every run
+passed. On the released RTL its failover run fails, as it must.
 
 Model checking
 --------------

@@ -58,7 +58,7 @@ Nothing is on the sign-off command's open list. The following gaps are known and
 
 | Item | Figure | Cause |
 |---|---|---|
-| Region handover across offset 0xFFF0 (design review DR-21) | no bench case | the interface's procedure clears such a region as two ranges, and the bench runs only one range whose first offset lies above its last |
+| Release 1.1 (wrapped region clear) | not released | the change is in `eco/` as patches and a spare-cell ECO stage; the partition's ECO (`make bank-eco11`) rewired 3 spares with 0 routing violations, and neither level's ECO sign-off configuration, the top's ECO or the release run exists yet (`runs/release-1.1.rst`) |
 | Mutant survivors | partition 1 of 30, top 2 of 30 | an error kind toggled while no error is reported, the return allocator's port priority among its candidates, and an inverted clock-gate clock that a zero-delay simulation cannot show (`doc/verification.rst`) |
 | Flat setup margin | +0.5 ps (func, slow corner) | met, with little margin on the top's input paths |
 
