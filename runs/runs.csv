@@ -57,4 +57,4 @@ cmb_bank,run O: release 1.0,Release 1.0,sign-off,+45.7,0,+8.4,1,0,3646,"SIGNOFF 
 cmb_top,run O: release 1.0,Release 1.0,sign-off,+29.9,0,+20.1,650,0,7687,"SIGNOFF PASS and release run SIGNOFF PASS, commit 1a08124; layout equal to run N's; hand-off on sign-off's parasitics, func setup +24.7 ps"
 both,flat timing of run O,Release 1.0,sign-off,+0.5,0,+10.1,,,,"every partition pin within its budget in both modes; shift setup +713.9 ps; every own check passed"
 cmb_bank,Q,"Release 1.1, first partition ECO",ECO route,,,,,0,,"3 spares rewired, 8 nets rerouted, 35.8 um added; not signed off"
-cmb_top,P,"Release 1.1, first partition ECO",sign-off,+24.7,0,+20.5,,0,7686.7,"release 1.0 rebuilt on a new machine from e3b245f; SIGNOFF PASS at both levels"
+cmb_top,P,"Release 1.1, first partition ECO",sign-off,+29.9,0,+20.1,,0,7686.7,"release 1.0 rebuilt on a new machine from e3b245f; SIGNOFF PASS at both levels"
