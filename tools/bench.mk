@@ -11,7 +11,7 @@ bench-simulator:
 	@$(PYTHON) -c "import json; d = json.load(open('designs/cmb_top.json')); print('\n'.join(d['files'] + d['bench']['files'] + ['sim/fakeram_256x128.sv', 'sim/fakeram7_256x32.sv', '$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v']))" > $(BENCH_BUILD)/files.f
 	@status=0; for run in $(BENCH_RUNS); do \
 	  echo "bench-simulator: $$run"; \
-	  if poppy sim -f $(BENCH_BUILD)/files.f --top cmb_tb --seed 1 --threads 2 +test=$$run +period_ns=1 > $(BENCH_BUILD)/$$run.log 2>&1 \
+	  if $(POPPY) sim -f $(BENCH_BUILD)/files.f --top cmb_tb --seed 1 --threads 2 +test=$$run +period_ns=1 > $(BENCH_BUILD)/$$run.log 2>&1 \
 	     && [ "$$(tail -n 1 $(BENCH_BUILD)/$$run.log)" = "BENCH PASS" ]; then \
 	    echo "bench-simulator: $$run passed"; \
 	  else \
@@ -53,7 +53,7 @@ bench-depth-%:
 # run the workload case
 	@echo "bench-depth: QUEUE_DEPTH $*, running the workload case"
 	@start=$$(date +%s); \
-	poppy sim -f $(BENCH_DEPTH_BUILD)/$*/files.f --top cmb_tb --seed 1 --threads 2 +test=workload +period_ns=1 > $(BENCH_DEPTH_BUILD)/$*/workload.log 2>&1; \
+	$(POPPY) sim -f $(BENCH_DEPTH_BUILD)/$*/files.f --top cmb_tb --seed 1 --threads 2 +test=workload +period_ns=1 > $(BENCH_DEPTH_BUILD)/$*/workload.log 2>&1; \
 	echo $$? > $(BENCH_DEPTH_BUILD)/$*/exit_status; \
 	echo "bench-depth: QUEUE_DEPTH $*, simulator exit status $$(cat $(BENCH_DEPTH_BUILD)/$*/exit_status) after $$(( $$(date +%s) - start )) s"
 

@@ -2,7 +2,7 @@
 
 TOP_BUILD ?= build/top
 TOP_THREADS ?= 8
-LAYOUT_TOOL := /usr/local/bin/laypnr
+LAYOUT_TOOL := $(LAYPNR)
 TOP_ORFS = $(abspath $(TOP_BUILD))/orfs
 TOP_RESULTS = $(TOP_ORFS)/results/asap7/cmb_top/base
 
@@ -50,7 +50,7 @@ top-synth:
 	  --inputs $(TOP_RTL) $(TOP_SDC) tools/top_synth.tcl $(if $(wildcard $(TOP_BANK_VIEWS)/cmb_bank_slow.lib),$(TOP_BANK_LIB)) \
 	  --outputs $(TOP_BUILD)/synth/cmb_top.v -- \
 	  sh -c 'set -e; mkdir -p $(TOP_BUILD)/synth; \
-	    gatesyn tools/top_synth.tcl $(TOP_BUILD)/synth > $(TOP_BUILD)/synth/synth.log 2>&1 || (tail -30 $(TOP_BUILD)/synth/synth.log; exit 1); \
+	    $(GATESYN) tools/top_synth.tcl $(TOP_BUILD)/synth > $(TOP_BUILD)/synth/synth.log 2>&1 || (tail -30 $(TOP_BUILD)/synth/synth.log; exit 1); \
 	    grep -E "FLOW-040|cmb_bank" $(TOP_BUILD)/synth/synth.log | head -5'
 
 # The flow takes the netlist and constraints as its own synthesis results.
@@ -172,15 +172,15 @@ TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 top-picture: top-def
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/placed.def PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
-	  PICTURE_OUT=$(TOP_BUILD)/placed.png openroad -no_init -exit flow/common/picture.tcl
+	  PICTURE_OUT=$(TOP_BUILD)/placed.png $(OPENROAD) -no_init -exit flow/common/picture.tcl
 
 # picture of the routed top for the run records
 top-final-picture:
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
-	  PICTURE_OUT=$(TOP_BUILD)/final.png openroad -no_init -exit flow/top/picture.tcl
+	  PICTURE_OUT=$(TOP_BUILD)/final.png $(OPENROAD) -no_init -exit flow/top/picture.tcl
 
 # spine cut and congestion map of the global route
 top-report:
-	python3 flow/top/route_report.py --guide $(TOP_BUILD)/route/route.guide \
+	$(PYTHON) flow/top/route_report.py --guide $(TOP_BUILD)/route/route.guide \
 	  --congestion $(TOP_BUILD)/route/congestion.rpt --floorplan $(TOP_BUILD)/floorplan/floorplan.json \
 	  --def $(TOP_BUILD)/route/global_route.def --out $(TOP_BUILD)/route/spine_cut
