@@ -24,7 +24,12 @@ help:
 	@echo "make check-own          the project's own checks on the built levels"
 	@echo "make bench-simulator    every testbench run in the four-state simulator"
 	@echo "make bench-depth        the workload run at the partition queue depths in BENCH_DEPTHS (default 2 4)"
+	@echo "make eco-tree           a copy of the sources with release 1.1's patches applied"
+	@echo "make eco-model-tests    model self-tests of release 1.1"
+	@echo "make eco-function-bank  function checks of release 1.1's partition (and eco-function-top)"
 	@echo "make bank-eco11         release 1.1's spare-cell change of the partition on release 1.0's database"
+	@echo "make top-eco11          release 1.1's spare-cell change of the top on release 1.0's database"
+	@echo "make signoff-eco11      release 1.1: both changes, the sign-off command, the own checks and the hand-off views"
 	@echo "make signoff            both levels to GDS, the sign-off command, the own checks and the hand-off views"
 	@echo "make handoff            GDS, LEF, Liberty, netlist, parasitics and constraints of each level, and the flat timing reports"
 

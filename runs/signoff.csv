@@ -13,6 +13,20 @@ cmb_bank,setup_slack_ns,0.045748
 cmb_bank,synth_cells,13737
 cmb_bank,timed_endpoints,25872
 cmb_bank,wire_length_um,191109
+cmb_bank_eco,bench_port_rate_pct,100
+cmb_bank_eco,bench_read_latency_cycles,9
+cmb_bank_eco,cell_area_um2,3646.47
+cmb_bank_eco,core_area_um2,11418
+cmb_bank_eco,die_area_um2,11886
+cmb_bank_eco,excepted_endpoints,0
+cmb_bank_eco,exceptions,2
+cmb_bank_eco,hold_slack_ns,0.008415
+cmb_bank_eco,period_ns,1
+cmb_bank_eco,power_mw,22.3052
+cmb_bank_eco,setup_slack_ns,0.047992
+cmb_bank_eco,synth_cells,13835
+cmb_bank_eco,timed_endpoints,25872
+cmb_bank_eco,wire_length_um,191144
 cmb_top,bench_port_rate_pct,100
 cmb_top,bench_read_latency_cycles,9
 cmb_top,cell_area_um2,7686.68

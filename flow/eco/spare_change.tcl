@@ -59,14 +59,22 @@ set eco_touched {}
 set eco_used {}
 set eco_new_nets {}
 
-# Take the free spare of a master nearest a point.
-proc eco_take {prefix point} {
+# Take the free spare nearest a point whose master starts with one of the
+# prefixes.
+proc eco_take {prefixes point} {
   global eco_free
   lassign $point x y
   set best ""
   set best_distance Inf
   foreach inst $eco_free {
-    if {![string match $prefix* [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    set kind 0
+    foreach prefix $prefixes {
+      if {[string match $prefix* $master]} {
+        set kind 1
+      }
+    }
+    if {!$kind} {
       continue
     }
     lassign [eco_centre $inst] cx cy
@@ -77,14 +85,15 @@ proc eco_take {prefix point} {
     }
   }
   if {$best eq ""} {
-    error "eco: no free spare $prefix left"
+    error "eco: no free spare $prefixes left"
   }
   set index [lsearch -exact $eco_free $best]
   set eco_free [lreplace $eco_free $index $index]
   return $best
 }
 
-# place of a net's driver, or of its first load
+# Place of a net's driver, or of its first load. A net that is declared
+# but not yet driven has none.
 proc eco_net_point {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -95,7 +104,11 @@ proc eco_net_point {net} {
     set box [$bterm getBBox]
     return [list [$box xMin] [$box yMin]]
   }
-  return [eco_centre [[lindex [$net getITerms] 0] getInst]]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    return ""
+  }
+  return [eco_centre [[lindex $iterms 0] getInst]]
 }
 
 # move one pin to a net
@@ -111,22 +124,34 @@ proc eco_connect {iterm net} {
   lappend eco_touched [$net getName]
 }
 
-# Build one gate from a spare: eco_gate MASTER_PREFIX OUTPUT_NET {PIN NET ...}
-# ?INSTANCE ...?. The gate goes nearest the centre of its input drivers and
-# of the instances named after the pins.
-proc eco_gate {prefix output pins args} {
-  global eco_used eco_new_nets
+# Declare a new net ahead of its driver, so that a gate that needs it early
+# can take a spare first.
+proc eco_declare {name} {
+  global eco_new_nets
+  odb::dbNet_create [ord::get_db_block] $name
+  lappend eco_new_nets $name
+  return $name
+}
+
+# centre of the input drivers and of the named instances
+proc eco_point {nets instances} {
   set block [ord::get_db_block]
   set points {}
-  foreach {pin name} $pins {
+  foreach name $nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       error "eco: no net $name"
     }
-    lappend points [eco_net_point $net]
+    set point [eco_net_point $net]
+    if {$point ne ""} {
+      lappend points $point
+    }
   }
-  foreach name $args {
+  foreach name $instances {
     lappend points [eco_centre [eco_inst $name]]
+  }
+  if {[llength $points] == 0} {
+    error "eco: no place known for a gate on $nets"
   }
   set x 0
   set y 0
@@ -134,11 +159,14 @@ proc eco_gate {prefix output pins args} {
     set x [expr {$x + [lindex $point 0]}]
     set y [expr {$y + [lindex $point 1]}]
   }
-  set point [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-  set inst [eco_take $prefix $point]
-  $inst setDoNotTouch 0
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
 
-  # connect the inputs, then the output
+# Connect a taken spare's inputs, then its output to a new or declared net.
+proc eco_build {inst output pins} {
+  global eco_used eco_new_nets
+  set block [ord::get_db_block]
+  $inst setDoNotTouch 0
   foreach {pin name} $pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -146,8 +174,16 @@ proc eco_gate {prefix output pins args} {
     }
     eco_connect $iterm [$block findNet $name]
   }
-  set net [odb::dbNet_create $block $output]
-  lappend eco_new_nets $output
+  set net [$block findNet $output]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $output]
+    lappend eco_new_nets $output
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      error "eco: $output already has a driver"
+    }
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       eco_connect $iterm $net
@@ -160,6 +196,42 @@ proc eco_gate {prefix output pins args} {
   puts [format "eco: %s (%s) at %.2f %.2f drives %s" [$inst getName] [[$inst getMaster] getName] \
     [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] $output]
   return $output
+}
+
+# Build one gate from a spare: eco_gate MASTER_PREFIX OUTPUT_NET {PIN NET ...}
+# ?INSTANCE ...?. The gate goes nearest the centre of its input drivers and
+# of the instances named after the pins.
+proc eco_gate {prefix output pins args} {
+  set nets {}
+  foreach {pin name} $pins {
+    lappend nets $name
+  }
+  set inst [eco_take [list $prefix] [eco_point $nets $args]]
+  return [eco_build $inst $output $pins]
+}
+
+# Build a logic function from the nearest spare that can give it:
+# eco_logic FUNCTION OUTPUT_NET {NET ...} ?INSTANCE ...?. A NAND2 or NOR2
+# can also be an AOI22 with its inputs joined in pairs.
+proc eco_logic {function output inputs args} {
+  switch $function {
+    inv {set forms {INV {A 0}}}
+    nand2 {set forms {NAND2 {A 0 B 1} AOI22 {A1 0 A2 1 B1 0 B2 1}}}
+    nor2 {set forms {NOR2 {A 0 B 1} AOI22 {A1 0 A2 0 B1 1 B2 1}}}
+    aoi22 {set forms {AOI22 {A1 0 A2 1 B1 2 B2 3}}}
+    default {error "eco: no function $function"}
+  }
+  set inst [eco_take [dict keys $forms] [eco_point $inputs $args]]
+  set master [[$inst getMaster] getName]
+  dict for {prefix form} $forms {
+    if {[string match $prefix* $master]} {
+      set pins {}
+      foreach {pin index} $form {
+        lappend pins $pin [lindex $inputs $index]
+      }
+      return [eco_build $inst $output $pins]
+    }
+  }
 }
 
 # move a pin of a design cell to a new net
@@ -193,6 +265,19 @@ foreach inst [$block getInsts] {
 # apply the change
 source $::env(ECO_GATES)
 
+# every new net has one driver
+foreach name $eco_new_nets {
+  set drivers 0
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+    }
+  }
+  if {$drivers != 1} {
+    error "eco: net $name has $drivers drivers"
+  }
+}
+
 # Route the changed nets again: remove their wires, and let the global and
 # detailed router join their pins.
 source $::env(FASTROUTE_TCL)
@@ -208,7 +293,7 @@ global_route -end_incremental
 set ::route_report $::env(REPORTS_DIR)/5_eco_drc.rpt
 detailed_route -output_drc $::route_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-source [file join [file dirname [info script]] route_faults.tcl]
+source [file join [file dirname [info script]] .. common route_faults.tcl]
 
 # Hold the base layers: every cell keeps its master, place and orientation.
 set moved 0
@@ -231,7 +316,7 @@ if {[llength [$block getInsts]] != [dict size $cells_before] || $moved || $resiz
 }
 
 # time the new logic on extracted wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set new_nets [get_nets $eco_new_nets]
 set record [open $::env(ECO_RECORD) w]
 puts $record "# spare cells used: instance, master, x and y in um, net driven"
