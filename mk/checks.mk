@@ -60,14 +60,14 @@ check-own-cases: bank-def
 	  --cell-models $(CHECKS_ICG_MODEL) --out $(CHECKS_BUILD)/cases/fourstate \
 	  --mutate rtl/bank/cmb_request_queue.sv=$(CHECKS_CASES)/fourstate_ready_reset.sed || status=1; \
 	$(CHECKS_EXPECT) --status 1 scan-cut-link $(CHECKS_BUILD)/cases/scan.log \
-	  $(PYTHON) signoff/checks/scan_shift.py --level bank --netlist build/bank/placed.v --cells $(CHECKS_CELLS) \
+	  $(PYTHON) signoff/checks/scan_shift.py --level bank --netlist $(bank_BUILD)/placed.v --cells $(CHECKS_CELLS) \
 	  --simulator "$(CHECKS_SIMULATOR)" --out $(CHECKS_BUILD)/cases/scan --mutate $(CHECKS_CASES)/scan_cut_link.sed || status=1; \
 	mkdir -p $(CHECKS_BUILD)/cases; \
-	sed -f $(CHECKS_CASES)/slvt_scan_flops.sed build/bank/final.v > $(CHECKS_BUILD)/cases/slvt_bank.v && \
+	sed -f $(CHECKS_CASES)/slvt_scan_flops.sed $(bank_BUILD)/final.v > $(CHECKS_BUILD)/cases/slvt_bank.v && \
 	$(CHECKS_EXPECT) --status 1 slvt-scan-flops $(CHECKS_BUILD)/cases/slvt.log \
 	  $(PYTHON) signoff/checks/slvt_share.py --bank $(CHECKS_BUILD)/cases/slvt_bank.v || status=1; \
 	$(CHECKS_EXPECT) --status 1 layout-no-tree $(CHECKS_BUILD)/cases/layout.log \
-	  $(PYTHON) signoff/checks/layout_figures.py --level bank --def build/bank/placed.def \
+	  $(PYTHON) signoff/checks/layout_figures.py --level bank --def $(bank_BUILD)/placed.def \
 	  --timer "$(CHECKS_TIMER)" --out $(CHECKS_BUILD)/cases/layout || status=1; \
 	$(CHECKS_EXPECT) flat-missing-parasitics $(CHECKS_BUILD)/cases/flat_spef.log \
 	  $(PYTHON) signoff/checks/flat_timing.py --partition-parasitics $(CHECKS_BUILD)/cases/no-parasitics \

@@ -7,7 +7,8 @@ TOP_RESULTS_DIR = $(abspath $(BUILD))/top/orfs/results/asap7/cmb_top/base
 # Parasitics are sign-off's extraction at each corner, which its timing and
 # the flat timing read. The flow's own extraction (6_final.spef) reads the
 # top's worst setup path about 39 ps worse, so it is not handed over.
-signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+SIGNOFF_SUFFIX ?=
+signoff_spef = $(BUILD)/signoff/$(1)$(SIGNOFF_SUFFIX)/parasitics/$(2).spef
 
 # View name, the make target that builds it, whether its figures rest on the
 # SRAMs' typical-only timing views, and the built file it is copied from.
@@ -61,7 +62,7 @@ LAYOUT_ONLY_VARIABLES = SCAN_ENABLE_FREE TOP_INPUT_MARGIN
 bank_handoff_libs = $(call corner_libs,$(call corner_code,$(1)),$(bank_VT)) $(bank_MACRO_LIBS)
 top_handoff_libs = $(call top_corner_libs,$(call corner_code,$(1))) $(TOP_BANK_VIEWS)/cmb_bank_$(1).lib
 
-.PHONY: handoff handoff-bank handoff-top handoff-flat handoff-manifest handoff-sdc-check
+.PHONY: handoff handoff-bank handoff-top handoff-flat handoff-manifest handoff-sdc-check handoff-views
 
 # Copy each view with its date, and fail on any that has not been built.
 # The folder starts empty, so that no view of an earlier hand-off stays.
@@ -142,6 +143,16 @@ handoff-manifest:
 	@echo "handoff: $(HANDOFF)/MANIFEST.tsv lists $$(($$(wc -l < $(HANDOFF)/MANIFEST.tsv) - 1)) views"
 
 handoff: handoff-bank handoff-top handoff-flat
+	@$(MAKE) --no-print-directory handoff-manifest
+
+# Every view of both levels from what is already built, with no rebuild.
+# Release 1.1 calls it with its own folders.
+handoff-views:
+	$(call copy_views,cmb_bank,$(bank_HANDOFF_VIEWS))
+	$(call write_sdcs,cmb_bank,bank,$(bank_LEFS),$(bank_BUILD)/final.def)
+	$(call copy_views,cmb_top,$(top_HANDOFF_VIEWS))
+	$(call write_sdcs,cmb_top,top,$(TOP_PICTURE_LEFS),$(TOP_BUILD)/final.def)
+	$(call copy_views,flat_timing,$(flat_HANDOFF_VIEWS))
 	@$(MAKE) --no-print-directory handoff-manifest
 
 # hand-off constraints timed against the project's own at both corners

@@ -15,7 +15,7 @@ import levels
 INSTANCES = [f"u_bank{index}" for index in range(8)]
 MODES = ("func", "shift")
 RUNS = [("slow", "max"), ("fast", "min")]
-PARTITION_CONFIG = "signoff/cmb_bank.toml"
+PARTITION_CONFIG = levels.LEVELS["bank"]["config"]
 PARTITION_CLOCK = "clk"
 
 

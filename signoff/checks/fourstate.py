@@ -10,14 +10,17 @@ import subprocess
 import sys
 import tomllib
 
+import levels
+
 LEVELS = {"top": "cmb_top", "bank": "cmb_bank"}
 
 
 def level_sources(design):
     """RTL files of a level, its macro models and its bench."""
-    with open(f"designs/{design}.json") as handle:
+    entry = next(entry for entry in levels.LEVELS.values() if entry["design"] == design)
+    with open(entry["json"]) as handle:
         files = json.load(handle)["files"]
-    with open(f"signoff/{design}.toml", "rb") as handle:
+    with open(entry["config"], "rb") as handle:
         config = tomllib.load(handle)
     models = [model for macro in config.get("macro", []) for model in macro.get("model", [])]
     if not files or not models:

@@ -6,9 +6,11 @@ import json
 import re
 import sys
 
+import levels
+
 LIMITS_PCT = {"cmb_bank": 1.0, "cmb_top": 2.0}
 RAIL_LIMIT_PCT = 3.0
-REPORTS = {"cmb_bank": "build/signoff/cmb_bank/report.json", "cmb_top": "build/signoff/cmb_top/report.json"}
+REPORTS = {entry["design"]: f"{entry['signoff']}/report.json" for entry in levels.LEVELS.values()}
 
 
 def figure(report, name):

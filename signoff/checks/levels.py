@@ -9,11 +9,21 @@ CORNERS = {"slow": "SS", "fast": "FF"}
 THRESHOLDS = ("RVT", "LVT", "SLVT")
 MACROS = ("fakeram_256x128", "fakeram7_256x32")
 
+# Release 1.1 (CHECKS_RELEASE=1.1) is checked on its metal-only change:
+# its own build folders, patched design and sign-off runs.
+RELEASE = os.environ.get("CHECKS_RELEASE", "1.0")
+if RELEASE == "1.0":
+    BUILD, DESIGNS, SUFFIX = "build", "designs", ""
+elif RELEASE == "1.1":
+    BUILD, DESIGNS, SUFFIX = "build/eco", "build/eco/designs", "_eco"
+else:
+    raise SystemExit(f"levels: no release {RELEASE}")
+
 LEVELS = {
-    "bank": {"design": "cmb_bank", "build": "build/bank", "signoff": "build/signoff/cmb_bank",
-             "sdc": {"func": "constraints/cmb_bank_func.sdc", "shift": "constraints/cmb_bank_shift.sdc"}},
-    "top": {"design": "cmb_top", "build": "build/top", "signoff": "build/signoff/cmb_top",
-            "sdc": {"func": "constraints/cmb_top_func.sdc", "shift": "constraints/cmb_top_shift.sdc"}},
+    level: {"design": design, "build": f"{BUILD}/{level}", "signoff": f"build/signoff/{design}{SUFFIX}",
+            "config": f"signoff/{design}{SUFFIX}.toml", "json": f"{DESIGNS}/{design}.json",
+            "sdc": {mode: f"constraints/{design}_{mode}.sdc" for mode in ("func", "shift")}}
+    for level, design in (("bank", "cmb_bank"), ("top", "cmb_top"))
 }
 
 
@@ -46,7 +56,7 @@ def lefs(level):
     paths += [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     paths += [os.path.join(PLATFORM, "lef", f"{macro}.lef") for macro in MACROS]
     if level == "top":
-        paths.append("build/bank/views/cmb_bank.lef")
+        paths.append(f"{LEVELS['bank']['build']}/views/cmb_bank.lef")
     return paths
 
 
@@ -62,7 +72,13 @@ def cell_libraries(corner):
 
 
 def partition_library(corner):
-    return f"build/bank/views/cmb_bank_{corner}.lib"
+    return f"{LEVELS['bank']['build']}/views/cmb_bank_{corner}.lib"
+
+
+def netlists(level):
+    """Final netlist of a level, else its placed one."""
+    build = LEVELS[level]["build"]
+    return [f"{build}/final.v", f"{build}/placed.v"]
 
 
 def missing(paths):

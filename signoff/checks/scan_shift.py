@@ -9,12 +9,13 @@ import shutil
 import subprocess
 import sys
 
+import levels
 import netlist
 
 LEVELS = {
-    "bank": {"design": "cmb_bank", "netlists": ["build/bank/final.v", "build/bank/placed.v"], "chains": 14},
-    "top": {"design": "cmb_top", "netlists": ["build/top/final.v", "build/top/placed.v"], "chains": 132,
-            "partitions": ["build/bank/final.v", "build/bank/placed.v"]},
+    "bank": {"design": "cmb_bank", "netlists": levels.netlists("bank"), "chains": 14},
+    "top": {"design": "cmb_top", "netlists": levels.netlists("top"), "chains": 132,
+            "partitions": levels.netlists("bank")},
 }
 MACRO_MODELS = ["sim/fakeram_256x128.sv", "sim/fakeram7_256x32.sv"]
 PASS_THROUGH = re.compile(r"^(BUF|HB\d|INV)\w*_ASAP7_75t_\w+$")

@@ -6,13 +6,14 @@ import os
 import re
 import sys
 
+import levels
 import netlist
 
 LIMIT_PCT = 28.0
 PARTITION_COPIES = 8
 LEVELS = {
-    "cmb_bank": ["build/bank/final.v", "build/bank/placed.v"],
-    "cmb_top": ["build/top/final.v", "build/top/placed.v"],
+    "cmb_bank": levels.netlists("bank"),
+    "cmb_top": levels.netlists("top"),
 }
 CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
