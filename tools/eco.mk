@@ -19,10 +19,10 @@ $(1)-eco11: $$($(1)_ECO_NEEDS)
 	  --outputs $$($(1)_ECO_BUILD)/final.def $$($(1)_ECO_BUILD)/final.v $$($(1)_ECO_BUILD)/final.gds -- \
 	  sh -c 'set -e; rm -rf $$($(1)_ECO_ORFS); mkdir -p $$($(1)_ECO_RESULTS) $$($(1)_ECO_BUILD); \
 	    cp $$($(1)_ECO_START)/6_final.odb $$($(1)_ECO_START)/6_final.sdc $$($(1)_ECO_START)/5_route.sdc $$($(1)_ECO_RESULTS)/; \
-	    env ECO_GATES=$(abspath eco/$$($(1)_ECO_TOP).gates.tcl) ECO_RECORD=$(abspath $$($(1)_ECO_BUILD))/changes.txt \
+	    env ECO_GATES=$(abspath eco/$$($(1)_ECO_TOP).gates.tcl) ECO_RECORD=$(abspath $$($(1)_ECO_BUILD))/changes.txt $$($(1)_ECO_ENV) \
 	      $(2) run RUN_SCRIPT=$(abspath flow/eco/spare_change.tcl) RUN_LOG_NAME_STEM=7_eco > $$($(1)_ECO_BUILD)/eco.log 2>&1 || \
 	      { tail -20 $$($(1)_ECO_BUILD)/eco.log; exit 1; }; \
-	    grep "^eco: [0-9]* spares used" $$($(1)_ECO_BUILD)/eco.log; \
+	    grep "^eco: [0-9]* [a-z]* cells used" $$($(1)_ECO_BUILD)/eco.log; \
 	    cp $$($(1)_ECO_RESULTS)/5_eco.odb $$($(1)_ECO_RESULTS)/6_1_fill.odb; \
 	    cp $$($(1)_ECO_RESULTS)/5_route.sdc $$($(1)_ECO_RESULTS)/6_1_fill.sdc; \
 	    $(2) do-6_final.sdc do-6_report do-gds > $$($(1)_ECO_BUILD)/finish.log 2>&1 || \
@@ -64,6 +64,10 @@ top_ECO_START = $(TOP_RESULTS)
 top_ECO_NEEDS = top-layout bank-eco11-views
 top_ECO_INPUTS = $(bank_ECO_BUILD)/stamps/views
 top_ECO_FLOORPLAN = $(TOP_BUILD)/floorplan
+
+# The top's change takes new cells: the spares could not carry it with
+# timing met (runs/release-1.1.rst).
+top_ECO_ENV = ECO_NEW_CELLS=1
 $(eval $(call eco_level_rules,top,$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LAYER_PARASITICS_FILE=$(abspath tools/top_settings.tcl) TOP_AREA_PER_PERIOD=$(TOP_AREA_PER_PERIOD) \
   DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(abspath $(ECO_BUILD))/top/orfs LEVEL_BUILD=$(abspath $(TOP_BUILD)) \
