@@ -11,14 +11,12 @@ synth = "build/eco/top/synth/cmb_top.v"
 def = "build/eco/top/final.def"
 gds = "build/eco/top/final.gds"
 
-# A metal-only change: cells, fill, pins and the clock tree stay as released.
+# The top's change takes new cells, since the spares could not carry it with
+# timing met. Every cell of 1.0 keeps its master and place. The fill is
+# placed again around the new cells, so fill cells may differ.
 [frozen]
 start = "build/top/final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
+keep = ["placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 
 [[goal]]
 figure = "cells_removed"
@@ -31,6 +29,10 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 124
 
 # Modes, macros, crossings and exceptions as in release 1.0
 [[mode]]

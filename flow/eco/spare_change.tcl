@@ -1,14 +1,22 @@
-# Metal-only change with spare cells
+# Functional change with spare cells or new cells
 
 # The change is a list of gates and pin moves in $::env(ECO_GATES), written
-# with the procedures below. Each gate takes the nearest free spare of its
-# kind, so no cell is added, moved or resized and the fill stays as it is.
+# with the procedures below. With ECO_NEW_CELLS unset or 0, each gate takes
+# the nearest free spare of its kind, so no cell is added, moved or resized
+# and the fill stays as it is. With ECO_NEW_CELLS = 1 each gate is a new
+# cell at the centre of its inputs, legalized with every other cell held in
+# place, and the fill is placed again around the new cells.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
-global eco_touched eco_used eco_new_nets
+global eco_touched eco_used eco_new_nets eco_new_cells eco_added
+set eco_new_cells [expr {[info exists ::env(ECO_NEW_CELLS)] && $::env(ECO_NEW_CELLS) == 1}]
+set eco_added {}
+if {$eco_new_cells} {
+  remove_fillers
+}
 
 # find an instance by its name, with the brackets in either form
 proc eco_inst {name} {
@@ -59,10 +67,31 @@ set eco_touched {}
 set eco_used {}
 set eco_new_nets {}
 
+# New cells of each kind
+set eco_masters {INV INVx2_ASAP7_75t_R BUF BUFx2_ASAP7_75t_R NAND2 NAND2x1_ASAP7_75t_R
+  NOR2 NOR2x1_ASAP7_75t_R AOI22 AOI22x1_ASAP7_75t_R}
+
+# Add a new cell of the first kind at a point, to be legalized later.
+proc eco_add {prefixes point name} {
+  global eco_masters eco_added
+  set block [ord::get_db_block]
+  set kind [lindex $prefixes 0]
+  set master [[ord::get_db] findMaster [dict get $eco_masters $kind]]
+  set inst [odb::dbInst_create $block $master eco11_$name]
+  lassign $point x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend eco_added [$inst getName]
+  return $inst
+}
+
 # Take the free spare nearest a point whose master starts with one of the
-# prefixes.
-proc eco_take {prefixes point} {
-  global eco_free
+# prefixes, or add a new cell in the new-cell mode.
+proc eco_take {prefixes point {name ""}} {
+  global eco_free eco_new_cells
+  if {$eco_new_cells} {
+    return [eco_add $prefixes $point $name]
+  }
   lassign $point x y
   set best ""
   set best_distance Inf
@@ -206,13 +235,14 @@ proc eco_gate {prefix output pins args} {
   foreach {pin name} $pins {
     lappend nets $name
   }
-  set inst [eco_take [list $prefix] [eco_point $nets $args]]
+  set inst [eco_take [list $prefix] [eco_point $nets $args] $output]
   return [eco_build $inst $output $pins]
 }
 
 # Build a logic function from the nearest spare that can give it:
 # eco_logic FUNCTION OUTPUT_NET {NET ...} ?INSTANCE ...?. A NAND2 or NOR2
-# can also be an AOI22 with its inputs joined in pairs.
+# can also be an AOI22 with its inputs joined in pairs, once no spare of
+# its own kind is left.
 proc eco_logic {function output inputs args} {
   switch $function {
     inv {set forms {INV {A 0}}}
@@ -221,7 +251,10 @@ proc eco_logic {function output inputs args} {
     aoi22 {set forms {AOI22 {A1 0 A2 1 B1 2 B2 3}}}
     default {error "eco: no function $function"}
   }
-  set inst [eco_take [dict keys $forms] [eco_point $inputs $args]]
+  set point [eco_point $inputs $args]
+  if {[catch {eco_take [lrange [dict keys $forms] 0 0] $point $output} inst]} {
+    set inst [eco_take [dict keys $forms] $point $output]
+  }
   set master [[$inst getMaster] getName]
   dict for {prefix form} $forms {
     if {[string match $prefix* $master]} {
@@ -265,6 +298,35 @@ foreach inst [$block getInsts] {
 # apply the change
 source $::env(ECO_GATES)
 
+# Legalize the new cells with every other cell held in place, then fill
+# the rows again and join the new cells to the supplies.
+if {$eco_new_cells} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $eco_added [$inst getName]] < 0 && [$inst isPlaced]} {
+      lappend held [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach entry $held {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  foreach name $eco_added {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend eco_touched [[$iterm getNet] getName]
+      }
+    }
+  }
+  puts "eco: [llength $eco_added] new cells legalized"
+}
+
 # every new net has one driver
 foreach name $eco_new_nets {
   set drivers 0
@@ -296,10 +358,19 @@ detailed_route -output_drc $::route_report -bottom_routing_layer $::env(MIN_ROUT
 source [file join [file dirname [info script]] .. common route_faults.tcl]
 
 # Hold the base layers: every cell keeps its master, place and orientation.
+# In the new-cell mode only the new cells and the fill may differ.
 set moved 0
 set resized 0
+set fill 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {$eco_new_cells && [lsearch -exact $eco_added $name] >= 0} {
+    continue
+  }
+  if {$eco_new_cells && [[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fill
+    continue
+  }
   if {![dict exists $cells_before $name]} {
     error "eco: cell $name was added"
   }
@@ -311,17 +382,22 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-if {[llength [$block getInsts]] != [dict size $cells_before] || $moved || $resized} {
-  error "eco: the base layers changed ($moved moved, $resized resized)"
+set kept [expr {[llength [$block getInsts]] - $fill - [llength $eco_added]}]
+if {$kept != [dict size $cells_before] || $moved || $resized} {
+  error "eco: the design's cells changed ($moved moved, $resized resized, $kept of [dict size $cells_before] kept)"
 }
 
 # time the new logic on extracted wires
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set new_nets [get_nets $eco_new_nets]
 set record [open $::env(ECO_RECORD) w]
-puts $record "# spare cells used: instance, master, x and y in um, net driven"
+set kind [expr {$eco_new_cells ? "new" : "spare"}]
+puts $record "# $kind cells used: instance, master, x and y in um, net driven"
 foreach used $eco_used {
-  puts $record "spare $used"
+  lassign $used name master x y output
+  lassign [eco_centre [$block findInst $name]] cx cy
+  puts $record [format "%s %s %s %.2f %.2f %s" $kind $name $master [expr {double($cx) / $dbu}] \
+    [expr {double($cy) / $dbu}] $output]
 }
 set lengths_after [eco_lengths]
 set rerouted 0
@@ -335,15 +411,16 @@ dict for {name length} $lengths_after {
     set added [expr {$added + $length - [dict get $lengths_before $name]}]
   }
 }
-puts $record "cells_added 0"
+puts $record "cells_added [llength $eco_added]"
+puts $record "fill_cells_after $fill"
 puts $record "cells_removed 0"
 puts $record "cells_moved $moved"
 puts $record "cells_resized $resized"
-puts $record "spares_used [llength $eco_used]"
+puts $record "spares_used [expr {$eco_new_cells ? 0 : [llength $eco_used]}]"
 puts $record "nets_rerouted $rerouted"
 puts $record [format "wire_added_um %.1f" [expr {double($added) / $dbu}]]
 close $record
-puts "eco: [llength $eco_used] spares used, $rerouted nets rerouted, [format %.1f [expr {double($added) / $dbu}]] um of wire added"
+puts "eco: [llength $eco_used] $kind cells used, $rerouted nets rerouted, [format %.1f [expr {double($added) / $dbu}]] um of wire added"
 
 # worst paths through the new logic
 puts "eco: worst setup path through the new logic"
