@@ -413,11 +413,14 @@ wrapped clear and STATUS[1] behave as for any other clear. The findings follow.
    * - DR-31
      - A spare-cell copy of a 12-bit compare of CLEAR_FIRST with CLEAR_LAST, the per-bank empty tests and
        the muxes needs about 35 of the top's 62 spare clusters, spread over 290 um of the spine. Two 150 um
-       nets driven by x1 spares leave about -286 ps of setup slack at the slow corner (estimate).
+       nets driven by x1 spares leave about -286 ps of setup slack at the slow corner (estimate). Taking the
+       wrap as the NOR of the eight 1.0 start terms instead puts four gates after terms that reach the start
+       registers with only 130 to 195 ps of slack, and the extracted ECO session read -541.7 ps.
      - high
-     - The wrap is taken as the NOR of the eight 1.0 start terms, which equals the compare, so the top's
-       change needs about 70 spare gates and no compare.
-     - the top's ECO stage and its timing, not yet run. Not covered.
+     - The top's change is made with new cells beside the logic they serve, with every cell of 1.0 held in
+       place (an all-layer change). It computes the compare directly, so that only two gates follow each
+       1.0 start term. The partition's change stays metal-only.
+     - the top's ECO run and the sign-off of ``signoff/cmb_top_eco.toml`` (run record *Release 1.1*).
    * - DR-32
      - Firmware written for 1.0 that computes CLEAR_LAST as CLEAR_FIRST plus the size less 0x10 for a
        region of size 0 clears nothing in 1.0 and the whole buffer in 1.1, the other host's regions included.

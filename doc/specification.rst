@@ -155,7 +155,7 @@ Region clear
 
 The partition registers ``cfg_clear_start`` and the range at its edge. The registered pulse loads the range
 and starts the clear one cycle after the pulse reaches the partition, unless a sweep or a clear is running, in
-which case it is ignored. Nothing starts when the first word is above the last. In release 1.1 (``eco/rtl.patch``) the top computes the wrap and sends a start only to the banks that a wrapped range reaches, and a bank then clears from its first word up to word 511 and on from word 0. Both levels change, because only the top sees the whole offsets and only the bank can clear a range that wraps in one pass. Clear writes are granted one
+which case it is ignored. Nothing starts when the first word is above the last. In release 1.1 (``eco/rtl.patch``) the top computes the wrap and sends a start only to the banks that a wrapped range reaches, and a bank then clears from its first word up to word 511 and on from word 0. Both levels change, because only the top sees the whole offsets and only the bank can clear a range that wraps in one pass. The partition's change is made in metal with three spare gates. The top's change needs a 12-bit compare of the offsets that the spare gates cannot carry at 1 GHz, so it is made with 124 new cells placed beside the logic they serve, while every cell of release 1.0 keeps its master and place (run record *Release 1.1*). Clear writes are granted one
 word at a time as a fourth source and act as full writes. ``cfg_busy`` falls at the edge at which the last
 clear write is granted, and that write reaches the SRAM one edge later, before any read granted afterwards.
 

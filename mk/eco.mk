@@ -43,7 +43,7 @@ ECO_TARGETS = s/\tbank-gds\t/\tbank-eco11\t/; s/\tbank-final\t/\tbank-eco11\t/; 
   s/\ttop-finish\t/\ttop-eco11\t/; s/\ttop-views\t/\ttop-eco11-views\t/; s/\thandoff-\(bank\|top\)\t/\thandoff-eco11\t/; \
   s/\tcheck-flat-timing\t/\tcheck-own-eco11\t/
 
-.PHONY: signoff-eco11 signoff-bank-eco11 signoff-top-eco11 top-eco11-views check-own-eco11 handoff-eco11 handoff-sdc-check-eco11
+.PHONY: signoff-eco11 signoff-bank-eco11 signoff-top-eco11 top-eco11-views top-eco11-picture check-own-eco11 handoff-eco11 handoff-sdc-check-eco11
 
 signoff-eco11:
 	@status=0; mkdir -p $(BUILD)/signoff; \
@@ -67,6 +67,10 @@ signoff-top-eco11:
 # the top's own timing views and abstract of release 1.1
 top-eco11-views: top-eco11
 	$(MAKE) --no-print-directory top-views $(ECO_OVERRIDES)
+
+# picture of release 1.1's top for the README
+top-eco11-picture: top-eco11
+	$(MAKE) --no-print-directory top-final-picture $(ECO_OVERRIDES)
 
 check-own-eco11:
 	env CHECKS_RELEASE=1.1 $(MAKE) --no-print-directory check-own $(ECO_OVERRIDES)
