@@ -246,4 +246,6 @@ What was not checked
 * Dynamic IR drop and electromigration were not analysed. The static drop counts the macros' fixed power.
 * Gate-level simulation ran without delays (sign-off's gatesim), so glitches and timing were judged by
   static timing alone.
-* The spare cells were placed and are sign-off clean, but no metal-only change has been made with them.
+* Release 1.1's partition change used three spare gates in metal. The top's change needed more than the
+  spares could carry at 1 GHz and was made with new cells, every cell of 1.0 held in place (run record
+  *Release 1.1*).

@@ -225,8 +225,12 @@ and a read latency of 9 cycles.
 
 Release 1.1's bench (``eco/bench.patch`` with ``eco/model.patch``) checks wrapped clears in every bank,
 including the two-word wrap 0xFFF0 to 0x0000, wraps whose upper or lower part misses banks, a wrap of all but
-one word and a handover with one clear. On a copy of the tree with ``eco/rtl.patch`` applied, every run
-passed. On the released RTL its failover run fails, as it must.
+one word and a handover with one clear. ``make eco-tree`` applies the patches to a copy of the sources and
+writes design descriptions whose runs read the patched cases (``+cases=`` names their folder), so that the
+sign-off configurations ``signoff/cmb_bank_eco.toml`` and ``signoff/cmb_top_eco.toml`` test release 1.1.
+CI runs the patched model's self-tests and the function checks of both (``make eco-model-tests``,
+``eco-function-bank``, ``eco-function-top``), and every run passes. On the released RTL the 1.1 failover
+run fails, as it must.
 
 Model checking
 --------------

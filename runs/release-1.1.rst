@@ -1,24 +1,25 @@
-Release 1.1, first partition ECO
-================================
+Release 1.1
+===========
 
 Release 1.1 makes one region clear with CLEAR_FIRST above CLEAR_LAST clear the wrapped range. The change
-stands in ``eco/`` as patches of the RTL, the reference model and the bench cases, and as the spare-cell
-gates of each level (``eco/cmb_bank.gates.tcl``). The released files stay as they are, and ``make signoff``
-still builds release 1.0.
+stands in ``eco/`` as patches of the RTL, the reference model and the bench, and as the gates of each
+level's change (``eco/cmb_bank.gates.tcl``, ``eco/cmb_top.gates.tcl``). ``make eco-tree`` applies the
+patches to a copy of the sources in ``build/eco/tree``. The released files stay as they are, and ``make
+signoff`` still builds and signs off release 1.0.
 
-Release 1.0 rebuilt
--------------------
+Release 1.0 rebuilt (run P)
+---------------------------
 
 On a new machine, ``make signoff THREADS=8 TOP_THREADS=8`` rebuilt release 1.0 from the checkout of e3b245f
 (run P). It gave SIGNOFF PASS at both levels, 29 checks for ``cmb_bank`` and 30 for ``cmb_top``, with the
 figures of run O (partition setup +45.7 ps, hold +8.4 ps). The hand-off constraint check compared 8 of 8
 runs within 0.1 ps. This database is the start of the ECO.
 
-Partition ECO (run Q)
----------------------
+Partition change in metal (run Q)
+---------------------------------
 
-``make bank-eco11`` copied run P's final partition database into its own flow folder and ran
-``flow/common/eco_spares.tcl``. The script found 222 free spare gates by query. It took three and moved the
+``make bank-eco11`` copies the final partition database into its own flow folder and runs
+``flow/eco/spare_change.tcl``. The script found 222 free spare gates by query. It took three and moved the
 D pin of ``u_clear.active`` to their output. The detailed router ended with 0 violations.
 
 .. list-table::
@@ -42,38 +43,80 @@ D pin of ``u_clear.active`` to their output. The detailed router ended with 0 vi
      - 93.31, 69.25
      - ``eco_clear_next``
 
+Run Q timed the new logic without the extracted parasitics in its session, which gave the -44.4 ps of hold
+that its first record reported for the whole partition. With ``extract_parasitics -for_timing`` the same
+layout reads +42.1 ps of setup and +10.3 ps of hold for the whole partition in the ECO session, and
+sign-off reads +48.0 ps and +8.4 ps (run S).
+
+Top level change in spare cells (run R)
+---------------------------------------
+
+Three different gate designs were tried on the top's spares. None met timing, so the top's change was made
+with new cells (run S).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Design
+     - Spares
+     - Worst setup through the new logic, slow corner
+   * - Wrap taken as the NOR of the eight 1.0 start terms, each gate on the free spare nearest its inputs
+     - 70
+     - -43.2 ps, timed without the extracted wires (the ECO session's own estimate)
+   * - The same, with the last gates of each bank taking the spares nearest the start registers first and
+       one load on each register output
+     - 81
+     - +57.7 ps without the extracted wires, -541.7 ps with them
+   * - CLEAR_FIRST above CLEAR_LAST as a 12-bit comparison tree, with two gates after each 1.0 start term
+     - 124
+     - -2146.7 ps with the extracted wires
+
+The 1.0 start terms reach the eight start registers with 129.6 to 195.5 ps of slack (a probe of release
+1.0's database in the same session). The NOR design puts four gates after them, and with 62 spare clusters
+spread over the spine those gates are 20 to 60 um apart. The start term of bank 2 arrived 62 ps later than
+in 1.0 because of the new loads on the offset registers, and the four gates then took 83, 136, 179 and
+126 ps. The comparison tree needs 32 AOI22 gates, and the spine holds 15 within 40 um of the offset
+registers, so the tree reached spares up to 250 um away, with single stages of 400 to 560 ps. The design
+review had predicted the second (DR-31).
+
+Top level change in new cells and sign-off of both levels (run S)
+------------------------------------------------------------------
+
+``make top-eco11`` runs the same script with ``ECO_NEW_CELLS = 1``. Each gate of the comparison tree design
+is a new cell at the centre of its inputs. The script removes the fill, legalizes the new cells with every
+other cell LOCKED, fills the rows again, routes the changed nets incrementally and checks that no cell of
+1.0 moved or changed its master. The top's sign-off configuration keeps placement, ports, pins, pin order,
+outline and clock tree, and has goals of no cell removed, moved or resized and at most 124 added.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
    * - Figure
      - Release 1.0 (run P)
-     - After the ECO (run Q)
-   * - cells added, removed, moved, resized
+     - Release 1.1 (run S)
+   * - partition: cells added, removed, moved, resized
      - 
-     - 0, 0, 0, 0
-   * - nets rerouted
+     - 0, 0, 0, 0 (3 spares rewired)
+   * - partition: nets rerouted, wire added
      - 
-     - 8
-   * - wire added
+     - 8, 35.8 um
+   * - partition: sign-off setup, hold
+     - +45.7 ps, +8.4 ps
+     - +48.0 ps, +8.4 ps
+   * - partition: sign-off result
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks (``frozen`` and ``goals`` added)
+   * - top: cells added, removed, moved, resized
      - 
-     - 35.8 um
-   * - worst setup path through the new logic (ECO session, extracted)
+     - 124, 0, 0, 0 (30 INVx2, 6 BUFx2, 26 NAND2x1, 30 NOR2x1, 32 AOI22x1)
+   * - top: nets rerouted, wire added (ECO session)
      - 
-     - +220.6 ps, from ``rst_n`` to ``u_clear.active``
-   * - worst hold path through the new logic (ECO session, extracted)
+     - 206, 949.9 um
+   * - top: worst setup and hold through the new logic (ECO session, extracted)
      - 
-     - +31.1 ps
-   * - worst hold slack of the whole partition (ECO session)
-     - +8.4 ps (sign-off, fast corner)
-     - -44.4 ps
-
-What failed or went unchecked
------------------------------
-
-The ECO session printed a worst hold slack of -44.4 ps for the whole partition. That session's corner set
-differs from sign-off's, and the same figure was not taken on release 1.0's database, so it is not yet known
-whether the ECO caused it. The partition's ECO has no sign-off configuration yet, so neither equivalence
-with the resynthesized patched RTL nor the frozen base layers have been judged by the sign-off command. The
-top's ECO, its sign-off, the views and hand-off of 1.1 and the release run from a clean checkout have not
-been run.
+     - +33.8 ps, +76.2 ps
+   * - top: whole-design setup and hold (ECO session, extracted)
+     - -7.8 ps, +25.0 ps
+     - -7.8 ps, +25.0 ps
