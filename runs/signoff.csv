@@ -42,3 +42,18 @@ cmb_top,setup_slack_ns,0.029898
 cmb_top,synth_cells,25239
 cmb_top,timed_endpoints,43060
 cmb_top,wire_length_um,1.0138e+06
+cmb_top_eco,bench_port_rate_pct,100
+cmb_top_eco,bench_read_latency_cycles,9
+cmb_top_eco,cell_area_um2,7698.43
+cmb_top_eco,core_area_um2,28815.2
+cmb_top_eco,die_area_um2,131917
+cmb_top_eco,excepted_endpoints,852
+cmb_top_eco,exceptions,18
+cmb_top_eco,hold_slack_ns,0.020297
+cmb_top_eco,max_delays_ns,1
+cmb_top_eco,period_ns,1
+cmb_top_eco,power_mw,185.619
+cmb_top_eco,setup_slack_ns,0.029143
+cmb_top_eco,synth_cells,25253
+cmb_top_eco,timed_endpoints,43060
+cmb_top_eco,wire_length_um,1.01475e+06
