@@ -8,7 +8,7 @@ of pending shared writes by epoch. The top level (`cmb_top`) holds the per-host 
 request and response crossbar in a spine between the two columns of partitions, the flush logic and the
 APB registers. The block is built in ASAP7 and runs at 1.0 GHz.
 
-![Routed top level: eight partitions in two columns beside the spine (run N; run O's layout is the same)](runs/top/cmb_top.png)
+![Routed top level of release 1.1 (run S): the eight partitions in two columns, the spine's logic cells (grey), its two placement regions (magenta) and the port entries (cyan labels); wires, fill and taps are not drawn](runs/top/cmb_top_release_1_1.png)
 
 **Release 1.0 is commit `1a08124`, and it is signed off.** Run O, the release run, was one `make signoff`
 from a clean clone of that commit with an empty build folder. It rebuilt both levels to GDS with their ECOs
@@ -26,6 +26,30 @@ The RTL is frozen (run record *Top grid, bumps and partition budgets*). A later 
 from a report, a review or a failing test. The outline is 256.61 x 514.08 um for `cmb_top` and
 100.28 x 118.53 um for `cmb_bank`, as the specification derives it. The tools and their versions are listed
 in `tools/README.rst`.
+
+## Release 1.1
+
+Release 1.1 changes one rule. A region clear with CLEAR_FIRST above CLEAR_LAST clears the wrapped range
+(from CLEAR_FIRST up to offset 0xFFF0 and from 0x0000 up to CLEAR_LAST) instead of nothing, so that a
+handover that clears a wrapped region with one clear no longer leaves the old host's data readable. Both
+levels change. The top starts every bank that the wrapped range reaches, and the partition's clear engine
+clears from its first word up to word 511 and on from word 0 (*Makiling-CMB specification*, Region clear).
+
+Release 1.1 is built from release 1.0's routed databases, whose RTL, bench, constraints and layout scripts
+stay as they are. The RTL, model and bench changes are patches in `eco/` that `make eco-tree` applies to a
+copy of the sources. The partition's change rewires three spare gates in metal (`make bank-eco11`). The top's
+change needs a 12-bit compare of the offsets that the spare gates could not carry at 1 GHz in three attempts,
+so it adds 124 new cells beside the logic they serve and keeps every cell of 1.0 in place (`make top-eco11`).
+Each level has its own sign-off configuration, `signoff/cmb_bank_eco.toml` and `signoff/cmb_top_eco.toml`,
+with the same limits, a `[frozen]` table that starts from release 1.0's final layout, and goals on the cells
+added, removed, moved and resized. `make signoff-eco11` builds release 1.1 (and release 1.0 first where it is
+missing), runs the sign-off command on both levels, the own checks and the hand-off views.
+
+**Release 1.1 is not released yet.** In run S (commit `7785f78`, in the working build folder) both ECO
+configurations gave SIGNOFF PASS: `cmb_bank_eco` with 30 checks (setup +48.0 ps, hold +8.4 ps, no cell
+added, moved or resized) and `cmb_top_eco` with 30 checks (setup +29.1 ps, hold +20.3 ps, 124 cells added,
+none removed, moved or resized). The run from a clean clone with an empty build folder and `signoff run
+--release` on both configurations have not been made (run record *Release 1.1*).
 
 ## Targets and results
 
@@ -58,7 +82,7 @@ Nothing is on the sign-off command's open list. The following gaps are known and
 
 | Item | Figure | Cause |
 |---|---|---|
-| Release 1.1 (wrapped region clear) | not released | the change is in `eco/` as patches and a spare-cell ECO stage; the partition's ECO (`make bank-eco11`) rewired 3 spares with 0 routing violations, and neither level's ECO sign-off configuration, the top's ECO or the release run exists yet (`runs/release-1.1.rst`) |
+| Release 1.1 (wrapped region clear) | not released | both levels' ECO configurations gave SIGNOFF PASS in run S; the release run from a clean clone and `signoff run --release` are still to be made (`runs/release-1.1.rst`) |
 | Mutant survivors | partition 1 of 30, top 2 of 30 | an error kind toggled while no error is reported, the return allocator's port priority among its candidates, and an inverted clock-gate clock that a zero-delay simulation cannot show (`doc/verification.rst`) |
 | Flat setup margin | +0.5 ps (func, slow corner) | met, with little margin on the top's input paths |
 
@@ -87,11 +111,14 @@ OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, KLay
 | Command | What it does |
 |---|---|
 | `make test` | reference model self-tests, then the function checks of both levels (design, testbench, coverage, mutants) |
-| `bash .ci/run` | what CI runs: `make test`, the partition through placement, its floorplan, scan and legality checks, equivalence, and the early constraint checks of both levels |
+| `bash .ci/run` | what CI runs: `make test`, release 1.1's model self-tests and function checks, the partition through placement, its floorplan, scan and legality checks, equivalence, and the early constraint checks of both levels |
 | `make bench-simulator` | every testbench run in the four-state simulator |
 | `make model` | model checking (outside CI) |
 | `make bank-gds`, `make top-layout` | each level to GDS, through the ECO stage on the routed database (`make bank-eco`, `make top-eco`); `make top-layout` builds the partition's views first, since the top reads them |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the own checks (`make check-own`), the hand-off views and their constraint check; give `SIGNOFF_ARGS=--record` after a change that moves the recorded figures |
+| `make eco-tree`, `make eco-function-bank`, `make eco-function-top` | release 1.1's patched copy of the sources and its function checks, which CI runs with `make eco-model-tests` |
+| `make bank-eco11`, `make top-eco11` | release 1.1's change of each level on release 1.0's routed database |
+| `make signoff-eco11` | release 1.1: both changes, the sign-off command on both ECO configurations, the own checks on 1.1 (`make check-own-eco11`) and its hand-off views in `build/eco/handoff/` |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, sign-off's parasitics at three corners, stand-alone constraints by mode and corner, budgets, pin assignment and bump plan of each level, the flat timing reports and a manifest, in `build/handoff/`; from a clean checkout it builds both levels, extracts them and runs the flat timing first |
 
 `build/` holds every result and is never committed.
