@@ -409,7 +409,8 @@ wrapped clear and STATUS[1] behave as for any other clear. The findings follow.
      - The top sends no start to a bank that neither part of a wrapped range reaches. Banks 0 and 7 are
        always reached.
      - the 1.1 bench's failover run (two-word wrap, banks 1 to 6 keep their data), which passes on the
-       patched RTL and fails on 1.0's. The layout of 1.1 is not signed off. Not covered at the top.
+       patched RTL and fails on 1.0's, and the equivalence of both levels' 1.1 layouts with the patched RTL
+       in run S (run record *Release 1.1*).
    * - DR-31
      - A spare-cell copy of a 12-bit compare of CLEAR_FIRST with CLEAR_LAST, the per-bank empty tests and
        the muxes needs about 35 of the top's 62 spare clusters, spread over 290 um of the spine. Two 150 um

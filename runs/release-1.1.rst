@@ -120,3 +120,59 @@ outline and clock tree, and has goals of no cell removed, moved or resized and a
    * - top: whole-design setup and hold (ECO session, extracted)
      - -7.8 ps, +25.0 ps
      - -7.8 ps, +25.0 ps
+   * - top: sign-off setup, hold
+     - +29.9 ps, +20.1 ps
+     - +29.1 ps, +20.3 ps
+   * - top: sign-off result
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks (``frozen`` and ``goals`` in place of ``record``, which wrote its first figures)
+   * - flat timing, func setup and hold (``make check-own-eco11``)
+     - +0.5 ps, +10.1 ps (run O)
+     - +11.4 ps, +10.1 ps
+   * - flat timing, shift setup and hold
+     - +713.9 ps, +10.1 ps (run O)
+     - +713.9 ps, +10.1 ps
+   * - partition port budgets in the flat run
+     - every pin, worst +4.6 ps (run O)
+     - every pin, worst +4.8 ps (``u_bank6/scan_in[6]``, shift hold)
+   * - static IR drop per rail, VDD and VSS
+     - 1.61%, 1.88% (run O)
+     - 1.609%, 1.882%
+   * - hand-off views, constraint check
+     - 40 views, 8 of 8 within 0.1 ps
+     - 40 views, 8 of 8 within 0.1 ps
+
+The sign-off report lines of the two ECO configurations::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  goals        5 of 5 items passed
+    SIGNOFF PASS cmb_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  frozen       6 of 6 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        7 of 7 items passed
+    figures: ... setup_slack_ns=0.029143 hold_slack_ns=0.020297 ...
+    SIGNOFF PASS cmb_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Every own check passed on release 1.1 (``make check-own-eco11``): the four-state reset run of both levels'
+patched RTL, the shift of all 132 chains, the SLVT share (0%), the layout figures, the flat timing with every
+partition pin within its budget, the IR split and the outline. ``make handoff-eco11`` built the 40 views
+with their manifest in ``build/eco/handoff/``, and ``make handoff-sdc-check-eco11`` compared 8 of 8 runs
+within 0.1 ps.
+
+The equivalence check proves each level's final netlist equal to the resynthesized patched RTL
+(``make bank-eco11-synth``, ``make top-eco11-synth``) with scan held off. In the top's new cells the new
+logic was placed between x 118.8 and 148.2 um and y 145.7 and 218.6 um, beside the offset registers and
+the start registers. Release 1.1's bench adds no mutant survivor at the top (2 of 30, as in 1.0). The
+partition keeps 29 of 30 and 19 of 20, but its control survivor is now a different one, the fetch queue's
+ready held high during the reset sweep (``cmb_request_queue.sv``), which no 1.1 case catches.
+
+What failed or went unchecked
+-----------------------------
+
+Run S was made in the working build folder, on the release 1.0 database that ``make signoff`` had rebuilt
+there, from the checkout of commit ``7785f78`` whose change script later changed only a log message. The
+run from a clean clone with an empty build folder and ``signoff run --release`` on both ECO configurations
+have not been made, so release 1.1 is not released. The top's change is not metal-only: its 124 new cells
+and the fill around them change the base layers, which the top's configuration states. The partition's
+new mutant survivor has no better test yet.

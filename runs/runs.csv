@@ -56,5 +56,8 @@ both,flat timing of run N,"Outline at 2:1, spare cells and the ECO stage",sign-o
 cmb_bank,run O: release 1.0,Release 1.0,sign-off,+45.7,0,+8.4,1,0,3646,"SIGNOFF PASS and release run SIGNOFF PASS, commit 1a08124; layout equal to run N's"
 cmb_top,run O: release 1.0,Release 1.0,sign-off,+29.9,0,+20.1,650,0,7687,"SIGNOFF PASS and release run SIGNOFF PASS, commit 1a08124; layout equal to run N's; hand-off on sign-off's parasitics, func setup +24.7 ps"
 both,flat timing of run O,Release 1.0,sign-off,+0.5,0,+10.1,,,,"every partition pin within its budget in both modes; shift setup +713.9 ps; every own check passed"
-cmb_bank,Q,"Release 1.1, first partition ECO",ECO route,,,,,0,,"3 spares rewired, 8 nets rerouted, 35.8 um added; not signed off"
-cmb_top,P,"Release 1.1, first partition ECO",sign-off,+29.9,0,+20.1,,0,7686.7,"release 1.0 rebuilt on a new machine from e3b245f; SIGNOFF PASS at both levels"
+cmb_bank,Q,Release 1.1,ECO route,,,,,0,,"3 spares rewired, 8 nets rerouted, 35.8 um added; not signed off"
+cmb_top,P,Release 1.1,sign-off,+29.9,0,+20.1,,0,7686.7,"release 1.0 rebuilt on a new machine from e3b245f; SIGNOFF PASS at both levels"
+cmb_top,R,Release 1.1,ECO route,-541.7,,,,0,,"top change on 81 spare gates, worst path through the new logic in the extracted ECO session; NOR of the 1.0 start terms; 70-gate and 124-gate variants -43.2 ps (no wires) and -2146.7 ps"
+cmb_bank,S,Release 1.1,sign-off,+48.0,0,+8.4,,0,3646.5,"ECO configuration SIGNOFF PASS, 30 checks; 3 spares rewired, no cell added, moved or resized"
+cmb_top,S,Release 1.1,sign-off,+29.1,0,+20.3,,0,7698.4,"ECO configuration SIGNOFF PASS, 30 checks; 124 new cells, none removed, moved or resized; own checks and hand-off passed on 1.1; working build, not the release run"
