@@ -167,6 +167,13 @@ the start registers. Release 1.1's bench adds no mutant survivor at the top (2 o
 partition keeps 29 of 30 and 19 of 20, but its control survivor is now a different one, the fetch queue's
 ready held high during the reset sweep (``cmb_request_queue.sv``), which no 1.1 case catches.
 
+In the same build folder ``make signoff THREADS=8 TOP_THREADS=8`` then signed off release 1.0 again with
+the scripts of this commit: SIGNOFF PASS for ``cmb_bank`` (29 checks) and ``cmb_top`` (30 checks), every own
+check passed, and the hand-off constraint check compared 8 of 8 runs within 0.1 ps. Its flat timing reads
++0.5 ps of func setup, as in run O. The worst flat path is the same in both releases, from
+``gen_response[2].u_output.rsp_response[126]`` to ``fetch_rsp_rdata[114]``, and it reads 10.9 ps more in
+1.1. The cause of that gain was not traced.
+
 What failed or went unchecked
 -----------------------------
 
