@@ -174,12 +174,32 @@ check passed, and the hand-off constraint check compared 8 of 8 runs within 0.1 
 ``gen_response[2].u_output.rsp_response[126]`` to ``fetch_rsp_rdata[114]``, and it reads 10.9 ps more in
 1.1. The cause of that gain was not traced.
 
+Release run (run T)
+-------------------
+
+The release run was one ``make signoff-eco11 THREADS=8 TOP_THREADS=8`` from a clean clone of commit
+``85cfa4a`` with an empty build folder. It rebuilt release 1.0 to GDS at both levels, made both changes,
+resynthesized the patched RTL, and ran the sign-off command on both ECO configurations, every own check on
+1.1 and the hand-off. The final DEFs of both levels are equal to run S's, byte for byte, and so are the
+records of the changes. Both sign-off runs gave SIGNOFF PASS with the figures of run S, 29 checks for the partition
+and 30 for the top. The clone did not lie beside the lock folder when they started, so their ``lock`` check
+was not applicable.
+``signoff run --only lock`` on the same clone then passed for both configurations, and ``signoff run
+--release`` on both configurations compared the lock and passed::
+
+    SIGNOFF PASS cmb_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS cmb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every own check passed (7 of 7, flat func setup +11.4 ps, every partition pin within its budget, IR per rail
+1.609% and 1.882%), ``make handoff-eco11`` built the 40 views with their manifest, and the hand-off
+constraint check compared 8 of 8 runs within 0.1 ps.
+
 What failed or went unchecked
 -----------------------------
 
-Run S was made in the working build folder, on the release 1.0 database that ``make signoff`` had rebuilt
-there, from the checkout of commit ``7785f78`` whose change script later changed only a log message. The
-run from a clean clone with an empty build folder and ``signoff run --release`` on both ECO configurations
-have not been made, so release 1.1 is not released. The top's change is not metal-only: its 124 new cells
+Run S was made in the working build folder from the checkout of commit ``7785f78``, whose change script
+later changed only a log message. Run T repeated it from a clean clone. In run T the partition's first
+``--release`` run was stopped after six minutes and started again once the lock folder was reachable, and
+the ordinary sign-off runs of both levels compared the lock in a separate run. The top's change is not metal-only: its 124 new cells
 and the fill around them change the base layers, which the top's configuration states. The partition's
 new mutant survivor has no better test yet.

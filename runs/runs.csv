@@ -61,3 +61,4 @@ cmb_top,P,Release 1.1,sign-off,+29.9,0,+20.1,,0,7686.7,"release 1.0 rebuilt on a
 cmb_top,R,Release 1.1,ECO route,-541.7,,,,0,,"top change on 81 spare gates, worst path through the new logic in the extracted ECO session; NOR of the 1.0 start terms; 70-gate and 124-gate variants -43.2 ps (no wires) and -2146.7 ps"
 cmb_bank,S,Release 1.1,sign-off,+48.0,0,+8.4,,0,3646.5,"ECO configuration SIGNOFF PASS, 30 checks; 3 spares rewired, no cell added, moved or resized"
 cmb_top,S,Release 1.1,sign-off,+29.1,0,+20.3,,0,7698.4,"ECO configuration SIGNOFF PASS, 30 checks; 124 new cells, none removed, moved or resized; own checks and hand-off passed on 1.1; working build, not the release run"
+both,T,Release 1.1,sign-off,+29.1,0,+20.3,,0,7698.4,"release run from a clean clone of 85cfa4a: SIGNOFF PASS at both ECO configurations and with --release (30 and 31 checks); partition +48.0 ps, +8.4 ps; every own check and the hand-off passed; layout equal to run S"

@@ -8,7 +8,7 @@ of pending shared writes by epoch. The top level (`cmb_top`) holds the per-host 
 request and response crossbar in a spine between the two columns of partitions, the flush logic and the
 APB registers. The block is built in ASAP7 and runs at 1.0 GHz.
 
-![Routed top level of release 1.1 (run S): the eight partitions in two columns, the spine's logic cells (grey), its two placement regions (magenta) and the port entries (cyan labels); wires, fill and taps are not drawn](runs/top/cmb_top_release_1_1.png)
+![Routed top level of release 1.1 (run S, whose layout run T repeated exactly): the eight partitions in two columns, the spine's logic cells (grey), its two placement regions (magenta) and the port entries (cyan labels); wires, fill and taps are not drawn](runs/top/cmb_top_release_1_1.png)
 
 **Release 1.0 is commit `1a08124`, and it is signed off.** Run O, the release run, was one `make signoff`
 from a clean clone of that commit with an empty build folder. It rebuilt both levels to GDS with their ECOs
@@ -45,11 +45,14 @@ with the same limits, a `[frozen]` table that starts from release 1.0's final la
 added, removed, moved and resized. `make signoff-eco11` builds release 1.1 (and release 1.0 first where it is
 missing), runs the sign-off command on both levels, the own checks and the hand-off views.
 
-**Release 1.1 is not released yet.** In run S (commit `7785f78`, in the working build folder) both ECO
-configurations gave SIGNOFF PASS: `cmb_bank_eco` with 30 checks (setup +48.0 ps, hold +8.4 ps, no cell
-added, moved or resized) and `cmb_top_eco` with 30 checks (setup +29.1 ps, hold +20.3 ps, 124 cells added,
-none removed, moved or resized). The run from a clean clone with an empty build folder and `signoff run
---release` on both configurations have not been made (run record *Release 1.1*).
+**Release 1.1 is commit `85cfa4a`, and it is signed off.** Run T, its release run, was one `make
+signoff-eco11` from a clean clone of that commit with an empty build folder. It rebuilt release 1.0, made
+both changes and gave SIGNOFF PASS for `cmb_bank_eco` (setup +48.0 ps, hold +8.4 ps, no cell added, moved
+or resized) and for `cmb_top_eco` (setup +29.1 ps, hold +20.3 ps, 124 cells added and none removed, moved
+or resized). Every own script passed on 1.1 (flat func setup +11.4 ps, every partition pin within its
+budget), and the hand-off built its 40 views. `signoff run --release` then gave SIGNOFF PASS for both
+configurations, with 30 checks for the partition and 31 for the top. The targets table below is release
+1.0's, and release 1.1 meets each target with the figures of run T (run record *Release 1.1*).
 
 ## Targets and results
 
@@ -82,7 +85,7 @@ Nothing is on the sign-off command's open list. The following gaps are known and
 
 | Item | Figure | Cause |
 |---|---|---|
-| Release 1.1 (wrapped region clear) | not released | both levels' ECO configurations gave SIGNOFF PASS in run S; the release run from a clean clone and `signoff run --release` are still to be made (`runs/release-1.1.rst`) |
+| Release 1.1's partition mutants | 29 of 30, 19 of 20 | release 1.1's mutant draw leaves the fetch queue's ready held high during the reset sweep alive, which no case catches yet (`runs/release-1.1.rst`) |
 | Mutant survivors | partition 1 of 30, top 2 of 30 | an error kind toggled while no error is reported, the return allocator's port priority among its candidates, and an inverted clock-gate clock that a zero-delay simulation cannot show (`doc/verification.rst`) |
 | Flat setup margin | +0.5 ps (func, slow corner) | met, with little margin on the top's input paths |
 
