@@ -9,6 +9,7 @@ include tools/tools.mk
 include tools/top.mk
 include tools/bench.mk
 include tools/eco.mk
+include tools/grade.mk
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: top-bumps signoff signoff-bank signoff-top bank-legal bank-legal-case help ci test model-tests signoff-function-bank signoff-function-top signoff-early-bank signoff-early-top clean

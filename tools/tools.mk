@@ -23,7 +23,9 @@ cell_lefs = $(foreach vt,$(1),$(ASAP7)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt)
 
 # Rules of one level: $(1) is the level, whose variables are $(1)_TOP, _RTL,
 # _SDC, _PARAMETERS, _VT, _MACROS, _DONT_USE and _CONFIG, and optionally
-# _LAYOUT_DONT_USE, which replaces _DONT_USE in the layout flow.
+# _LAYOUT_DONT_USE, which replaces _DONT_USE in the layout flow, _VIEWS_SCRIPT,
+# and _EXTRA_INPUTS and _EXTRA_LATE_INPUTS for settings shared with another
+# level.
 define level_rules
 $(1)_BUILD = $(BUILD)/$(1)
 $(1)_NETLIST = $$($(1)_BUILD)/synth/netlist.v
@@ -35,8 +37,8 @@ $(1)_LEFS = $(ASAP7)/lef/asap7_tech_1x_201209.lef $$(call cell_lefs,$$($(1)_VT))
 $(1)_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $$($(1)_CONFIG)) WORK_HOME=$$($(1)_ORFS) LEVEL_BUILD=$(abspath $$($(1)_BUILD)) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS="$$(or $$($(1)_LAYOUT_DONT_USE),$$($(1)_DONT_USE))"
-$(1)_LATE_INPUTS = $$(wildcard flow/$(1)/cts*)
-$(1)_FLOW_INPUTS = $$($(1)_CONFIG) $$($(1)_SDC) $$(filter-out $$($(1)_LATE_INPUTS),$$(wildcard flow/$(1)/*.tcl flow/$(1)/*.py)) $$(wildcard flow/common/*.tcl flow/common/*.py)
+$(1)_LATE_INPUTS = $$(wildcard flow/$(1)/cts*) $$($(1)_EXTRA_LATE_INPUTS)
+$(1)_FLOW_INPUTS = $$($(1)_CONFIG) $$($(1)_SDC) $$(filter-out $$($(1)_LATE_INPUTS),$$(wildcard flow/$(1)/*.tcl flow/$(1)/*.py)) $$(wildcard flow/common/*.tcl flow/common/*.py) $$($(1)_EXTRA_INPUTS)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-def $(1)-picture $(1)-equivalence $(1)-check
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-views $(1)-final-picture $(1)-final-equivalence
@@ -122,9 +124,10 @@ $(1)-gds: $(1)-final
 
 # timing views at each corner and the abstract, for the level above
 $(1)_VIEWS = $$($(1)_BUILD)/views
+$(1)_VIEWS_TCL = $$(or $$($(1)_VIEWS_SCRIPT),tools/$(1)_views.tcl)
 $(1)-views: $(1)-final
 	@$$(STAGE) --name $(1)-views --stamp $$($(1)_BUILD)/stamps/views \
-	  --inputs $$($(1)_BUILD)/stamps/final $$($(1)_SDC) tools/$(1)_views.tcl \
+	  --inputs $$($(1)_BUILD)/stamps/final $$($(1)_SDC) $$($(1)_VIEWS_TCL) \
 	  --outputs $$($(1)_VIEWS)/$$($(1)_TOP).lef $$(foreach corner,slow fast typical,$$($(1)_VIEWS)/$$($(1)_TOP)_$$(corner).lib $$($(1)_VIEWS)/$$($(1)_TOP)_$$(corner).mean) -- \
 	  sh -c 'set -e; mkdir -p $$($(1)_VIEWS); \
 	    grep -v set_driving_cell $$($(1)_SDC) > $$($(1)_VIEWS)/views.sdc; \
@@ -132,7 +135,7 @@ $(1)-views: $(1)-final
 	      env VIEW_CORNER=$$$${corner%%:*} VIEW_DB=$$($(1)_RESULTS)/6_final.odb VIEW_SPEF=$$($(1)_RESULTS)/6_final.spef \
 	        VIEW_SDC=$$($(1)_VIEWS)/views.sdc VIEW_OUT=$$($(1)_VIEWS) VIEW_LEFS="$$($(1)_LEFS)" \
 	        VIEW_LIBS="$$(call corner_libs,$$$${corner##*:},$$($(1)_VT)) $$($(1)_MACRO_LIBS)" \
-	        $(LAYPNR) -threads $(THREADS) -exit tools/$(1)_views.tcl; \
+	        $(LAYPNR) -threads $(THREADS) -exit $$($(1)_VIEWS_TCL); \
 	    done'
 
 # placed DEF and netlist for other tools

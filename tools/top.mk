@@ -1,6 +1,8 @@
 # Top level synthesis and layout through placement
 
 TOP_BUILD ?= build/top
+TOP_CONFIG ?= flow/top/config.mk
+TOP_BANK_CONFIG ?= signoff/cmb_bank.toml
 TOP_THREADS ?= 8
 LAYOUT_TOOL := $(LAYPNR)
 TOP_ORFS = $(abspath $(TOP_BUILD))/orfs
@@ -32,16 +34,17 @@ export TOP_THREADS
 
 # inputs of the layout stages
 TOP_STAMPS = $(TOP_BUILD)/stamps
-TOP_FLOW_INPUTS = flow/top/config.mk flow/top/cts.mk $(TOP_SDC) $(wildcard flow/top/*.tcl flow/top/*.py flow/common/*.tcl flow/common/*.py)
+TOP_FLOW_INPUTS = flow/top/config.mk flow/top/cts.mk $(TOP_SDC) $(wildcard flow/top/*.tcl flow/top/*.py flow/common/*.tcl flow/common/*.py) $(TOP_EXTRA_INPUTS)
+TOP_BANK_LIMITS = $(TOP_BANK_CONFIG:.toml=.limits.toml)
 TOP_PARTITION_INPUTS = $(TOP_BANK_VIEWS)/cmb_bank.lef $(TOP_BANK_VIEWS)/cmb_bank_fast.lib $(TOP_BANK_LIB)
 
 # partition view held to the input budgets, for synthesis and layout
 top-budget-views:
 	@$(STAGE) --name top-budget-views --stamp $(TOP_STAMPS)/budget-views \
 	  --inputs $(TOP_BANK_VIEWS)/cmb_bank_slow.lib $(TOP_BANK_VIEWS)/cmb_bank_slow.mean \
-	    flow/top/budget_views.py signoff/cmb_bank.toml signoff/cmb_bank.limits.toml \
+	    flow/top/budget_views.py $(TOP_BANK_CONFIG) $(TOP_BANK_LIMITS) \
 	  --outputs $(TOP_BANK_LIB) -- \
-	  $(PYTHON) flow/top/budget_views.py --views $(TOP_BANK_VIEWS) --config signoff/cmb_bank.toml --out $(TOP_BUDGET_VIEWS)
+	  $(PYTHON) flow/top/budget_views.py --views $(TOP_BANK_VIEWS) --config $(TOP_BANK_CONFIG) --out $(TOP_BUDGET_VIEWS)
 
 # Synthesis takes the budget views once the partition has timing views, and
 # runs with the partition as a black box before that, as in CI.
@@ -60,7 +63,7 @@ top-synth:
 TOP_AREA_PER_PERIOD ?= 20
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     LAYER_PARASITICS_FILE=$(abspath tools/top_settings.tcl) TOP_AREA_PER_PERIOD=$(TOP_AREA_PER_PERIOD) \
-    DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_ORFS) LEVEL_BUILD=$(abspath $(TOP_BUILD)) \
+    DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_ORFS) LEVEL_BUILD=$(abspath $(TOP_BUILD)) \
     PARTITION_VIEWS=$(TOP_BANK_VIEWS) PARTITION_TIMING=$(TOP_BUDGET_VIEWS) PARTITION_GDS=$(TOP_BANK_GDS) \
     OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_LAYOUT_DONT_USE)" \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc

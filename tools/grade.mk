@@ -1,0 +1,40 @@
+# 1.2 GHz grade: release 1.1's RTL laid out again at 833 ps
+
+GRADE_BUILD = $(BUILD)/grade
+
+# partition
+bank1200_TOP = cmb_bank
+bank1200_RTL = $(addprefix $(ECO_TREE)/,$(bank_RTL))
+bank1200_SDC = constraints/cmb_bank_1200mhz_func.sdc
+bank1200_PARAMETERS = $(bank_PARAMETERS)
+bank1200_VT = RVT LVT SLVT
+bank1200_MACROS = $(bank_MACROS)
+bank1200_CONFIG = flow/bank1200/config.mk
+bank1200_DONT_USE = $(bank_DONT_USE)
+bank1200_LAYOUT_DONT_USE = $(bank_LAYOUT_DONT_USE)
+bank1200_VIEWS_SCRIPT = tools/bank_views.tcl
+bank1200_EXTRA_INPUTS = flow/bank/config.mk $(filter-out flow/bank/cts%,$(wildcard flow/bank/*.tcl flow/bank/*.py))
+bank1200_EXTRA_LATE_INPUTS = $(wildcard flow/bank/cts*)
+$(eval $(call level_rules,bank1200))
+
+# The grade's RTL is release 1.1's patched copy.
+bank1200-synth: eco-tree
+
+# Top level: release 1.0's rules on the grade's sources, constraints,
+# settings and partition.
+TOP1200_SDC = constraints/cmb_top_1200mhz_func.sdc
+TOP1200_BUILD = $(BUILD)/top1200
+TOP1200_OVERRIDES = TOP_BUILD=$(TOP1200_BUILD) TOP_CONFIG=flow/top1200/config.mk TOP_SDC=$(TOP1200_SDC) \
+  TOP_VT="RVT LVT SLVT" TOP_RTL="$(addprefix $(ECO_TREE)/,$(TOP_RTL))" TOP_EXTRA_INPUTS=flow/top1200/config.mk \
+  TOP_BANK_VIEWS=$(abspath $(BUILD))/bank1200/views TOP_BANK_GDS=$(abspath $(BUILD))/bank1200/final.gds \
+  TOP_BANK_CONFIG=signoff/cmb_bank_1200mhz.toml
+TOP1200_STAGES = budget-views synth floorplan place cts grt detail-route eco finish views timing def picture final-picture route report
+.PHONY: top1200-layout $(addprefix top1200-,$(TOP1200_STAGES))
+
+$(addprefix top1200-,$(TOP1200_STAGES)): top1200-%: eco-tree
+	$(MAKE) --no-print-directory top-$* $(TOP1200_OVERRIDES)
+
+# every stage in order, on the grade's partition views
+top1200-layout: bank1200-views
+	$(MAKE) --no-print-directory top1200-budget-views
+	$(MAKE) --no-print-directory top1200-finish
