@@ -10,20 +10,24 @@ THRESHOLDS = ("RVT", "LVT", "SLVT")
 MACROS = ("fakeram_256x128", "fakeram7_256x32")
 
 # Release 1.1 (CHECKS_RELEASE=1.1) is checked on its metal-only change:
-# its own build folders, patched design and sign-off runs.
+# its own build folders, patched design and sign-off runs. Release 2.0
+# (CHECKS_RELEASE=2.0) is the 1.2 GHz grade, with its own folders and
+# functional constraints.
 RELEASE = os.environ.get("CHECKS_RELEASE", "1.0")
 if RELEASE == "1.0":
-    BUILD, DESIGNS, SUFFIX = "build", "designs", ""
+    BUILDS, DESIGNS, SUFFIX, GRADE = ("build/bank", "build/top"), "designs", "", ""
 elif RELEASE == "1.1":
-    BUILD, DESIGNS, SUFFIX = "build/eco", "build/eco/designs", "_eco"
+    BUILDS, DESIGNS, SUFFIX, GRADE = ("build/eco/bank", "build/eco/top"), "build/eco/designs", "_eco", ""
+elif RELEASE == "2.0":
+    BUILDS, DESIGNS, SUFFIX, GRADE = ("build/bank1200", "build/top1200"), "build/grade/designs", "_1200mhz", "_1200mhz"
 else:
     raise SystemExit(f"levels: no release {RELEASE}")
 
 LEVELS = {
-    level: {"design": design, "build": f"{BUILD}/{level}", "signoff": f"build/signoff/{design}{SUFFIX}",
+    level: {"design": design, "build": build, "signoff": f"build/signoff/{design}{SUFFIX}",
             "config": f"signoff/{design}{SUFFIX}.toml", "json": f"{DESIGNS}/{design}.json",
-            "sdc": {mode: f"constraints/{design}_{mode}.sdc" for mode in ("func", "shift")}}
-    for level, design in (("bank", "cmb_bank"), ("top", "cmb_top"))
+            "sdc": {"func": f"constraints/{design}{GRADE}_func.sdc", "shift": f"constraints/{design}_shift.sdc"}}
+    for level, design, build in (("bank", "cmb_bank", BUILDS[0]), ("top", "cmb_top", BUILDS[1]))
 }
 
 
