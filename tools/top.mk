@@ -2,6 +2,7 @@
 
 TOP_BUILD ?= build/top
 TOP_CONFIG ?= flow/top/config.mk
+TOP_SETTINGS ?= tools/top_settings.tcl
 TOP_BANK_CONFIG ?= signoff/cmb_bank.toml
 TOP_THREADS ?= 8
 LAYOUT_TOOL := $(LAYPNR)
@@ -62,7 +63,7 @@ top-synth:
 # Repair settings that laypnr takes in every stage of the top
 TOP_AREA_PER_PERIOD ?= 20
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    LAYER_PARASITICS_FILE=$(abspath tools/top_settings.tcl) TOP_AREA_PER_PERIOD=$(TOP_AREA_PER_PERIOD) \
+    LAYER_PARASITICS_FILE=$(abspath $(TOP_SETTINGS)) TOP_AREA_PER_PERIOD=$(TOP_AREA_PER_PERIOD) \
     DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_ORFS) LEVEL_BUILD=$(abspath $(TOP_BUILD)) \
     PARTITION_VIEWS=$(TOP_BANK_VIEWS) PARTITION_TIMING=$(TOP_BUDGET_VIEWS) PARTITION_GDS=$(TOP_BANK_GDS) \
     OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_LAYOUT_DONT_USE)" \
