@@ -96,12 +96,53 @@ whether its figures rest on the SRAMs' typical-only views.
 
 The constraints of the project measure each port budget's reference on the built clock tree. The handed-over
 SDC has that reference written out as a plain ``-reference_pin`` for every port, so it needs nothing beyond a
-timer, and ``make handoff-sdc-check`` times each level with both sets and finds the same WNS, TNS and port
-slack in all eight runs of run O. The hand-off also carries the partition budgets (``cmb_bank_budgets.toml``),
-both levels' pin assignment and floorplan records, the bump plan and the flat timing reports of both levels.
+timer. ``make handoff-sdc-check`` times each level with both sets, and passes when they give the same WNS,
+TNS and port slack within 0.1 ps and neither misses (Hand-off constraints, below). The hand-off also
+carries the partition budgets (``cmb_bank_budgets.toml``), both levels' pin assignment and floorplan
+records, the bump plan and the flat timing reports of both levels.
 The SPEF of each corner is the extraction that sign-off and the flat timing read. One set of extraction rules
 serves every corner, so the three files are equal. The layout flow's own extraction is not handed over,
 because it times the top's worst setup path about 39 ps worse (-9.2 ps on ``fetch_rsp_rdata[114]`` in run N).
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+Each port delay in the handed-over SDC counts from the clock pin of the register nearest the mean clock
+arrival at that corner. Sign-off's timer (OpenROAD) takes that register's arrival on the path's own side,
+the late one for setup and the early one for hold, with no credit for clock tree that the register shares
+with the path. The project writes the hand-off constraints and checks them in the same timer and on the
+same Liberty files, so each file names the register that sign-off names and gives sign-off's figures.
+
+A timer that times the reference as a capture clock, with the early arrival for setup and a credit for the
+common clock tree, reads an output budget tighter by the spread between the register's late and early
+arrival, less that credit. For release 1.1 at the slow corner the layout tool's timer read
+``fetch_rsp_rdata[114]`` at -4.80 ps that way, where sign-off reads +70.8 ps (run U, run record *Release 1.1
+timing*). Sign-off counts from its register's late arrival, 44.9 ps after the mean, and the layout tool's
+timer counted from its register's early arrival, 46.1 ps before the mean, with 15.4 ps of credit. If your
+timer takes the early side, expect the top's output setup to read about 75 ps worse than in the table
+below, and compare with the run record's report lines. The constraints that runs O and T handed over were
+written in the layout tool's timer and name other registers, and run U wrote both releases' constraints
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Release 1.1, slow corner, func (run U)
+     - Sign-off's timer
+     - Early side with credit
+   * - top setup WNS
+     - +29.1 ps (from ``fetch_rsp_ready``)
+     - -4.8 ps (``fetch_rsp_rdata[114]``)
+   * - ``fetch_rsp_rdata[114]``
+     - +70.8 ps
+     - -4.8 ps
+
+The SPEF declares ``|`` as its divider, and the DEF's flat names hold ``/``. In OpenSTA or OpenROAD, set the
+path divider to ``|`` (``sta::set_path_divider``) while you read it, or a third of the drivers lose some or
+all of their parasitics. The kit's clock gates give their falling clock arc a condition that scan shift holds
+true, and OpenROAD then passes no rising edge through a gate held open. Sign-off, and the project's
+hand-off, time with that condition taken out of the Liberty files.
 
 Clocks and resets
 -----------------

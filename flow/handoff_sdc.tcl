@@ -10,15 +10,31 @@ foreach lib $::env(HANDOFF_LIBS) {
 read_def $::env(HANDOFF_DEF)
 puts "handoff: [llength [get_cells *]] instances from $::env(HANDOFF_DEF)"
 
-# read the parasitics
+# Read the parasitics with the divider that the file declares, as sign-off
+# does. The DEF's flat names hold '/', and with the timer's own divider a
+# third of the drivers would lose some or all of their parasitics.
+set handle [open $::env(HANDOFF_SPEF)]
+set divider /
+while {[gets $handle line] >= 0} {
+  if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider] || [string match "*NAME_MAP*" $line]} {
+    break
+  }
+}
+close $handle
+sta::set_path_divider $divider
 read_spef $::env(HANDOFF_SPEF)
+sta::set_path_divider /
 report_parasitic_annotation
 
 # The port budgets count from the mean clock arrival, which the project's
 # constraints measure on the built tree and turn into a reference pin.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
 puts "handoff: read $::env(HANDOFF_SDC)"
 
 # write the resolved constraints

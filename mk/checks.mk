@@ -85,6 +85,10 @@ check-own-cases: bank-def
 	  $(PYTHON) signoff/checks/outline.py --top $(CHECKS_CASES)/outline_first_pass.def || status=1; \
 	$(CHECKS_EXPECT) --status 1 handoff-input-delay $(CHECKS_BUILD)/cases/handoff_sdc.log \
 	  $(PYTHON) signoff/checks/handoff_sdc.py --levels bank --modes func --handoff $(HANDOFF) \
-	  --mutate $(CHECKS_CASES)/handoff_input_delay.sed --timer "$(CHECKS_TIMER)" --out $(CHECKS_BUILD)/cases/handoff_sdc || status=1; \
+	  --mutate $(CHECKS_CASES)/handoff_input_delay.sed --timer "$(HANDOFF_TIMER)" --out $(CHECKS_BUILD)/cases/handoff_sdc || status=1; \
+	$(CHECKS_EXPECT) --status 1 handoff-tight-clock $(CHECKS_BUILD)/cases/handoff_clock.log \
+	  $(PYTHON) signoff/checks/handoff_sdc.py --levels bank --modes func --handoff $(HANDOFF) \
+	  --mutate $(CHECKS_CASES)/handoff_tight_clock.sed --mutate-own $(CHECKS_CASES)/handoff_tight_clock.sed \
+	  --timer "$(HANDOFF_TIMER)" --out $(CHECKS_BUILD)/cases/handoff_clock || status=1; \
 	if [ $$status -ne 0 ]; then echo "FAIL check-own-cases: a check did not fail as it must"; exit 1; fi; \
 	echo "PASS check-own-cases: every check failed on its bad input"

@@ -59,6 +59,14 @@ corner_code = $(patsubst slow,SS,$(patsubst fast,FF,$(1)))
 # The layout flow sets these to change the constraints for its own repair.
 # The hand-off takes the constraints as sign-off reads them.
 LAYOUT_ONLY_VARIABLES = SCAN_ENABLE_FREE TOP_INPUT_MARGIN
+
+# Write and time the constraints in sign-off's own timer, on the Liberty
+# that it reads (signoff/checks/timer_libs.py). The layout tool's timer takes
+# a reference pin's early arrival for setup, with a reconvergence credit that
+# depends on which register is the reference, and so both picks another
+# register and reads another slack than sign-off.
+HANDOFF_TIMER = openroad -no_splash -no_init -threads $(CHECKS_THREADS) -exit
+
 bank_handoff_libs = $(call corner_libs,$(call corner_code,$(1)),$(bank_VT)) $(bank_MACRO_LIBS)
 top_handoff_libs = $(call top_corner_libs,$(call corner_code,$(1))) $(TOP_BANK_VIEWS)/cmb_bank_$(1).lib
 
@@ -86,10 +94,12 @@ define write_sdcs
 	    fast) libraries="$(call $(2)_handoff_libs,fast)"; parasitics=$(call signoff_spef,$(1),FF);; \
 	    *) echo "handoff: no Liberty for the $$corner corner"; exit 1;; \
 	  esac; \
+	  libraries=$$($(PYTHON) signoff/checks/timer_libs.py --out $(HANDOFF_LOGS)/liberty $$libraries 2>/dev/null) || \
+	    { echo "handoff: FAIL the Liberty of $(1)/$$view could not be read"; exit 1; }; \
 	  echo "handoff: $(1)/$$view from $$source at the $$corner corner"; \
 	  env $(addprefix -u ,$(LAYOUT_ONLY_VARIABLES)) HANDOFF_LEFS="$(3)" HANDOFF_LIBS="$$libraries" HANDOFF_DEF=$(4) HANDOFF_SPEF=$$parasitics \
 	    HANDOFF_SDC=$$source HANDOFF_OUT=$(HANDOFF)/$(1)/$$view \
-	    $(CHECKS_TIMER) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$${view%.sdc}.log 2>&1 || \
+	    $(HANDOFF_TIMER) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$${view%.sdc}.log 2>&1 || \
 	    { tail -5 $(HANDOFF_LOGS)/$${view%.sdc}.log; echo "handoff: FAIL $(1)/$$view"; exit 1; }; \
 	  grep "^handoff: wrote" $(HANDOFF_LOGS)/$${view%.sdc}.log; \
 	done
@@ -156,5 +166,6 @@ handoff-views:
 	@$(MAKE) --no-print-directory handoff-manifest
 
 # hand-off constraints timed against the project's own at both corners
+HANDOFF_SDC_CHECK_OUT ?= $(CHECKS_BUILD)/handoff_sdc
 handoff-sdc-check:
-	$(PYTHON) signoff/checks/handoff_sdc.py --handoff $(HANDOFF) --timer "$(CHECKS_TIMER)" --out $(CHECKS_BUILD)/handoff_sdc
+	$(PYTHON) signoff/checks/handoff_sdc.py --handoff $(HANDOFF) --timer "$(HANDOFF_TIMER)" --out $(HANDOFF_SDC_CHECK_OUT)

@@ -62,3 +62,4 @@ cmb_top,R,Release 1.1,ECO route,-541.7,,,,0,,"top change on 81 spare gates, wors
 cmb_bank,S,Release 1.1,sign-off,+48.0,0,+8.4,,0,3646.5,"ECO configuration SIGNOFF PASS, 30 checks; 3 spares rewired, no cell added, moved or resized"
 cmb_top,S,Release 1.1,sign-off,+29.1,0,+20.3,,0,7698.4,"ECO configuration SIGNOFF PASS, 30 checks; 124 new cells, none removed, moved or resized; own checks and hand-off passed on 1.1; working build, not the release run"
 both,T,Release 1.1,sign-off,+29.1,0,+20.3,,0,7698.4,"release run from a clean clone of 85cfa4a: SIGNOFF PASS at both ECO configurations and with --release (30 and 31 checks); partition +48.0 ps, +8.4 ps; every own check and the hand-off passed; layout equal to run S"
+both,U,Release 1.1 timing,hand-off check,+29.1,0,+20.3,,,,"no level rebuilt; the hand-off constraints timed in sign-off's timer read the top's func setup at +29.14 ps where the layout tool's timer read -4.80 ps; the flat +11.4 ps against +0.5 ps is a change of reference register (10.7 ps more reconvergence credit)"

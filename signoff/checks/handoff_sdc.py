@@ -8,6 +8,7 @@ import subprocess
 import sys
 
 import levels
+import timer_libs
 
 MODES = ("func", "shift")
 RUNS = [("slow", "max"), ("fast", "min")]
@@ -61,12 +62,12 @@ def time_once(label, sdc, check, inputs, log_path, args):
     return figures
 
 
-def mutate(handoff, recipe, out):
-    """Copies of the hand-off constraints changed by a sed recipe, and how many it changed."""
+def mutate(handoff, recipe, out, folder="mutated"):
+    """Copies of constraints changed by a sed recipe, and how many it changed."""
     changed = 0
     copies = {}
     for key, path in handoff.items():
-        copy = os.path.join(out, "mutated", os.path.basename(path))
+        copy = os.path.join(out, folder, os.path.basename(path))
         os.makedirs(os.path.dirname(copy), exist_ok=True)
         shutil.copyfile(path, copy)
         subprocess.run(["sed", "-i", "-f", recipe, copy], check=True)
@@ -83,6 +84,7 @@ def main():
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
     parser.add_argument("--handoff", default="build/handoff", help="hand-off folder, with one folder of views a level")
     parser.add_argument("--mutate", metavar="SED", help="time with copies of the hand-off constraints changed by a sed recipe")
+    parser.add_argument("--mutate-own", metavar="SED", help="time with copies of the project's constraints changed by a sed recipe")
     parser.add_argument("--timer", default=os.environ.get("CHECKS_TIMER", ""))
     parser.add_argument("--out", default="build/checks/handoff_sdc")
     parser.add_argument("--timeout", type=int, default=1800)
@@ -94,11 +96,13 @@ def main():
 
     # every input, or no run at all
     handoff = {}
+    own = {}
     needed = []
     for level in args.levels:
         design = levels.LEVELS[level]["design"]
         for mode in args.modes:
-            needed.append(levels.LEVELS[level]["sdc"][mode])
+            own[level, mode] = levels.LEVELS[level]["sdc"][mode]
+            needed.append(own[level, mode])
             for corner, _ in RUNS:
                 handoff[level, mode, corner] = os.path.join(args.handoff, design, f"{design}_{mode}_{corner}.sdc")
                 needed.append(handoff[level, mode, corner])
@@ -116,6 +120,18 @@ def main():
         if not changed:
             print(f"FAIL handoff: recipe {args.mutate} changed none of the hand-off constraints")
             return 2
+    if args.mutate_own:
+        own, changed = mutate(own, args.mutate_own, args.out, "mutated_own")
+        if not changed:
+            print(f"FAIL handoff: recipe {args.mutate_own} changed none of the project's constraints")
+            return 2
+
+    # Liberty as sign-off's timer reads it
+    views = {}
+    for level in args.levels:
+        for corner, _ in RUNS:
+            libraries = level_inputs(level, corner, args.handoff)["libraries"]
+            views[level, corner] = timer_libs.timer_views(libraries, os.path.join(args.out, "liberty"))
 
     # each level, mode and corner with both sets of constraints
     misses = 0
@@ -128,32 +144,39 @@ def main():
             for corner, check in RUNS:
                 analysis = "setup" if check == "max" else "hold"
                 label = f"{design} {mode} {corner} {analysis}"
-                inputs = level_inputs(level, corner, args.handoff)
-                own = time_once(f"{label} own", levels.LEVELS[level]["sdc"][mode], check, inputs,
-                                os.path.join(folder, f"{corner}_own.log"), args)
+                inputs = dict(level_inputs(level, corner, args.handoff), libraries=views[level, corner])
+                mine = time_once(f"{label} own", own[level, mode], check, inputs,
+                                 os.path.join(folder, f"{corner}_own.log"), args)
                 written = time_once(f"{label} hand-off", handoff[level, mode, corner], check, inputs,
                                     os.path.join(folder, f"{corner}_handoff.log"), args)
-                if own is None or written is None:
+                if mine is None or written is None:
                     misses += 1
                     continue
-                gaps = [abs(own[name] - written[name]) for name in FIGURES]
-                passed = max(gaps) <= TOLERANCE_PS and own["ports"] > 0
-                misses += not passed
-                table.append((design, mode, corner, analysis, own["wns_ps"], written["wns_ps"], own["tns_ps"],
-                              written["tns_ps"], "yes" if passed else "no"))
-                print(f"{'PASS' if passed else 'FAIL'} handoff {label}: own WNS {own['wns_ps']:.2f} ps TNS "
-                      f"{own['tns_ps']:.2f} ps, hand-off WNS {written['wns_ps']:.2f} ps TNS {written['tns_ps']:.2f} ps")
-                print(f"  slack summed over the timed ports: own {own['port_slack_sum_ps']:.2f} ps at "
-                      f"{own['ports']:.0f} ports, hand-off {written['port_slack_sum_ps']:.2f} ps at {written['ports']:.0f}")
+                gaps = [abs(mine[name] - written[name]) for name in FIGURES]
+                equal = max(gaps) <= TOLERANCE_PS and mine["ports"] > 0
+                met = mine["wns_ps"] >= 0 and written["wns_ps"] >= 0
+                passed = equal and met
+                table.append((design, mode, corner, analysis, mine["wns_ps"], written["wns_ps"], mine["tns_ps"],
+                              written["tns_ps"], "yes" if equal else "no", "yes" if met else "no"))
+                print(f"{'PASS' if passed else 'FAIL'} handoff {label}: own WNS {mine['wns_ps']:.2f} ps TNS "
+                      f"{mine['tns_ps']:.2f} ps, hand-off WNS {written['wns_ps']:.2f} ps TNS {written['tns_ps']:.2f} ps")
+                print(f"  slack summed over the timed ports: own {mine['port_slack_sum_ps']:.2f} ps at "
+                      f"{mine['ports']:.0f} ports, hand-off {written['port_slack_sum_ps']:.2f} ps at {written['ports']:.0f}")
+                if not equal:
+                    print(f"  the two sets of constraints differ by up to {max(gaps):.2f} ps, more than {TOLERANCE_PS} ps")
+                if not met:
+                    print(f"  {analysis} is missed: WNS below 0 ps")
 
     # summary table
-    print("| level | mode | corner | check | own WNS ps | hand-off WNS ps | own TNS ps | hand-off TNS ps | equal |")
+    print("| level | mode | corner | check | own WNS ps | hand-off WNS ps | own TNS ps | hand-off TNS ps | equal | met |")
     for row in table:
-        print("| {} | {} | {} | {} | {:.2f} | {:.2f} | {:.2f} | {:.2f} | {} |".format(*row))
+        print("| {} | {} | {} | {} | {:.2f} | {:.2f} | {:.2f} | {:.2f} | {} | {} |".format(*row))
     runs = 2 * len(args.levels) * len(args.modes)
-    passed = not misses and len(table) == runs
-    print(f"{'PASS' if passed else 'FAIL'} handoff: {len(table)} of {runs} runs compared within "
-          f"{TOLERANCE_PS} ps, {misses} misses")
+    unequal = sum(row[8] == "no" for row in table)
+    missed = sum(row[9] == "no" for row in table)
+    passed = not misses and not unequal and not missed and len(table) == runs
+    print(f"{'PASS' if passed else 'FAIL'} handoff: {len(table)} of {runs} runs timed, {unequal} with the two sets "
+          f"more than {TOLERANCE_PS} ps apart, {missed} with a negative WNS, {misses} not timed")
     return 0 if passed else 1
 
 
