@@ -63,12 +63,14 @@ set_output_delay {*}$apb_clock -min 0 $apb_outputs
 # Scan ports
 # scan_en is held low in this mode, so the scan ports carry nothing functional
 # and have no budget here. The chain ends are functional flops all the same, so
-# bound their wires to one core period instead of leaving them untimed, and
-# skip hold because no data is captured from them.
+# bound their wires to 1 ns, the bound of release 1.x, instead of leaving them
+# untimed, and skip hold because no data is captured from them. The bound is
+# not the core period, because a partition's chain end reaches the die edge
+# through about 300 um of wire that carries nothing in this mode.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_max_delay -ignore_clock_latency 833 -from $scan_inputs
-set_max_delay -ignore_clock_latency 833 -to $scan_outputs
+set_max_delay -ignore_clock_latency 1000 -from $scan_inputs
+set_max_delay -ignore_clock_latency 1000 -to $scan_outputs
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
     set_false_path -hold -from $scan_inputs
     set_false_path -hold -to $scan_outputs

@@ -862,3 +862,187 @@ In ``shift`` both clocks run at 100 MHz, every port takes 4 ns of the 10 ns peri
 ``scan_en`` is held at 1. Every clock gate passes the clock while ``scan_en`` is high. The flops are
 swapped to their scan versions after the floorplan and stitched by location after the first global
 placement, and a shift simulation through every chain checks the stitching.
+
+1.2 GHz grade
+-------------
+
+Release 2.0 is release 1.1's function at 1.2 GHz (833 ps) at the slow corner. The die, the partition
+outline, the eight placements of one partition master, the macros, the port edges, the read latency limit and
+the sign-off rules are those of release 1.1, and levels, modes, clocks and port prefixes keep their names.
+The grade is signed off as ``cmb_bank_1200mhz`` and ``cmb_top_1200mhz``, whose limits differ from release
+1.0's in three ways. The period of ``clk`` in ``func`` is 833 ps with the same uncertainty. The host ports
+keep 40% of the period outside the block (333 ps in and out), because the adjacent transaction layers run at
+the same grade, while the fetch port keeps its 500 ps, because the fabric crossing is a wire that does not
+speed up with the clock, so that only 333 ps of the period is inside the block there. The SRAMs' power count
+scales with the clock, to 3.6 mW per ``fakeram_256x128`` and 1.2 mW per ``fakeram7_256x32``, so the drop
+split of 1% and 2% holds on a higher current. APB and scan shift stay at 100 MHz.
+
+You build the grade from release 1.1's patched copy of the sources (``make eco-tree``) with its own
+constraints (``constraints/cmb_bank_1200mhz_func.sdc``, ``constraints/cmb_top_1200mhz_func.sdc``; the shift
+constraints are release 1.0's), its own layout settings (``flow/bank1200``, ``flow/top1200``, which include
+release 1.0's and change what the grade needs), and the make levels ``bank1200`` and ``top1200``
+(``make bank1200-gds``, ``make top1200-layout``). Release 1.0's and 1.1's files and stages are not touched.
+
+Bounds
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 48 38
+
+   * - Bound
+     - Figure
+     - Consequence
+   * - Area
+     - 56% of the partition's 5,605.1 um2 of placeable area is 3,138.9 um2, and release 1.x's netlist is
+       3,136.3 um2. One added stage on a 157-bit queue entry (57.2 um2) starts at 57.0%, and keeping 56%
+       instead widens the die to about 132,900 um2, over its goal.
+     - The grade's synthesized partition must not grow. Speed comes from cells of the same footprint at a
+       lower threshold, and from sizing and buffering after placement.
+   * - Cycles
+     - The testbench is locked as release 1.1 runs it and checks cycle timing at the ports. One register on
+       the return bus makes host reads 10 cycles and denials 6.
+     - No register is added on a path that the ports can see. Logic may be restructured inside a stage,
+       a register copied for fan-out, or logic moved across a register without a change at the ports.
+   * - Skew
+     - Registers on port paths must lie within 5% of the period of their mean (41.7 ps). Release 1.x used
+       21.7 ps at the top and 17.4 ps in the partition.
+     - Useful skew at port registers is worth about 20 ps at most, and moving the partitions' clock also
+       moves the flat run's port reference.
+
+Period budget
+~~~~~~~~~~~~~
+
+A register-to-register path at the slow corner spends the 833 ps as follows. Clock-to-output is that of
+``SDFHx1`` with a light load, and setup that of the same flop at a sharp edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - RVT
+     - SLVT
+     - Note
+   * - clock to output
+     - 97.6 ps
+     - 58.0 ps
+     - launching register
+   * - setup time
+     - 20 to 40 ps
+     - 20 to 35 ps
+     - grows with the data slew
+   * - setup uncertainty
+     - 30 ps
+     - 30 ps
+     - limit
+   * - derates on the clock paths
+     - 5% early and late on the unshared part of both clock paths
+     - 
+     - about 20 ps between neighbouring registers
+   * - logic and wire
+     - about 660 ps
+     - about 700 ps
+     - the rest
+
+A port path pays more for the derates than a path between registers. Its budget counts from the mean clock
+arrival at the level's registers, and the mean shares no part of the register's own clock path, so the
+derates cost it about a tenth of the whole insertion delay. At 833 ps that loss binds at the fetch port, whose
+paths keep only 333 ps inside the block. Both levels therefore build their clock trees from SLVT buffers,
+which shortened the partition's mean insertion delay from 292 to 213 ps at the slow corner (grade runs G1 and
+G3, run record *1.2 GHz grade*), and the top's from 648 to 395 ps (grade runs G2 and G5).
+
+Partition port budgets at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's budgets are derived again from release 1.1's measured boundary: the arrival that the top
+reached at each class of partition pin in release 1.1's flat timing (run T), and the time that the 1.1
+partition needed inside, both at 1.0 GHz. A class fits at 833 ps where the two add up to at most 833 ps. The
+valid bits need about 57 ps more than that, the write data about 44 ps, so both levels give up about half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 12 18 16
+
+   * - Partition pins
+     - Top's arrival (1.1)
+     - Needed inside (1.1)
+     - Sum
+     - Grade budget (outside)
+     - Left inside
+   * - ``reqN_valid``
+     - 398.1 ps
+     - 491.5 ps
+     - 889.6 ps
+     - input at 370 ps
+     - 463 ps
+   * - ``rsp_grant``
+     - 348.6 ps
+     - 490.7 ps
+     - 839.3 ps
+     - input at 370 ps
+     - 463 ps
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - 358.7 ps
+     - 481.9 ps
+     - 840.6 ps
+     - input at 370 ps
+     - 463 ps
+   * - request payload (worst ``reqN_wdata``)
+     - 488.7 ps
+     - 388.7 ps
+     - 877.4 ps
+     - input at 450 ps
+     - 383 ps
+   * - settings (worst ``cfg_weight1``)
+     - 493.9 ps
+     - 239.3 ps
+     - 733.2 ps
+     - input at 450 ps
+     - 383 ps
+   * - outputs (worst ``cfg_busy``)
+     - 498.6 ps outside
+     - 316.3 ps
+     - 814.9 ps
+     - output, 490 ps outside
+     - 343 ps
+
+The minimum is 0 both ways, and ``shift`` keeps 5 ns outside at every partition port, as in release 1.0.
+``signoff/cmb_bank_1200mhz.toml`` states the same budgets for sign-off.
+
+Thresholds
+~~~~~~~~~~
+
+Both levels are synthesized from RVT, LVT and SLVT cells together. Synthesis prices a cell's leakier twin as
+slightly larger, so it takes SLVT only on cones that need the speed, and the SLVT twin has the footprint of
+the RVT cell, so the area and the utilization do not move. The partition synthesized at 833 ps came out at
+3,130.0 um2 with 869 SLVT cells of 13,779 (6.3%), against 3,136.3 um2 and none for release 1.x, and the
+routed partition held 2,175 SLVT cells of 19,465 (11.2%, grade run G3). The limit is 28% of the cells at each
+level and over the whole design, which ``make check-slvt`` measures. The flops stay mostly RVT (58 of 6,195
+are SLVT in the partition), and the shift paths keep their hold repair at the fast corner as in release 1.0.
+
+Clock plan
+~~~~~~~~~~
+
+The trees are built as in release 1.1, from SLVT buffers (``CTS_ARGS`` in the grade's settings). The partition
+keeps its SRAM clock pins off the tree until it stands. The top's tree balances the partitions' clock pins
+against its own registers by the partition's mean insertion delay, which the budget view states. No useful
+skew is planned ahead. It is the last physical lever, within the 20 ps above.
+
+Floorplan
+~~~~~~~~~
+
+The outline, the macro rows, the pins, the spine regions and the bump plan are release 1.x's. The
+partition's floorplan generator is held to release 1.x's core width (``flow/bank1200/floorplan.py``), so a
+netlist that shrinks does not shrink the die. The port registers stay in the spine where their channels meet
+it, because the channels hold no rows.
+
+Order of the levers
+~~~~~~~~~~~~~~~~~~~
+
+1. SLVT cells on the critical cones, chosen by synthesis at 833 ps.
+2. SLVT buffers in both clock trees, which shorten the derate loss of every port path.
+3. Sizing, buffering and rebuilding of logic by the layout's repair at 833 ps.
+4. Useful skew at port registers, within 20 ps.
+5. RTL restructuring inside a stage, within the cycle bound, where a placed report shows a path that the
+   other levers cannot close.

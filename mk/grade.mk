@@ -31,3 +31,15 @@ signoff-bank1200: grade-designs
 
 signoff-top1200: grade-designs
 	signoff run signoff/cmb_top_1200mhz.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/cmb_top_1200mhz
+
+# early constraint checks of both levels of the grade
+.PHONY: signoff-early-bank1200 signoff-early-top1200 signoff-bench-top1200
+signoff-early-bank1200: bank1200-def grade-designs
+	signoff run signoff/cmb_bank_1200mhz.toml --early $(bank1200_BUILD)/placed.def --out $(BUILD)/signoff-ci/cmb_bank_1200mhz.early
+
+signoff-early-top1200: top1200-synth grade-designs
+	signoff run signoff/cmb_top_1200mhz.toml --early $(TOP1200_BUILD)/synth/cmb_top.v --out $(BUILD)/signoff-ci/cmb_top_1200mhz.early
+
+# the locked testbench on the grade's RTL at the grade's clock
+signoff-bench-top1200: grade-designs
+	signoff run signoff/cmb_top_1200mhz.toml --only lock,design,bench --out $(BUILD)/signoff-ci/cmb_top_1200mhz.bench

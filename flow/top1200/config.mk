@@ -8,3 +8,17 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/cmb_top_1200mhz_func.sdc
 # Load the SLVT cells, which synthesis puts on the critical cones and which
 # have the footprint of their RVT and LVT twins.
 export ASAP7_USE_VT = RVT LVT SLVT
+
+# constraints read again once the tree is built
+export TOP_SDC_FILE = $(SDC_FILE)
+
+# Build the clock tree from SLVT buffers. Every port budget counts from the
+# mean clock arrival, and the 5% derates then cost each port path about a
+# tenth of the insertion delay, which faster buffers shorten.
+export CTS_ARGS += -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
+  -root_buf BUFx24_ASAP7_75t_SL
+
+# Time the core inputs 10 ps later than their budgets in every stage. In grade
+# run G3 flat timing read the fetch port's input paths 4 ps worse than the top
+# alone, where release 1.0's first runs found 29 ps.
+export TOP_INPUT_MARGIN = 10
