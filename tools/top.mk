@@ -3,6 +3,7 @@
 TOP_BUILD ?= build/top
 TOP_CONFIG ?= flow/top/config.mk
 TOP_SETTINGS ?= tools/top_settings.tcl
+TOP_ECO_REPAIR ?= tools/eco_repair.tcl
 TOP_BANK_CONFIG ?= signoff/cmb_bank.toml
 TOP_THREADS ?= 8
 LAYOUT_TOOL := $(LAYPNR)
@@ -109,10 +110,10 @@ top-detail-route: top-grt
 # ECO on the routed database: repair, incremental routing and fill
 top-eco: top-detail-route
 	@$(STAGE) --name top-eco --stamp $(TOP_STAMPS)/eco \
-	  --inputs $(TOP_STAMPS)/route flow/top/config.mk flow/common/eco.tcl flow/common/route_faults.tcl tools/eco_repair.tcl \
+	  --inputs $(TOP_STAMPS)/route flow/top/config.mk flow/common/eco.tcl flow/common/route_faults.tcl $(TOP_ECO_REPAIR) \
 	  --outputs $(TOP_RESULTS)/5_eco.odb $(TOP_BUILD)/eco/changes.txt -- \
 	  sh -c 'set -e; mkdir -p $(TOP_BUILD)/eco; rm -f $(TOP_RESULTS)/5_eco.odb $(TOP_BUILD)/eco/changes.txt; \
-	    env ECO_RECORD=$(abspath $(TOP_BUILD))/eco/changes.txt ECO_REPAIR_TCL=$(abspath tools/eco_repair.tcl) \
+	    env ECO_RECORD=$(abspath $(TOP_BUILD))/eco/changes.txt ECO_REPAIR_TCL=$(abspath $(TOP_ECO_REPAIR)) \
 	    $(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco'
 
 # finished layout from the ECO's database
