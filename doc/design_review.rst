@@ -421,6 +421,27 @@ wrapped clear and STATUS[1] behave as for any other clear. The findings follow.
      - The top's change is made with new cells beside the logic they serve, with every cell of 1.0 held in
        place (an all-layer change). It computes the compare directly, so that only two gates follow each
        1.0 start term. The partition's change stays metal-only.
+
+       A spare flop that registers the compare every cycle, so that the start registers see only its
+       output, was not considered in the 1.1 work. Neither the run record, the change script, the
+       specification nor the interface mentions it. It would have been sound. CLEAR_FIRST and CLEAR_LAST
+       change only at a register write, and the APB slave raises the request of a write only after the
+       previous write's acknowledge has crossed into ``apb_pclk`` and fallen again. Two writes therefore
+       reach the core at least six ``apb_pclk`` cycles apart (60 ``clk`` cycles), and an APB reset between
+       them only lengthens the gap. The flop lags the offset registers by one cycle, so it holds the new
+       compare long before CLEAR_START arrives, and the path into it is an ordinary one-cycle path that
+       needs no exception. The reach terms of banks 1 to 6 depend on the offsets alone as well and could be
+       registered the same way.
+
+       It would not have saved the spare-cell change. The compare still has to reach the flop in one cycle,
+       and on the spares its tree ran single stages of 400 to 560 ps and missed the start registers by
+       2146.7 ps (run R). It would have needed a multicycle path of a few cycles, proved by the spacing
+       above and added to the functional constraints as an exception with its reason. Every spare cluster
+       holds a flop, so one stands near the offset registers, but the change script takes no spare flop,
+       the patched RTL would have had to carry the same register for the equivalence check, and the flop
+       would sit on no scan chain. With new cells the compare meets one cycle into the start registers
+       (+33.8 ps through the new logic in run S), so a flop would only have added margin. Neither form was
+       timed.
      - the top's ECO run and the sign-off of ``signoff/cmb_top_eco.toml`` (run record *Release 1.1*).
    * - DR-32
      - Firmware written for 1.0 that computes CLEAR_LAST as CLEAR_FIRST plus the size less 0x10 for a

@@ -199,19 +199,65 @@ listed below.
 What is not covered
 -------------------
 
-The following are known gaps of the bench.
+The mutant draws leave four survivors, two at each level. Sign-off's reports of release 1.0 and of release
+1.1 (run record *Release 1.1*) list the same four under the same numbers, since the change of 1.1 touches
+none of their logic. The table says whether each can be seen at the top's ports and which case would catch
+it. None of these cases is in the bench yet.
 
-- Mutant survivors in the return allocator's port priority, which changes only the order among its
-  candidates, and an inverted clock-gate clock on one response entry, which a zero-delay simulation cannot
-  show.
-- A partition survivor that lets the fetch queue's ready rise during the sweep. The top holds its ports
-  closed until every sweep ends, so no request can reach the queue, and the bench may not reach inside the
-  design to watch the partition's port.
-- A partition survivor that toggles the error kind while no error is reported. The top reads the kind only
-  with the error's valid, and the error runs show every kind correctly captured.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 38 26
 
-- The capture order of several errors in one cycle is judged at the ports. Which cycle each error reaches
-  the error log was seen once by a copy of the bench that looked inside the design, which is not kept.
+   * - Survivor
+     - Seen at the top's ports
+     - Why
+     - Case that would catch it
+   * - partition 30, ``cmb_access_pipeline.sv:426``, ``err_kind[0]`` inverted where the error register
+       holds its value
+     - no
+     - The kind bit toggles only in cycles without an error event. The error log reads a bank's kind only
+       together with its ``err_valid``, for the counters and for the capture, and nothing else in the top
+       reads it.
+     - None at the top's ports. A check at the partition's ports that the kind holds between events would
+       catch it, but the specification does not ask for that.
+   * - partition 96, ``cmb_request_queue.sv:51``, ``!sweep`` stuck at 1 in the fetch queue's ready
+     - no
+     - The fetch queue is ready during the reset sweep. The register file opens the ports three edges after
+       every bank has shown idle, and every stage in front of the banks resets with the core, so no request
+       reaches a bank during its sweep. By the time one can, the queue's ready is what it would be without
+       the mutant.
+     - None at the top's ports. It takes a check of each partition's ``req2_ready`` during its sweep, in a
+       bench or a property of the partition, because the top's bench may not reach inside the design.
+   * - top 10, ``cmb_clock_gate.sv:9``, clock inverted at the gate of bank 0's fetch response entry 3
+     - not in a zero-delay simulation
+     - The entry loads at the falling edge of ``clk`` instead of the next rising edge, with the same enable
+       and data. An entry is read one edge after it is written at the earliest, so without delays every
+       response is the same. In silicon the response data would have half a cycle to reach the entry.
+     - None at zero delay. Static timing of a netlist with the mutant would report the half-cycle path, and
+       a gate-level simulation with the layout's delays of a run that loads the entry (the workload run
+       does) could show corrupted fetch read data.
+   * - top 18, ``cmb_return_allocator.sv:79``, host 1's return picked with host 0's round-robin mask
+     - yes, as the order of host 1's responses
+     - Host 1 still gets every response, but its choice among banks, local responses and its flush
+       completion follows host 0's pointer, so while host 0 is idle the lowest-numbered bank goes first.
+       *Makiling-CMB interface* (Requests that meet) leaves the order of one port's responses free, and the
+       bench matches responses by tag, so every run passes.
+     - Host 0 idle and host 1 reading banks 0 and 1 in turn with ``rsp_ready`` low, then ``rsp_ready`` high,
+       with the banks expected to take turns once both have responses waiting. The bench needs a check of
+       response order for it.
+
+A probe checked these readings. It is not part of the project's tests and is not kept. It applied each mutant
+by hand to a copy of the RTL of each release, ran the twelve runs of that release's bench under Verilator and
+recorded every output of ``cmb_top`` at every ``clk`` edge and the APB outputs at every ``apb_pclk`` edge. For
+survivors 30, 96 and 10 every output matched the unchanged RTL at every edge of every run in both releases.
+The mutants did act. The fetch queue was ready through each sweep, the kind bit changed more than 1,600 times
+without an event in each run, and entry 3 was loaded in eight runs. For survivor 18 the outputs differed in
+the stalls and random runs, and all twelve runs still passed. A scratch case of the probe on release 1.1, with
+24 reads of host 1 waiting in banks 0 and 1, returned them from the two banks in turn on the unchanged RTL and
+returned bank 0's waiting responses first with the mutant, and it passed on both.
+
+The capture order of several errors in one cycle is judged at the ports. Which cycle each error reaches the
+error log was seen once by a copy of the bench that looked inside the design, which is not kept.
 
 The errors run now also checks several errors in one cycle (three banks and both hosts' denials) with the
 capture order and every counter. The flush run checks STATUS[5:4] high during flushes and low after. The

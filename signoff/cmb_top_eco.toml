@@ -3,9 +3,9 @@ include = ["signoff/cmb_top.limits.toml", "signoff/cmb_top.bumps.toml"]
 design = "build/eco/designs/cmb_top.json"
 patience = 4
 
-# The resynthesized 1.1 RTL is the reference for equivalence, and the layout
-# is release 1.0's with the spare cells rewired. The partition is the
-# release 1.1 partition.
+# The resynthesized 1.1 RTL is the reference for equivalence. The layout is
+# release 1.0's with 124 new cells added for the wrapped clear, and no spare
+# cell is used. The partition is the release 1.1 partition.
 [files]
 synth = "build/eco/top/synth/cmb_top.v"
 def = "build/eco/top/final.def"
