@@ -25,8 +25,8 @@ bank1200-synth: eco-tree
 TOP1200_SDC = constraints/cmb_top_1200mhz_func.sdc
 TOP1200_BUILD = $(BUILD)/top1200
 TOP1200_OVERRIDES = TOP_BUILD=$(TOP1200_BUILD) TOP_CONFIG=flow/top1200/config.mk TOP_SDC=$(TOP1200_SDC) \
-  TOP_VT="RVT LVT SLVT" TOP_RTL="$(addprefix $(ECO_TREE)/,$(TOP_RTL))" TOP_EXTRA_INPUTS="flow/top1200/config.mk tools/top1200_settings.tcl" TOP_SETTINGS=tools/top1200_settings.tcl \
-  TOP_ECO_REPAIR=tools/top1200_eco_repair.tcl \
+  TOP_VT="RVT LVT SLVT" TOP_RTL="$(addprefix $(ECO_TREE)/,$(TOP_RTL))" TOP_EXTRA_INPUTS="flow/top1200/config.mk flow/top1200/cts_finish.tcl tools/top1200_settings.tcl" TOP_SETTINGS=tools/top1200_settings.tcl \
+  TOP_ECO_REPAIR=tools/top1200_eco_repair.tcl TOP_ECO_INPUTS=flow/top1200/slvt_recovery.tcl \
   TOP_BANK_VIEWS=$(abspath $(BUILD))/bank1200/views TOP_BANK_GDS=$(abspath $(BUILD))/bank1200/final.gds \
   TOP_BANK_CONFIG=signoff/cmb_bank_1200mhz.toml
 TOP1200_STAGES = budget-views synth floorplan place cts grt detail-route eco finish views timing def picture final-picture route report

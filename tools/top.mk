@@ -110,7 +110,7 @@ top-detail-route: top-grt
 # ECO on the routed database: repair, incremental routing and fill
 top-eco: top-detail-route
 	@$(STAGE) --name top-eco --stamp $(TOP_STAMPS)/eco \
-	  --inputs $(TOP_STAMPS)/route flow/top/config.mk flow/common/eco.tcl flow/common/route_faults.tcl $(TOP_ECO_REPAIR) \
+	  --inputs $(TOP_STAMPS)/route flow/top/config.mk flow/common/eco.tcl flow/common/route_faults.tcl $(TOP_ECO_REPAIR) $(TOP_ECO_INPUTS) \
 	  --outputs $(TOP_RESULTS)/5_eco.odb $(TOP_BUILD)/eco/changes.txt -- \
 	  sh -c 'set -e; mkdir -p $(TOP_BUILD)/eco; rm -f $(TOP_RESULTS)/5_eco.odb $(TOP_BUILD)/eco/changes.txt; \
 	    env ECO_RECORD=$(abspath $(TOP_BUILD))/eco/changes.txt ECO_REPAIR_TCL=$(abspath $(TOP_ECO_REPAIR)) \
