@@ -22,3 +22,7 @@ export CTS_ARGS += -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7
 # run G3 flat timing read the fetch port's input paths 4 ps worse than the top
 # alone, where release 1.0's first runs found 29 ps.
 export TOP_INPUT_MARGIN = 10
+
+# Clock the fetch port's output buffer head later before the repair that
+# follows the tree.
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/top1200/cts_finish.tcl
