@@ -27,12 +27,13 @@ set_load 10 [all_outputs]
 
 # Port budgets from the 1.1 boundary arrivals. The valid and grant cones
 # needed 890 ps across both levels at 1.0 GHz, so each level gives up about
-# 30 ps of it. The payload and settings keep 83 ps less inside than at 1.0
-# GHz, and every output gives the top 490 ps.
+# 30 ps of it, and the payload and settings keep 83 ps less inside than at
+# 1.0 GHz. Every output leaves the top 560 ps, which its return bus and
+# allocator need, and reaches the edge within 243 ps of the mean.
 set outside [at_mean_arrival clk]
 set input_arrival 370
 set payload_arrival 450
-set output_required 490
+set output_required 560
 
 # request ports from the distribution stages
 set request_valids [get_ports {req0_valid req1_valid req2_valid}]

@@ -461,3 +461,132 @@ wrapped clear and STATUS[1] behave as for any other clear. The findings follow.
      - low
      - None. The compare stays in the base layers of a metal-only change.
      - none. Not covered.
+
+Review of the 1.2 GHz grade (release 2.0)
+-----------------------------------------
+
+The grade's plan was reviewed twice, from the requirements, the specification and the plan with the grade's
+locked limits. The first review recomputed the grade's budgets against release 1.x's measured figures
+(DR-G1 to DR-G5). The second worked concrete cases through the specification's grade section (DR-35 on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-G1
+     - The plan first scaled the fetch budget to 50% of 833 ps (417 ps). The fabric crossing takes 500 ps
+       and does not speed up with the clock, so a block closed to 417 ps meets a 500 ps crossing at 916 ps and
+       misses 833 ps by 83 ps at integration.
+     - medium
+     - The fetch budget stays 500 ps in and out, and 333 ps of the period is inside the block. The host
+       budget keeps its 40% share (333 ps), since the adjacent transaction layers run at the same grade.
+     - sign-off of ``cmb_top_1200mhz`` and the flat timing at the grade, whose constraints carry these
+       budgets (*Makiling-CMB specification*, 1.2 GHz grade).
+   * - DR-G2
+     - 56% of the partition's 5,605.1 um2 of placeable area is 3,138.9 um2, and release 1.x's netlist is
+       3,136.3 um2. One added stage on a 157-bit queue entry (57.2 um2) starts at 57.0%, and keeping 56%
+       instead widens the die to about 132,900 um2, over its goal.
+     - high
+     - The grade's synthesized partition must not grow. Speed comes from cells of the same footprint at a
+       lower threshold, and from sizing and buffering after placement.
+     - the grade's partition floorplan: 3,130.0 um2 of cells, 55.8% of the same placeable area, outline
+       held to release 1.x's (grade run G1). Covered.
+   * - DR-G3
+     - One register on the return bus makes host reads 10 cycles, fetch reads 9 and denials 6. The 12-cycle
+       goal still passes, but the locked bench checks cycle timing at the ports and fails.
+     - high
+     - No register is added on a path that the ports can see. RTL changes are limited to restructuring inside
+       a stage, register copies and logic moved across a register without a change at the ports.
+     - the locked bench at 833 ps on the grade's RTL, which is release 1.1's unchanged (CI, and the grade's
+       sign-off runs). Covered.
+   * - DR-G4
+     - Sign-off keeps port registers within 5% of the period of their mean (41.7 ps at 833 ps), and release
+       1.x used 21.7 ps at the top and 17.4 ps in the partition. The fast corner halves skew that the slow
+       corner added, against a flat hold margin of 10.1 ps, and moving the partitions' clock moves the flat
+       run's port reference with it.
+     - medium
+     - Useful skew counts at about 20 ps at most, after threshold swaps and register placement.
+     - sign-off's clock check and port skew figures of both grade levels, and the flat timing at both
+       corners.
+   * - DR-G5
+     - In the 1.0 flat run ``u_bank7/req1_valid`` arrives at 397.9 ps and the partition's valid and grant
+       cones need about 510 ps, 908 ps in all. Keeping 1.0's budgets leaves the partition 383 ps (-127 ps),
+       and scaling them by share misses on both sides.
+     - high
+     - The grade's boundary budgets are derived again from release 1.1's measured arrivals before the
+       partition is closed alone, and the missing time is found on both sides.
+     - the partition's sign-off at its budgets (``cmb_bank_1200mhz``, run G3) and the flat timing's partition
+       pin check at the grade.
+   * - DR-35
+     - The output budget of 490 ps outside was read from the flat check's slack at ``cfg_busy`` (600 less
+       101.4 ps), which measures the partition's own side. Re-timed at 833 ps, release 1.1's top needs 678 to
+       712 ps outside on the return bus, ``rsp_read``, ``err_*`` and ``reqN_ready``, so a partition that just
+       met 490 ps would break the top.
+     - high
+     - The output budget comes from the top's return path instead. The top closed on partition outputs that
+       reach the edge at most 240.4 ps after the mean (runs G3 and G7), so every output now leaves the top
+       560 ps and must arrive within 243 ps.
+     - the partition's sign-off at 560 ps and the flat timing at the grade (run record *1.2 GHz grade*).
+   * - DR-36
+     - The fetch output buffer's head registers capture ``fetch_rsp_ready`` and launch ``fetch_rsp_rdata``,
+       so moving their clock only moves slack between the two. On release 1.1's top at 833 ps all 141 sums of
+       both slacks are negative (worst -196.6 ps), and with every top cell SLVT 10 still are. About 94 ps of
+       channel wire in, 65 ps out and 53.5 ps of derates are fixed costs.
+     - high
+     - The top's layout repairs at high effort, which rebuilt the ready cone, and both trees are SLVT. Sign-off
+       then read the launch side 64.9 ps early and the capture side 1.7 ps short (run G5), so one buffer of
+       skew on the head's clock (run G7) closed both. Restructuring the output buffer stays in reserve.
+     - sign-off's timing and clock checks of the top and the flat timing at the grade (runs G5 and G7).
+   * - DR-37
+     - The payload row named ``reqN_wdata`` as worst, but 1.1's partition spends 402.0 ps inside on
+       ``reqN_epoch``, which misses by 19.0 ps at 450 ps (``reqN_private`` by 17.6, ``reqN_write`` by 9.7).
+     - medium
+     - The table names both. The grade's partition meets 450 ps on every payload pin with SLVT on the epoch
+       cone.
+     - the partition's sign-off at 833 ps (run G3). Covered.
+   * - DR-38
+     - The settings row took ``cfg_weight0``'s inside figure (239.3 ps). ``cfg_weight1`` needs 332.6 ps,
+       so its sum is 826.5 ps, not 733.2 ps, and the top has to find 43.9 ps.
+     - medium
+     - The table carries the right figure. The top reaches every setting pin within 450 ps.
+     - the flat timing's partition pin check at the grade (run G7, worst pin +17.7 ps). Covered.
+   * - DR-39
+     - ``rsp_grant`` (839.3 ps) and ``rst_n`` (840.6 ps) also exceed 833 ps, and the plan named only the
+       valid bits and the write data.
+     - low
+     - The text names them. Both budgets stay at 370 ps.
+     - the partition's sign-off (run G3) and the flat pin check (run G7). Covered.
+   * - DR-40
+     - The derate loss on a port path was given as a tenth of the insertion delay. Measured, it is 13 to 14%
+       (86.5 ps of 625.5 ps on release 1.1, 53.5 ps of 410 ps on an all-SLVT top), because the reference
+       and capture registers also sit off the mean.
+     - medium
+     - The specification gives 13 to 14%.
+     - sign-off's port skew figure and the fetch paths of the grade's top. Covered by the document.
+   * - DR-41
+     - SLVT cells wear away hold at the fast corner: a partition input from 8.4 to 1.0 ps, the SRAM inputs
+       from 75.9 to 35.2 ps and a top-to-partition path from 51.7 to 4.9 ps, against flat timing that reads
+       hold inside a block 4 to 6 ps worse.
+     - low
+     - Hold repair runs at both corners with a 10 ps margin at the partition, and the top's threshold
+       recovery only makes cells slower.
+     - hold in the partition's sign-off (+12.4 ps, run G3) and the flat hold (+12.6 ps, run G7). Covered.
+   * - DR-42
+     - The plan's baseline figures were release 1.0's: flat setup +0.5 ps where release 1.1 has +11.4 ps,
+       partition +46 ps where 1.1 has +48.0 ps.
+     - low
+     - None needed. The grade's budgets rest on 1.1's flat arrivals and partition needs, as the table says.
+     - none. The grade's own runs replace these figures.
+   * - DR-43
+     - The grade's locked host budget is 333 ps, where the requirements give 400 ps at 1.0 GHz. At 400 ps the
+       grade's top (run G7) would miss ``host1_req_op`` by about 12 ps, with +54.7 ps at 333 ps.
+     - low
+     - The grade keeps the locked 333 ps, whose reason is that the adjacent transaction layers run at the same
+       grade. The requirements state 400 ps only for the 1.0 GHz product. The item is listed as open until
+       the customer confirms the figure for the grade.
+     - none. Listed in ``signoff/pending`` under the project's own key ``grade-host-budget``.

@@ -956,9 +956,13 @@ Partition port budgets at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's budgets are derived again from release 1.1's measured boundary: the arrival that the top
-reached at each class of partition pin in release 1.1's flat timing (run T), and the time that the 1.1
+reached at each class of partition input in release 1.1's flat timing (run T), and the time that the 1.1
 partition needed inside, both at 1.0 GHz. A class fits at 833 ps where the two add up to at most 833 ps. The
-valid bits need about 57 ps more than that, the write data about 44 ps, so both levels give up about half.
+valid bits need about 57 ps more than that, the write data 44 ps, the grant and the reset 6 to 8 ps, so both
+levels give up part of it. The flat check measures an output only on the partition's side, so the output
+budget comes from the top's return path instead: at 833 ps the top closed its return bus and allocator on
+partition outputs that reach the edge at most 240.4 ps after the mean (grade runs G3 and G7), which leaves
+it 560 ps.
 
 .. list-table::
    :header-rows: 1
@@ -988,24 +992,30 @@ valid bits need about 57 ps more than that, the write data about 44 ps, so both 
      - 840.6 ps
      - input at 370 ps
      - 463 ps
-   * - request payload (worst ``reqN_wdata``)
+   * - request payload, by sum (``reqN_wdata``)
      - 488.7 ps
      - 388.7 ps
      - 877.4 ps
      - input at 450 ps
      - 383 ps
-   * - settings (worst ``cfg_weight1``)
-     - 493.9 ps
-     - 239.3 ps
-     - 733.2 ps
+   * - request payload, by inside (``reqN_epoch``)
+     - 390.4 ps
+     - 402.0 ps
+     - 792.4 ps
      - input at 450 ps
      - 383 ps
-   * - outputs (worst ``cfg_busy``)
-     - 498.6 ps outside
-     - 316.3 ps
-     - 814.9 ps
-     - output, 490 ps outside
-     - 343 ps
+   * - settings (``cfg_weight1``)
+     - 493.9 ps
+     - 332.6 ps
+     - 826.5 ps
+     - input at 450 ps
+     - 383 ps
+   * - outputs (``rsp_data``, then ``cfg_busy``)
+     - 
+     - 240.4 ps at 833 ps (G3)
+     - 
+     - output, 560 ps outside
+     - 273 ps
 
 The minimum is 0 both ways, and ``shift`` keeps 5 ns outside at every partition port, as in release 1.0.
 ``signoff/cmb_bank_1200mhz.toml`` states the same budgets for sign-off.

@@ -15,18 +15,18 @@ cmb_bank,timed_endpoints,25872
 cmb_bank,wire_length_um,191109
 cmb_bank_1200mhz,bench_port_rate_pct,100
 cmb_bank_1200mhz,bench_read_latency_cycles,9
-cmb_bank_1200mhz,cell_area_um2,3653.92
+cmb_bank_1200mhz,cell_area_um2,3628.36
 cmb_bank_1200mhz,core_area_um2,11418
 cmb_bank_1200mhz,die_area_um2,11886
 cmb_bank_1200mhz,excepted_endpoints,0
 cmb_bank_1200mhz,exceptions,2
-cmb_bank_1200mhz,hold_slack_ns,0.012434
+cmb_bank_1200mhz,hold_slack_ns,0.011956
 cmb_bank_1200mhz,period_ns,0.833
-cmb_bank_1200mhz,power_mw,26.9478
-cmb_bank_1200mhz,setup_slack_ns,0.037807
+cmb_bank_1200mhz,power_mw,26.7294
+cmb_bank_1200mhz,setup_slack_ns,0.036575
 cmb_bank_1200mhz,synth_cells,13779
 cmb_bank_1200mhz,timed_endpoints,25872
-cmb_bank_1200mhz,wire_length_um,188195
+cmb_bank_1200mhz,wire_length_um,188507
 cmb_bank_eco,bench_port_rate_pct,100
 cmb_bank_eco,bench_read_latency_cycles,9
 cmb_bank_eco,cell_area_um2,3646.47

@@ -26,7 +26,7 @@ model = ["sim/fakeram7_256x32.sv"]
 # Partition budgets at 833 ps: the top's registers, the spine and the
 # channel wire take 450 ps before the request payload and the settings from
 # the register file reach the partition edge, and 370 ps before every other
-# input. The outside keeps 490 ps of every output. In shift, the top's scan
+# input. The outside keeps 560 ps of every output. In shift, the top's scan
 # ports take 4 ns outside the die and its wires the rest of 5 ns.
 [[timing.port]]
 name = ["req*_write", "req*_word*", "req*_wdata*", "req*_be*", "req*_tag*", "req*_func", "req*_private", "req*_epoch", "cfg_inject_*", "cfg_weight*", "cfg_clear_*"]
@@ -41,7 +41,7 @@ input_ns = [0.0, 0.37]
 [[timing.port]]
 name = ["req0_ready", "req1_ready", "req2_ready", "rsp_read*", "rsp_data*", "rsp_tag*", "rsp_status*", "cfg_busy", "epoch_*", "err_*", "scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.49]
+output_ns = [0.0, 0.56]
 
 [[timing.port]]
 name = ["*"]
