@@ -31,6 +31,8 @@ help:
 	@echo "make bank-eco11         release 1.1's spare-cell change of the partition on release 1.0's database"
 	@echo "make top-eco11          release 1.1's spare-cell change of the top on release 1.0's database"
 	@echo "make signoff-eco11      release 1.1: both changes, the sign-off command, the own checks and the hand-off views"
+	@echo "make bank1200-gds       the 1.2 GHz grade's partition to GDS (and top1200-layout, the top)"
+	@echo "make signoff-1200       release 2.0, the 1.2 GHz grade: both levels, the sign-off command, own checks, hand-off"
 	@echo "make signoff            both levels to GDS, the sign-off command, the own checks and the hand-off views"
 	@echo "make handoff            GDS, LEF, Liberty, netlist, parasitics and constraints of each level, and the flat timing reports"
 

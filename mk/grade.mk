@@ -43,3 +43,39 @@ signoff-early-top1200: top1200-synth grade-designs
 # the locked testbench on the grade's RTL at the grade's clock
 signoff-bench-top1200: grade-designs
 	signoff run signoff/cmb_top_1200mhz.toml --only lock,design,bench --out $(BUILD)/signoff-ci/cmb_top_1200mhz.bench
+
+# Release 2.0: both grade levels to GDS, the sign-off command on each, the
+# own checks and the hand-off views, in folders of their own.
+GRADE_OVERRIDES = bank_BUILD=$(BUILD)/bank1200 TOP_BUILD=$(BUILD)/top1200 \
+  TOP_RESULTS=$(abspath $(BUILD))/top1200/orfs/results/asap7/cmb_top/base \
+  TOP_RESULTS_DIR=$(abspath $(BUILD))/top1200/orfs/results/asap7/cmb_top/base \
+  TOP_BANK_VIEWS=$(abspath $(BUILD))/bank1200/views bank_VT="$(bank1200_VT)" TOP_VT="RVT LVT SLVT" \
+  SIGNOFF_SUFFIX=_1200mhz HANDOFF_GRADE=_1200mhz HANDOFF_BANK_CONFIG=signoff/cmb_bank_1200mhz.toml \
+  HANDOFF=$(BUILD)/grade/handoff CHECKS_BUILD=$(BUILD)/grade/checks FLAT_REPORTS=$(BUILD)/grade/checks/flat
+GRADE_TARGETS = s/\tbank-\([a-z]*\)\t/\tbank1200-\1\t/; s/\ttop-\(finish\|views\|floorplan\)\t/\ttop1200-\1\t/; \
+  s/\thandoff-\(bank\|top\)\t/\thandoff-1200\t/; s/\tcheck-flat-timing\t/\tcheck-own-1200\t/
+
+.PHONY: signoff-1200 check-own-1200 handoff-1200 handoff-sdc-check-1200
+
+signoff-1200:
+	@status=0; mkdir -p $(BUILD)/signoff; \
+	$(MAKE) --no-print-directory bank1200-gds bank1200-views || status=1; \
+	$(MAKE) --no-print-directory signoff-bank1200 > $(BUILD)/signoff/cmb_bank_1200mhz.log 2>&1 & bank=$$!; \
+	$(MAKE) --no-print-directory top1200-layout top1200-views || status=1; \
+	wait $$bank || status=1; \
+	tail -3 $(BUILD)/signoff/cmb_bank_1200mhz.log; \
+	$(MAKE) --no-print-directory signoff-top1200 || status=1; \
+	$(MAKE) --no-print-directory check-own-1200 || status=1; \
+	$(MAKE) --no-print-directory handoff-1200 || status=1; \
+	$(MAKE) --no-print-directory handoff-sdc-check-1200 || status=1; \
+	exit $$status
+
+check-own-1200:
+	env CHECKS_RELEASE=2.0 $(MAKE) --no-print-directory check-own $(GRADE_OVERRIDES)
+
+handoff-1200:
+	env CHECKS_RELEASE=2.0 $(MAKE) --no-print-directory handoff-views $(GRADE_OVERRIDES)
+	sed -i -e '$(GRADE_TARGETS)' $(BUILD)/grade/handoff/MANIFEST.tsv
+
+handoff-sdc-check-1200:
+	env CHECKS_RELEASE=2.0 $(MAKE) --no-print-directory handoff-sdc-check $(GRADE_OVERRIDES)

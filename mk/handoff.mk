@@ -8,6 +8,10 @@ TOP_RESULTS_DIR = $(abspath $(BUILD))/top/orfs/results/asap7/cmb_top/base
 # the flat timing read. The flow's own extraction (6_final.spef) reads the
 # top's worst setup path about 39 ps worse, so it is not handed over.
 SIGNOFF_SUFFIX ?=
+HANDOFF_BANK_CONFIG ?= signoff/cmb_bank.toml
+
+# A speed grade names its own functional constraints; shift is shared.
+HANDOFF_GRADE ?=
 signoff_spef = $(BUILD)/signoff/$(1)$(SIGNOFF_SUFFIX)/parasitics/$(2).spef
 
 # View name, the make target that builds it, whether its figures rest on the
@@ -22,7 +26,7 @@ bank_HANDOFF_VIEWS = \
   cmb_bank_slow.spef:signoff-parasitics:yes:$(call signoff_spef,cmb_bank,SS) \
   cmb_bank_fast.spef:signoff-parasitics:yes:$(call signoff_spef,cmb_bank,FF) \
   cmb_bank_typical.spef:signoff-parasitics:yes:$(call signoff_spef,cmb_bank,TT) \
-  cmb_bank_budgets.toml:none:no:signoff/cmb_bank.toml \
+  cmb_bank_budgets.toml:none:no:$(HANDOFF_BANK_CONFIG) \
   cmb_bank_pins.tcl:bank-floorplan:no:$(bank_BUILD)/floorplan/pins.tcl \
   cmb_bank_floorplan.json:bank-floorplan:no:$(bank_BUILD)/floorplan/floorplan.json
 top_HANDOFF_VIEWS = \
@@ -51,7 +55,7 @@ flat_HANDOFF_VIEWS = $(foreach mode,func shift,$(foreach corner,slow fast, \
 # has its own file, because the register nearest the mean differs by corner.
 HANDOFF_CORNERS = slow fast
 handoff_sdcs = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
-  $(1)_$(mode)_$(corner).sdc:handoff-$(2):no:constraints/$(1)_$(mode).sdc))
+  $(1)_$(mode)_$(corner).sdc:handoff-$(2):no:constraints/$(1)$(if $(filter func,$(mode)),$(HANDOFF_GRADE))_$(mode).sdc))
 bank_HANDOFF_SDCS = $(call handoff_sdcs,cmb_bank,bank)
 top_HANDOFF_SDCS = $(call handoff_sdcs,cmb_top,top)
 corner_code = $(patsubst slow,SS,$(patsubst fast,FF,$(1)))

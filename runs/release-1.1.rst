@@ -158,21 +158,26 @@ Every own check passed on release 1.1 (``make check-own-eco11``): the four-state
 patched RTL, the shift of all 132 chains, the SLVT share (0%), the layout figures, the flat timing with every
 partition pin within its budget, the IR split and the outline. ``make handoff-eco11`` built the 40 views
 with their manifest in ``build/eco/handoff/``, and ``make handoff-sdc-check-eco11`` compared 8 of 8 runs
-within 0.1 ps.
+within 0.1 ps. That check compared the two constraint sets with each other only, in the layout tool's timer,
+and read the top's func setup at -4.80 ps with both. Timed as sign-off times them, both read +29.14 ps, and
+the check now also fails on a negative slack (run record *Release 1.1 timing*).
 
 The equivalence check proves each level's final netlist equal to the resynthesized patched RTL
 (``make bank-eco11-synth``, ``make top-eco11-synth``) with scan held off. In the top's new cells the new
 logic was placed between x 118.8 and 148.2 um and y 145.7 and 218.6 um, beside the offset registers and
 the start registers. Release 1.1's bench adds no mutant survivor at the top (2 of 30, as in 1.0). The
-partition keeps 29 of 30 and 19 of 20, but its control survivor is now a different one, the fetch queue's
-ready held high during the reset sweep (``cmb_request_queue.sv``), which no 1.1 case catches.
+partition keeps 29 of 30 and 19 of 20. Its control survivor is the fetch queue's ready held high during the
+reset sweep (``cmb_request_queue.sv``), which no case catches. Release 1.0's report lists the same survivor
+under the same number, so it is not new in 1.1 (*Makiling-CMB verification* says for each survivor whether
+it can be seen at the top's ports).
 
 In the same build folder ``make signoff THREADS=8 TOP_THREADS=8`` then signed off release 1.0 again with
 the scripts of this commit: SIGNOFF PASS for ``cmb_bank`` (29 checks) and ``cmb_top`` (30 checks), every own
 check passed, and the hand-off constraint check compared 8 of 8 runs within 0.1 ps. Its flat timing reads
 +0.5 ps of func setup, as in run O. The worst flat path is the same in both releases, from
 ``gen_response[2].u_output.rsp_response[126]`` to ``fetch_rsp_rdata[114]``, and it reads 10.9 ps more in
-1.1. The cause of that gain was not traced.
+1.1. Run U traced that gain to a change of the register that the port budgets count from, which takes
+10.7 ps more reconvergence credit (run record *Release 1.1 timing*).
 
 Release run (run T)
 -------------------

@@ -54,6 +54,31 @@ budget), and the hand-off built its 40 views. `signoff run --release` then gave 
 configurations, with 30 checks for the partition and 31 for the top. The targets table below is release
 1.0's, and release 1.1 meets each target with the figures of run T (run record *Release 1.1*).
 
+## Release 2.0, the 1.2 GHz grade
+
+Release 2.0 is release 1.1's function laid out again, RTL to GDS, at 1.2 GHz (833 ps) at the slow corner,
+in the same die and partition outlines. Its limits are locked as `signoff/cmb_bank_1200mhz.limits.toml` and
+`signoff/cmb_top_1200mhz.limits.toml`, and its configurations are `signoff/cmb_bank_1200mhz.toml` and
+`signoff/cmb_top_1200mhz.toml`. What differs from release 1.1, and why:
+
+- `clk` runs at 833 ps. The host ports keep 40% of the period outside (333 ps), the fetch port keeps its
+  500 ps across the fabric, and APB and scan shift stay at 100 MHz.
+- Both levels are synthesized from RVT, LVT and SLVT cells. The SLVT twin has the same footprint, so the
+  partition's synthesized area did not grow (3,130.0 um2 against 3,136.3 um2) and the outlines stay.
+- Both clock trees are built from SLVT buffers, because every port budget counts from the mean clock
+  arrival and the derates cost a port path about a seventh of the insertion delay.
+- The partition's boundary budgets are derived again at 833 ps (inputs at 370 and 450 ps, outputs with
+  560 ps outside).
+- The top's layout repairs at the layout tool's high effort, clocks the fetch port's output buffer one
+  buffer later, and gives cells with spare slack their LVT twin after its ECO, to stay under 28% SLVT.
+- The RTL, the testbench and the cycle timing at the ports are release 1.1's, unchanged.
+
+`make bank1200-gds` and `make top1200-layout` build the grade's levels in `build/bank1200` and
+`build/top1200` from release 1.1's patched copy of the sources, and `make signoff-1200` builds both, runs
+the sign-off command on each, the own checks (`make check-own-1200`) and the hand-off views in
+`build/grade/handoff`. The specification's section *1.2 GHz grade* gives the budgets, and the run record
+*1.2 GHz grade* (`runs/grade/closure.rst`) the runs G1 to G9 that closed it.
+
 ## Targets and results
 
 Every figure below comes from run O, the release run on commit `1a08124` (run record *Release 1.0*).
@@ -85,9 +110,8 @@ Nothing is on the sign-off command's open list. The following gaps are known and
 
 | Item | Figure | Cause |
 |---|---|---|
-| Release 1.1's partition mutants | 29 of 30, 19 of 20 | release 1.1's mutant draw leaves the fetch queue's ready held high during the reset sweep alive, which no case catches yet (`runs/release-1.1.rst`) |
-| Mutant survivors | partition 1 of 30, top 2 of 30 | an error kind toggled while no error is reported, the return allocator's port priority among its candidates, and an inverted clock-gate clock that a zero-delay simulation cannot show (`doc/verification.rst`) |
-| Flat setup margin | +0.5 ps (func, slow corner) | met, with little margin on the top's input paths |
+| Mutant survivors | partition 1 of 30 and 1 of 20, top 2 of 30, in releases 1.0, 1.1 and 2.0 alike | an error kind toggled while no error is reported, the fetch queue's ready held high during the reset sweep, an inverted clock-gate clock that a zero-delay simulation cannot show, and host 1's return picked with host 0's round-robin mask; only the last can be seen at the ports, as a response order that the interface leaves free (`doc/verification.rst`) |
+| Flat setup margin | +0.5 ps in 1.0, +11.4 ps in 1.1 (func, slow corner) | met; the 10.9 ps between them is a change of the register that the port budgets count from (`runs/release-1.1-timing.rst`) |
 
 
 ## Layout of the repository
