@@ -947,7 +947,8 @@ A register-to-register path at the slow corner spends the 833 ps as follows. Clo
 
 A port path pays more for the derates than a path between registers. Its budget counts from the mean clock
 arrival at the level's registers, and the mean shares no part of the register's own clock path, so the
-derates cost it about a tenth of the whole insertion delay. At 833 ps that loss binds at the fetch port, whose
+derates cost it 13 to 14% of the whole insertion delay, because the reference and the capturing register
+also sit off the mean (86.5 ps of 625.5 ps on release 1.1's top). At 833 ps that loss binds at the fetch port, whose
 paths keep only 333 ps inside the block. Both levels therefore build their clock trees from SLVT buffers,
 which shortened the partition's mean insertion delay from 292 to 213 ps at the slow corner (grade runs G1 and
 G3, run record *1.2 GHz grade*), and the top's from 648 to 395 ps (grade runs G2 and G5).
