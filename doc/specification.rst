@@ -1032,13 +1032,25 @@ routed partition held 2,175 SLVT cells of 19,465 (11.2%, grade run G3). The limi
 level and over the whole design, which ``make check-slvt`` measures. The flops stay mostly RVT (58 of 6,195
 are SLVT in the partition), and the shift paths keep their hold repair at the fast corner as in release 1.0.
 
+The top's repairs buffer with SLVT cells, which took its share to 30.9% in grade run G7. After the ECO on
+the routed top, the grade's recovery (``flow/top1200/slvt_recovery.tcl``) gives SLVT cells with more than
+60 ps of setup slack their LVT twin, most slack first, until 25% of the cells are SLVT, and then puts SLVT
+back on every path under 10 ps and on the loads of its nets. The clock tree is left as it is. In run G10 the
+top held 25.1% SLVT and the whole design 16.1%.
+
 Clock plan
 ~~~~~~~~~~
 
 The trees are built as in release 1.1, from SLVT buffers (``CTS_ARGS`` in the grade's settings). The partition
 keeps its SRAM clock pins off the tree until it stands. The top's tree balances the partitions' clock pins
-against its own registers by the partition's mean insertion delay, which the budget view states. No useful
-skew is planned ahead. It is the last physical lever, within the 20 ps above.
+against its own registers by the partition's mean insertion delay, which the budget view states.
+
+One place takes useful skew. The fetch port's ready input crosses the 100 um east channel, which holds no
+rows, and fans out to every bit of the output buffer's head, so it is the top's tightest input. After the
+tree, the grade's hook (``flow/top1200/cts_finish.tcl``) finds every register that captures
+``fetch_rsp_ready`` (149: the head, its pointers and its count) and clocks it one SLVT buffer later, about
+25 ps at the slow corner, before the repair that follows the tree. The head's launch to the response
+outputs pays for it. Sign-off keeps these registers within 41.7 ps of the mean.
 
 Floorplan
 ~~~~~~~~~

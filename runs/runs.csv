@@ -63,3 +63,16 @@ cmb_bank,S,Release 1.1,sign-off,+48.0,0,+8.4,,0,3646.5,"ECO configuration SIGNOF
 cmb_top,S,Release 1.1,sign-off,+29.1,0,+20.3,,0,7698.4,"ECO configuration SIGNOFF PASS, 30 checks; 124 new cells, none removed, moved or resized; own checks and hand-off passed on 1.1; working build, not the release run"
 both,T,Release 1.1,sign-off,+29.1,0,+20.3,,0,7698.4,"release run from a clean clone of 85cfa4a: SIGNOFF PASS at both ECO configurations and with --release (30 and 31 checks); partition +48.0 ps, +8.4 ps; every own check and the hand-off passed; layout equal to run S"
 both,U,Release 1.1 timing,hand-off check,+29.1,0,+20.3,,,,"no level rebuilt; the hand-off constraints timed in sign-off's timer read the top's func setup at +29.14 ps where the layout tool's timer read -4.80 ps; the flat +11.4 ps against +0.5 ps is a change of reference register (10.7 ps more reconvergence credit)"
+cmb_bank_1200mhz,G1,1.2 GHz grade,sign-off,+35.8,0,+12.0,,0,3714.5,"833 ps, SLVT in synthesis (869 of 13779 cells), RVT clock tree; every check passed but the record, which had no row"
+cmb_top_1200mhz,G1,1.2 GHz grade,sign-off timing,-123.9,,,,,,"the tree stage read release 1.0's constraints, so repair after the tree ran at 1000 ps; flow said +31.1 ps"
+cmb_top_1200mhz,G2,1.2 GHz grade,ECO route,-111.2,-17334,+1.6,,,,"grade constraints after the tree; fetch ready path, fetch port register, window offsets and fetch_rsp_rdata miss"
+cmb_bank_1200mhz,G3,1.2 GHz grade,sign-off,+37.8,0,+12.4,,0,3653.9,"SLVT clock tree (mean insertion 292 to 213 ps); SIGNOFF PASS, recorded; IR 0.508%; 2175 of 19465 cells SLVT"
+cmb_top_1200mhz,G3,1.2 GHz grade,ECO route,-79.0,-7277,-5.6,,,,"SLVT clock trees; flat timing on the flow's extraction -43.3 ps"
+cmb_top_1200mhz,G4,1.2 GHz grade,ECO route,-82.6,-6029,-4.3,,,,"top synthesized at 773 ps; flat -56.5 ps, worse than G3; setting taken out"
+cmb_top_1200mhz,G5,1.2 GHz grade,ECO route,-9.9,-159,+9.6,,,,"high effort in the top's layout, input margin 10 ps; flat -1.4 ps; sign-off timing -1.7 ps on three ends; top SLVT 27.1%"
+cmb_top_1200mhz,G6,1.2 GHz grade,sign-off timing,-3.3,-13,,,,,"narrow-miss option in the ECO; flow -9.7 ps, flat -0.9 ps; taken out"
+cmb_top_1200mhz,G7,1.2 GHz grade,sign-off timing,met,0,met,,,,"one SLVT buffer of skew on the fetch head's clock; flow +11.3 ps, flat +13.9 ps; top SLVT 30.9%, over 28%"
+cmb_top_1200mhz,G8,1.2 GHz grade,ECO route,+11.2,0,+14.2,,,,"SLVT recovery after the ECO (floor 150 ps): top 27.6% SLVT"
+cmb_bank_1200mhz,G9,1.2 GHz grade,sign-off,+36.6,0,+12.0,,0,3628.4,"outputs at 560 ps outside; SIGNOFF PASS, recorded; IR 0.44%; mean insertion 209.9 ps"
+cmb_top_1200mhz,G9,1.2 GHz grade,ECO route,-22.7,-1029,+10.7,,,,"on the G9 partition; fetch output buffer pointers and count miss; top 25.0% SLVT"
+cmb_top_1200mhz,G10,1.2 GHz grade,sign-off timing,met,0,met,,,,"skew on all 149 registers of fetch_rsp_ready; flow -1.9 ps with the 10 ps input margin; flat -7.6 ps on fetch_rsp_rdata[116]; top 25.1% SLVT"

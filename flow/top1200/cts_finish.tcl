@@ -1,37 +1,37 @@
 # Top clock tree finish, 1.2 GHz grade
 
-# Find the fetch port's output buffer head: the registers that capture from
-# fetch_rsp_ready and launch the response outputs.
-set captures {}
-foreach cell [get_fanout -from [get_ports fetch_rsp_ready] -endpoints_only -only_cells] {
-  lappend captures [get_full_name $cell]
-}
-set heads {}
-foreach cell [get_fanin -to [get_ports {fetch_rsp_rdata* fetch_rsp_tag* fetch_rsp_status*}] -startpoints_only -only_cells] {
-  if {[get_full_name $cell] ne "" && [lsearch -exact $captures [get_full_name $cell]] >= 0} {
-    lappend heads $cell
+# Find the registers that capture fetch_rsp_ready: the fetch port's output
+# buffer head, its pointers and its count.
+set captures [get_fanout -from [get_ports fetch_rsp_ready] -endpoints_only -only_cells]
+set registers {}
+foreach cell $captures {
+  if {[get_full_name $cell] ne ""} {
+    lappend registers $cell
   }
 }
-if {[llength $heads] == 0} {
-  error "top clock: no register both captures fetch_rsp_ready and drives the fetch response"
+if {[llength $registers] == 0} {
+  error "top clock: no register captures fetch_rsp_ready"
 }
 
-# Clock the head one buffer later. In run G5 its capture from
-# fetch_rsp_ready missed by 1.7 ps in sign-off, while its launch to the
-# response outputs kept 64.9 ps and the port registers stood 18.0 ps from
-# their mean, of the 41.7 ps allowed.
+# Clock them one buffer later. The ready input crosses the 100 um channel
+# unbuffered and fans out to every head bit, so its paths missed by 1.7 ps in
+# sign-off (run G5) and by 22.7 ps in the flow (run G9, on the pointers),
+# while the head's launch to the response outputs kept 64.9 ps in sign-off
+# and the port registers stood 18.0 ps from their mean, of the 41.7 ps
+# allowed. The repair that follows the tree then times their own launches
+# with the new clock.
 set clock_pins [dict create]
-foreach cell $heads {
+foreach cell $registers {
   set pin [get_pins -of_objects $cell -filter "is_clock"]
   dict lappend clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
 }
 set count 0
 dict for {net pins} $clock_pins {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pins \
-    -buffer_name fetch_head_skew_$count -net_name fetch_head_clock_$count
+    -buffer_name fetch_ready_skew_$count -net_name fetch_ready_clock_$count
   incr count
 }
-puts "top clock: [llength $heads] fetch head registers on $count nets clocked one buffer later"
+puts "top clock: [llength $registers] registers of fetch_rsp_ready on $count nets clocked one buffer later"
 
 # finish as release 1.x does
 source [file join [file dirname [info script]] .. top cts_finish.tcl]

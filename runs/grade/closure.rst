@@ -1,0 +1,265 @@
+1.2 GHz grade
+=============
+
+The grade lays out release 1.1's RTL again at 833 ps in release 1.x's outline. Each run below is a whole
+pass of the level named, from synthesis to the routed database with its ECO stage, at 8 threads. Setup and
+hold are the flow's own figures on the final database, with the layout's input margin, unless a line names
+sign-off or flat timing. Figures that include the SRAMs rest on their typical-only views and are estimates.
+
+First pass (run G1)
+-------------------
+
+Both levels were synthesized at 833 ps from RVT, LVT and SLVT cells and placed on release 1.x's
+floorplans. The partition came out smaller than release 1.x's, 3,130.0 um2 of cells with scan flops
+against 3,136.3 um2 (55.8% of the same placeable area), with 869 SLVT cells of 13,779, and its outline is
+held to release 1.x's. It met at every stage and gave sign-off setup +35.8 ps and hold +12.0 ps, with every
+check passing but the record, which had no row yet.
+
+The top's flow said +31.1 ps, but sign-off's timing read -123.9 ps on ``u_bank0/rsp_data[47]`` to the fetch
+port's output buffer, with 1,084 endpoints missing. The cause was a setting: the top's clock tree stage
+read the constraints again from ``TOP_SDC_FILE``, which release 1.0's settings name, so every stage after
+the tree repaired at 1,000 ps. The grade's settings now name its own constraints there. The same run showed
+the top's scan port bound (one core period) missed by 67 ps on paths that carry nothing in ``func``: a
+partition's chain end travels about 300 um to the die edge. That bound stays at 1 ns, with its reason in the
+constraints.
+
+The top at 833 ps (run G2)
+--------------------------
+
+With the grade's constraints after the tree, the top ended at -111.2 ps with a TNS of -17.3 ns. The failing
+ends fell into four classes, all on the fetch port or in the window tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 30
+
+   * - Class
+     - Worst (ps)
+     - Ends
+     - Path
+   * - fetch output buffer head (``gen_response[2].u_output.rsp_response``)
+     - -111.2
+     - 142
+     - ``fetch_rsp_ready`` through seven gates to the head register
+   * - fetch port register (``u_fetch_port.u_port_register``)
+     - -70.4
+     - 224
+     - fetch request inputs, 100 um from the east edge
+   * - window offsets (``delta_value``)
+     - -51.3
+     - 29
+     - 12-bit three-operand add behind a register write
+   * - ``fetch_rsp_rdata``
+     - -45.2
+     - 97
+     - head register to the east edge
+
+Reading the worst path showed where the time went. The input delay counts from the mean clock arrival,
+which was 695 ps at the slow corner on the late side, while the capturing register was clocked at 610 ps on
+the early side. The 85 ps between them is mostly the 5% derates on a 648 ps insertion delay, because the
+mean shares no part of a register's own clock path. The top's tree is that deep because it must bring its
+registers level with the partitions' registers, 292 ps inside the partition.
+
+SLVT clock trees (run G3)
+-------------------------
+
+Both trees were built from SLVT buffers (``CTS_ARGS``). The partition's mean insertion delay fell from 292
+to 213 ps at the slow corner, and the partition met with +31.0 ps and +12.6 ps in the flow. Sign-off of the
+partition (``cmb_bank_1200mhz``) then passed every check.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   figures: ... cell_area_um2=3653.9 ... power_mw=26.948 period_ns=0.833 setup_slack_ns=0.037807 hold_slack_ns=0.012434
+   SIGNOFF PASS cmb_bank_1200mhz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top improved to -79.0 ps (TNS -7.3 ns). Flat timing of both levels on the flow's extraction read
+-43.3 ps, on the fetch ready path, and every partition pin but one within its budget
+(``u_bank0/req1_valid`` -4.8 ps).
+
+Synthesis at a shorter clock (run G4)
+-------------------------------------
+
+The synthesis estimate had called the ready cone and the window add met, so the top was synthesized at
+773 ps and laid out at 833 ps. The netlist grew by 35 um2 and the ready cone kept its seven gates: the top
+ended at -82.6 ps and flat timing at -56.5 ps, worse than G3. The setting was taken out again.
+
+High effort in the top's layout (run G5)
+----------------------------------------
+
+The layout tool's repair was run at high effort in every stage of the top (``tools/top1200_settings.tcl``),
+so that it rebuilds and places again the cones it repairs. The layout's input margin went from 40 to 10 ps,
+since flat timing in G3 read the fetch inputs only 4 ps worse than the top alone. After the clock tree the
+top stood at -4.4 ps (from -77.5 ps), and it ended at -9.9 ps with a TNS of -0.16 ns. Flat timing on the
+flow's extraction read -1.4 ps, every partition pin within its budget (worst +46.7 ps), and hold +12.6 ps.
+Sign-off's timing of the top alone read:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.001703 ns (at least 0), fetch_rsp_ready to gen_response[2].u_output.rsp_response[86]$_DFFE_PP_/D; 3 of 20934 endpoints miss, by 0.002979 ns in all
+
+The top's SLVT share rose to 27.1% (15,729 of 58,079 cells), near the limit of 28%, because the repair
+buffers with SLVT cells. The partition holds 11.2% and the whole design 15.5%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 18 30
+
+   * - Run
+     - Top setup (ps)
+     - Top TNS (ns)
+     - Flat setup (ps)
+     - Change
+   * - G2
+     - -111.2
+     - -17.3
+     -
+     - the grade's constraints after the tree
+   * - G3
+     - -79.0
+     - -7.3
+     - -43.3
+     - SLVT clock trees at both levels
+   * - G4
+     - -82.6
+     - -6.0
+     - -56.5
+     - synthesis at 773 ps (taken out)
+   * - G5
+     - -9.9
+     - -0.16
+     - -1.4
+     - high effort in the top's layout, input margin 10 ps
+
+Narrow-miss repair in the ECO (run G6)
+--------------------------------------
+
+The ECO stage on the routed top was given the repair's option that, at the end of a narrow miss, shortens
+late nets and moves the clocks of late registers. It routed more rounds and ended at -9.7 ps in the flow,
+with a TNS of -0.34 ns against G5's -0.16 ns. Flat timing read -0.9 ps and sign-off's timing -3.3 ps on 12
+endpoints (against -1.7 ps on 3), so the option was taken out again.
+
+Useful skew at the fetch output buffer (run G7)
+-----------------------------------------------
+
+Sign-off of G5 read the fetch output buffer's head registers 1.7 ps short as captures of
+``fetch_rsp_ready`` and 64.9 ps early as launches of the response outputs, with the port registers 18.0 ps
+from their mean of the 41.7 ps allowed. The grade's hook after the tree
+(``flow/top1200/cts_finish.tcl``) therefore finds the registers that both capture ``fetch_rsp_ready`` and
+drive ``fetch_rsp_rdata``, ``fetch_rsp_tag`` or ``fetch_rsp_status`` (140 of them, on 11 leaf nets) and
+puts one SLVT buffer in front of their clock pins, before the repair that follows the tree. The top then
+stood at +2.6 ps after the tree and ended at +11.3 ps, with hold at +14.2 ps. Flat timing on the flow's
+extraction read +13.9 ps, with every partition pin within its budget (worst +17.7 ps) and hold +12.6 ps.
+
+The ECO added 531 cells, and the top's SLVT share rose to 30.9% (19,102 of 61,768 cells), over the limit of
+28%. The whole design held 16.8%.
+
+SLVT recovery after the ECO (run G8)
+------------------------------------
+
+After the ECO's repair, the grade's recovery (``flow/top1200/slvt_recovery.tcl``) gives SLVT cells with
+much setup slack their LVT twin, most slack first, until the share reaches 25%, and then puts SLVT back on
+every path left under 10 ps and on the loads of its nets. Two first versions went wrong and are worth
+recording. The first swapped cells with the database's own command, which the timer did not see until the
+next extraction, and the clock tree's buffers were among the candidates, since a clock pin's slack is that
+of the paths it launches. The top then ended at -8.7 ps with no cell put back. The recovery now swaps with
+the timer's command and leaves every cell that drives a clock net or a clock pin alone. With a floor of 150
+ps of slack it swapped 2,060 cells and put none back: the top ended at +11.2 ps and hold +14.2 ps, with
+27.6% SLVT (17,042 of 61,768 cells).
+
+Partition outputs at 560 ps (run G9)
+------------------------------------
+
+The second review (DR-35 in *Makiling-CMB design review*) showed that the output budget of 490 ps had been
+read from the flat check's partition-side slack. The partition's outputs now leave the top 560 ps. G3's
+partition reached its edge at most 240.4 ps after the mean, so it would have met that too, but the partition
+was laid out again to the new budget: +33.1 ps and +12.4 ps in the flow, with a mean insertion delay of
+209.9 ps. The recovery's floor went down to 60 ps, since its second pass protects every path: it swapped
+6,961 cells, put 1 back, and left the top at 25.0% SLVT.
+
+The top on the new partition ended at -22.7 ps, with the fetch output buffer's pointers and count in front
+(``queue_count``, ``write_pointer``, ``read_pointer``). They capture ``fetch_rsp_ready`` as the head does, but
+the skew of G7 reached only the head, so their capture clock stood 62 ps before the derated reference.
+
+.. code-block:: text
+
+   register                                   start            slack  skew   logic  buffer  wire  distance
+   gen_response[2].u_output.queue_count       fetch_rsp_ready  -22.7  -61.9   62.5    91.1  33.8   162.3
+   gen_response[2].u_output.rsp_response      fetch_rsp_ready  -20.8  -40.0   93.3    85.1  34.0   151.2
+
+Skew on every register of the ready input (run G10)
+---------------------------------------------------
+
+The hook after the tree now clocks every register that captures ``fetch_rsp_ready`` one SLVT buffer later,
+149 registers on 13 leaf nets, the head, its pointers and its count. The top stood at -5.8 ps after the tree
+and ended at -1.9 ps (TNS -3.6 ps) in the flow, which times the inputs 10 ps late, with hold +13.4 ps. The
+recovery swapped 4,440 cells, put 70 back, and left 25.1% SLVT (15,387 of 61,269 cells). Sign-off's timing of
+the top alone passed every slack item:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 134 s
+
+Flat timing of both levels, in the layout tool's timer on the flow's extraction, read -7.6 ps on
+``fetch_rsp_rdata[116]``, whose required time there is 718.2 ps against 731.8 ps for the top alone: in this
+run the mean over both levels' registers lies 13.6 ps before the top's own, so flat timing reads the top's
+outputs that much worse and its inputs that much better. Every partition pin kept its budget (worst +5.2
+ps), and flat hold read +12.4 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 16 14 26
+
+   * - Run
+     - Top setup, flow (ps)
+     - Sign-off setup (ps)
+     - Flat setup (ps)
+     - Top SLVT
+     - Change
+   * - G5
+     - -9.9
+     - -1.7
+     - -1.4
+     - 27.1%
+     - high effort in the top's layout
+   * - G6
+     - -9.7
+     - -3.3
+     - -0.9
+     - 
+     - narrow-miss option in the ECO (taken out)
+   * - G7
+     - +11.3
+     - met
+     - +13.9
+     - 30.9%
+     - one buffer of skew on the fetch head's clock
+   * - G8
+     - +11.2
+     - 
+     - 
+     - 27.6%
+     - SLVT recovery after the ECO
+   * - G9
+     - -22.7
+     - 
+     - 
+     - 25.0%
+     - partition outputs at 560 ps, laid out again
+   * - G10
+     - -1.9
+     - met
+     - -7.6
+     - 25.1%
+     - skew on every register of ``fetch_rsp_ready``
+
+Fetch nets on M6 and M7 (run G11, in a build folder of its own)
+---------------------------------------------------------------
+
+The fetch port's nets cross the east channel unbuffered, about 94 ps of the ready path, and M6 has about
+half of M4's resistance, so a run routed every net of a ``fetch_*`` port on M6 and M7 only. It stood at +6.2
+ps after the tree, but some 300 nets on one horizontal layer through a 10 um channel did not route: the
+extraction found 676 shorts and opens, and the ECO ended at -55.7 ps. The setting was taken out, and G10
+stays the grade's best top.
