@@ -76,3 +76,4 @@ cmb_top_1200mhz,G8,1.2 GHz grade,ECO route,+11.2,0,+14.2,,,,"SLVT recovery after
 cmb_bank_1200mhz,G9,1.2 GHz grade,sign-off,+36.6,0,+12.0,,0,3628.4,"outputs at 560 ps outside; SIGNOFF PASS, recorded; IR 0.44%; mean insertion 209.9 ps"
 cmb_top_1200mhz,G9,1.2 GHz grade,ECO route,-22.7,-1029,+10.7,,,,"on the G9 partition; fetch output buffer pointers and count miss; top 25.0% SLVT"
 cmb_top_1200mhz,G10,1.2 GHz grade,sign-off timing,met,0,met,,,,"skew on all 149 registers of fetch_rsp_ready; flow -1.9 ps with the 10 ps input margin; flat -7.6 ps on fetch_rsp_rdata[116]; top 25.1% SLVT"
+both,G10,1.2 GHz grade,sign-off,+3.0,0,+7.7,,0,8072.5,"SIGNOFF PASS cmb_bank_1200mhz (G9 partition) and cmb_top_1200mhz, recorded; own checks pass but flat timing: func setup -12.7 ps (fetch_rsp_rdata[116]), shift hold budgets 4 pins, worst -6.7 ps; IR 0.44% and 1.81%; 223.1 mW"

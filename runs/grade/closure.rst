@@ -263,3 +263,40 @@ half of M4's resistance, so a run routed every net of a ``fetch_*`` port on M6 a
 ps after the tree, but some 300 nets on one horizontal layer through a 10 um channel did not route: the
 extraction found 676 shorts and opens, and the ECO ended at -55.7 ps. The setting was taken out, and G10
 stays the grade's best top.
+
+Sign-off and own checks of G10
+------------------------------
+
+The sign-off command passed on both levels of G10, the partition as run G9 left it:
+
+.. code-block:: text
+
+   SIGNOFF PASS cmb_bank_1200mhz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.036575 hold_slack_ns=0.011956 ... power_mw=26.729
+   SIGNOFF PASS cmb_top_1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... setup_slack_ns=0.002972 hold_slack_ns=0.007733 ... power_mw=223.09 ... ir_drop_pct=1.8136
+
+``make check-own-1200`` passed every own check but flat timing. The four-state reset run of both levels, the
+shift of all 132 chains, the SLVT share (partition 12.6%, top 25.1%, overall 16.1%), the layout figures, the
+IR split (2.26% per rail at most) and the outline passed. Flat timing on sign-off's extraction read:
+
+.. code-block:: text
+
+   FAIL flat func slow setup: WNS -12.7 ps, TNS -94.4 ps
+   PASS flat func slow partition budgets: 0 of 5904 pins miss, worst 7.8 ps at u_bank6/rsp_grant[0]
+   PASS flat func fast hold: WNS 12.0 ps, TNS 0.0 ps
+   PASS flat shift slow setup: WNS 695.2 ps, TNS 0.0 ps
+   FAIL flat shift fast partition budgets: 4 of 5904 pins miss, worst -6.7 ps at u_bank7/scan_in[9]
+
+The func misses are the fetch port again, on both sides: ``fetch_rsp_rdata[116]`` at -12.7 ps and the
+output buffer's ``write_pointer[1]`` at -6.3 ps. Flat timing counts the port budgets from the mean over both
+levels' registers, which in G10 lies 13.6 ps before the top's own mean, and it takes the reference
+register's early arrival for an output, where sign-off takes its late one. The head registers both capture
+the ready input and launch the response outputs, so no skew closes both in flat timing. Restructuring the
+output buffer, so that ``fetch_rsp_ready`` only selects between two values computed ahead of it, is the lever
+left (*Makiling-CMB specification*, 1.2 GHz grade). The shift misses are hold budgets at four partition scan
+inputs, whose wires the top repaired against its own mean.
+
+The grade is therefore not signed off. Three different attempts at the fetch port after G5 (skew on the head
+in G7, on every register of the ready input in G10, and the fetch nets on M6 and M7 in G11) left the flat
+miss, and it stays listed with this figure and cause.

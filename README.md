@@ -79,7 +79,36 @@ the sign-off command on each, the own checks (`make check-own-1200`) and the han
 `build/grade/handoff`. The specification's section *1.2 GHz grade* gives the budgets, and the run record
 *1.2 GHz grade* (`runs/grade/closure.rst`) the runs G1 to G9 that closed it.
 
-## Targets and results
+**Release 2.0 is not signed off yet.** In the working build, run G10 (commit `4e6b7ca`, `make
+bank1200-gds top1200-layout` with the sign-off command on each level) gave SIGNOFF PASS for
+`cmb_bank_1200mhz` (run G9's partition, 28 checks, setup +36.6 ps, hold +12.0 ps) and for
+`cmb_top_1200mhz` (29 checks, setup +3.0 ps, hold +7.7 ps, the partitions by their views). Every own check
+passed on the grade but flat timing of both levels: func setup misses by 12.7 ps on the fetch port's
+response outputs (`fetch_rsp_rdata[116]`) and by 6.3 ps on its ready input, and in shift four partition
+scan inputs arrive up to 6.7 ps before their hold budget (`u_bank7/scan_in[9]`). The fetch port's input and
+output paths together leave almost nothing once flat timing counts them from the mean over both levels'
+registers, which lay 13.6 ps before the top's own in G10. No clean-clone release run and no `signoff run
+--release` have been made for the grade.
+
+![Routed top level of the 1.2 GHz grade (run G10): the partitions, the spine's logic cells, its regions and the port entries](runs/grade/cmb_top_1200mhz.png)
+
+| Target | Required | Measured (G9 partition, G10 top) | Check |
+|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, each level | 1.2 GHz (833 ps) | partition +36.6 ps; top +3.0 ps, partitions by their views | sign-off of each level |
+| Hold at FF, each level | met | partition +12.0 ps; top +7.7 ps | sign-off of each level |
+| Flat timing of both levels, extracted | met in both modes at both corners | func setup -12.7 ps (missed), hold +12.0 ps; shift setup +695.2 ps, hold +12.0 ps | `make check-own-1200` |
+| Partition port budgets in the flat run | every pin | func every pin (worst +7.8 ps setup, +12.1 ps hold); shift hold 4 of 5,904 pins miss, worst -6.7 ps | `make check-own-1200` |
+| Sustained port rate, ports on different banks | 100% | 100% | testbench workload run at 833 ps |
+| Read latency, uncontended, port to port | at most 12 cycles | 9 | testbench workload run at 833 ps |
+| Partition starting utilization | 56% | 55.8% of the placeable area, outline held | partition floorplan |
+| Outline | release 1.x's | 256.61 x 514.08 um, 131,917 um2 | `make check-outline` |
+| SLVT share | at most 28% of cells | partition 12.6%, top 25.1%, whole design 16.1% | `make check-slvt` |
+| Static IR drop | 1% partition, 2% top, 3% per rail | partition 0.44%; top 1.81%; 2.26% per rail at most | sign-off, `make check-ir-split` |
+| Scan chains | at most 500 flops | partition 14 of 442 to 443, top as release 1.x; all 132 shift as stitched | `make check-scan` |
+| Power at the workload | (estimate) | 223.1 mW, 213.8 mW of it in the SRAMs | sign-off of the top |
+| DRC and LVS | clean | clean at both levels | sign-off of each level |
+
+## Targets and results of release 1.0
 
 Every figure below comes from run O, the release run on commit `1a08124` (run record *Release 1.0*).
 
@@ -106,11 +135,15 @@ figures include the SRAMs, so they are estimates in that sense.
 
 ## Open items
 
-Nothing is on the sign-off command's open list. The following gaps are known and stay listed.
+Nothing is on the sign-off command's open list. `signoff/pending` holds three rows of the project's own
+checks, all on the 1.2 GHz grade. The following gaps are known and stay listed.
 
 | Item | Figure | Cause |
 |---|---|---|
 | Mutant survivors | partition 1 of 30 and 1 of 20, top 2 of 30, in releases 1.0, 1.1 and 2.0 alike | an error kind toggled while no error is reported, the fetch queue's ready held high during the reset sweep, an inverted clock-gate clock that a zero-delay simulation cannot show, and host 1's return picked with host 0's round-robin mask; only the last can be seen at the ports, as a response order that the interface leaves free (`doc/verification.rst`) |
+| 1.2 GHz grade, flat func setup | -12.7 ps on `fetch_rsp_rdata[116]`, -6.3 ps on `gen_response[2].u_output.write_pointer[1]` | the fetch port keeps 333 ps inside, its ready input and response outputs cross the 100 um east channel unbuffered, and its head registers both capture the ready input and launch the outputs, so skew only moves slack between them; next: restructure the output buffer so that the ready input only selects (`runs/grade/closure.rst`) |
+| 1.2 GHz grade, shift hold budgets | 4 of 5,904 partition pins, worst -6.7 ps at `u_bank7/scan_in[9]` | the partitions' registers lie 13.6 ps before the top's mean in G10, and the top's scan wires to them were repaired against the top's own mean |
+| 1.2 GHz grade, host budget | 333 ps locked, 400 ps in the requirements for 1.0 GHz | open until the customer confirms the figure for the grade (DR-43) |
 | Flat setup margin | +0.5 ps in 1.0, +11.4 ps in 1.1 (func, slow corner) | met; the 10.9 ps between them is a change of the register that the port budgets count from (`runs/release-1.1-timing.rst`) |
 
 
@@ -138,13 +171,15 @@ OpenROAD and OpenROAD-flow-scripts with its ASAP7 platform at `$FLOW_HOME`, KLay
 | Command | What it does |
 |---|---|
 | `make test` | reference model self-tests, then the function checks of both levels (design, testbench, coverage, mutants) |
-| `bash .ci/run` | what CI runs: `make test`, release 1.1's model self-tests and function checks, the partition through placement, its floorplan, scan and legality checks, equivalence, and the early constraint checks of both levels |
+| `bash .ci/run` | what CI runs: `make test`, release 1.1's model self-tests and function checks, the partition through placement, its floorplan, scan and legality checks, equivalence, the early constraint checks of both levels, and for the 1.2 GHz grade the locked testbench at 833 ps and the early constraint checks of both levels |
 | `make bench-simulator` | every testbench run in the four-state simulator |
 | `make model` | model checking (outside CI) |
 | `make bank-gds`, `make top-layout` | each level to GDS, through the ECO stage on the routed database (`make bank-eco`, `make top-eco`); `make top-layout` builds the partition's views first, since the top reads them |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, the own checks (`make check-own`), the hand-off views and their constraint check; give `SIGNOFF_ARGS=--record` after a change that moves the recorded figures |
 | `make eco-tree`, `make eco-function-bank`, `make eco-function-top` | release 1.1's patched copy of the sources and its function checks, which CI runs with `make eco-model-tests` |
 | `make bank-eco11`, `make top-eco11` | release 1.1's change of each level on release 1.0's routed database |
+| `make bank1200-gds`, `make top1200-layout` | the 1.2 GHz grade's levels to GDS in `build/bank1200` and `build/top1200` |
+| `make signoff-1200` | release 2.0: both grade levels, the sign-off command on `cmb_bank_1200mhz` and `cmb_top_1200mhz`, the own checks on the grade (`make check-own-1200`) and its hand-off views in `build/grade/handoff/` |
 | `make signoff-eco11` | release 1.1: both changes, the sign-off command on both ECO configurations, the own checks on 1.1 (`make check-own-eco11`) and its hand-off views in `build/eco/handoff/` |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, sign-off's parasitics at three corners, stand-alone constraints by mode and corner, budgets, pin assignment and bump plan of each level, the flat timing reports and a manifest, in `build/handoff/`; from a clean checkout it builds both levels, extracts them and runs the flat timing first |
 
