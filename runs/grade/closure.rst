@@ -300,3 +300,14 @@ inputs, whose wires the top repaired against its own mean.
 The grade is therefore not signed off. Three different attempts at the fetch port after G5 (skew on the head
 in G7, on every register of the ready input in G10, and the fetch nets on M6 and M7 in G11) left the flat
 miss, and it stays listed with this figure and cause.
+
+``make handoff-1200`` built the grade's 40 views and their manifest, and ``make handoff-sdc-check-1200``
+timed the handed-over constraints in sign-off's timer:
+
+.. code-block:: text
+
+   PASS handoff cmb_top func slow setup: own WNS 2.97 ps TNS 0.00 ps, hand-off WNS 2.97 ps TNS 0.00 ps
+   PASS handoff: 8 of 8 runs timed, 0 with the two sets more than 0.1 ps apart, 0 with a negative WNS, 0 not timed
+
+Not run for the grade: a build from a clean clone with an empty build folder, ``signoff run --release``,
+and ``make signoff-1200`` as one command (its steps were run one by one in the working build).

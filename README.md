@@ -87,8 +87,9 @@ passed on the grade but flat timing of both levels: func setup misses by 12.7 ps
 response outputs (`fetch_rsp_rdata[116]`) and by 6.3 ps on its ready input, and in shift four partition
 scan inputs arrive up to 6.7 ps before their hold budget (`u_bank7/scan_in[9]`). The fetch port's input and
 output paths together leave almost nothing once flat timing counts them from the mean over both levels'
-registers, which lay 13.6 ps before the top's own in G10. No clean-clone release run and no `signoff run
---release` have been made for the grade.
+registers, which lay 13.6 ps before the top's own in G10. `make handoff-1200` built the grade's 40 views with their manifest, and its constraint check timed 8 of 8
+runs equal to the project's constraints and at sign-off's slacks (top func setup +2.97 ps). No clean-clone
+release run and no `signoff run --release` have been made for the grade.
 
 ![Routed top level of the 1.2 GHz grade (run G10): the partitions, the spine's logic cells, its regions and the port entries](runs/grade/cmb_top_1200mhz.png)
 
