@@ -311,3 +311,9 @@ timed the handed-over constraints in sign-off's timer:
 
 Not run for the grade: a build from a clean clone with an empty build folder, ``signoff run --release``,
 and ``make signoff-1200`` as one command (its steps were run one by one in the working build).
+
+Releases 1.0 and 1.1 were not rebuilt. The grade changed no file that their layout stages read: the make
+rules of both levels take their new settings from variables whose defaults expand as before, so every stage
+of both releases stayed up to date in the working build, and their four final DEFs (both levels of each
+release) are byte for byte run T's. Their hand-off constraints are now written in sign-off's timer, which
+run U checked on both releases (8 of 8 runs each).
