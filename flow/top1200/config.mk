@@ -9,6 +9,10 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/cmb_top_1200mhz_func.sdc
 # have the footprint of their RVT and LVT twins.
 export ASAP7_USE_VT = RVT LVT SLVT
 
+# Time the partitions at the fast corner by a view whose scan inputs hold
+# to their shift budget.
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PARTITION_TIMING)/cmb_bank_fast.lib
+
 # constraints read again once the tree is built
 export TOP_SDC_FILE = $(SDC_FILE)
 

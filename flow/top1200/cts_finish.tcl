@@ -1,5 +1,29 @@
 # Top clock tree finish, 1.2 GHz grade
 
+# Give every register on a fetch port path its SLVT twin, the output buffer's
+# head among them. The fetch port has 333 ps of the period inside the block,
+# and in grade run G10 flat timing missed by 12.7 ps from an RVT head
+# register, whose clock to output is about 30 ps longer than SLVT's and its
+# setup about 14 ps. Synthesis gives every flop the first threshold named,
+# and repair leaves scan flops alone.
+set fetch_inputs [get_ports -filter "direction == input" {fetch_*}]
+set fetch_outputs [get_ports -filter "direction == output" {fetch_*}]
+set boundary [dict create]
+foreach cell [concat [get_fanout -from $fetch_inputs -endpoints_only -only_cells] \
+                [get_fanin -to $fetch_outputs -startpoints_only -only_cells]] {
+  set master [get_property $cell ref_name]
+  if {[regexp {^(SDFHx\d)_ASAP7_75t_(R|L)$} $master -> base]} {
+    dict set boundary [get_full_name $cell] ${base}_ASAP7_75t_SL
+  }
+}
+if {[dict size $boundary] == 0} {
+  error "top clock: no register on a fetch port path"
+}
+dict for {name twin} $boundary {
+  replace_cell $name $twin
+}
+puts "top clock: [dict size $boundary] registers on fetch port paths made SLVT"
+
 # Find the registers that capture fetch_rsp_ready: the fetch port's output
 # buffer head, its pointers and its count.
 set captures [get_fanout -from [get_ports fetch_rsp_ready] -endpoints_only -only_cells]

@@ -41,6 +41,12 @@ foreach inst [$block getInsts] {
   if {$twin eq "NULL"} {
     continue
   }
+
+  # Leave flops alone, since their output slack says nothing of the paths
+  # that they capture.
+  if {[[$inst getMaster] isSequential]} {
+    continue
+  }
   set worst ""
   set clock 0
   foreach term [$inst getITerms] {
