@@ -24,8 +24,9 @@ bank1200-synth: eco-tree
 # settings and partition.
 TOP1200_SDC = constraints/cmb_top_1200mhz_func.sdc
 TOP1200_BUILD = $(BUILD)/top1200
+TOP1200_SCAN_VIEW = $(abspath $(TOP1200_BUILD))/budget_views/cmb_bank_fast.lib
 TOP1200_OVERRIDES = TOP_BUILD=$(TOP1200_BUILD) TOP_CONFIG=flow/top1200/config.mk TOP_SDC=$(TOP1200_SDC) \
-  TOP_VT="RVT LVT SLVT" TOP_RTL="$(addprefix $(ECO_TREE)/,$(TOP_RTL))" TOP_EXTRA_INPUTS="flow/top1200/config.mk flow/top1200/cts_finish.tcl tools/top1200_settings.tcl" TOP_SETTINGS=tools/top1200_settings.tcl \
+  TOP_VT="RVT LVT SLVT" TOP_RTL="$(addprefix $(ECO_TREE)/,$(TOP_RTL))" TOP_EXTRA_INPUTS="flow/top1200/config.mk flow/top1200/cts_finish.tcl tools/top1200_settings.tcl $(TOP1200_SCAN_VIEW)" TOP_SETTINGS=tools/top1200_settings.tcl \
   TOP_ECO_REPAIR=tools/top1200_eco_repair.tcl TOP_ECO_INPUTS=flow/top1200/slvt_recovery.tcl \
   TOP_BANK_VIEWS=$(abspath $(BUILD))/bank1200/views TOP_BANK_GDS=$(abspath $(BUILD))/bank1200/final.gds \
   TOP_BANK_CONFIG=signoff/cmb_bank_1200mhz.toml
@@ -35,7 +36,18 @@ TOP1200_STAGES = budget-views synth floorplan place cts grt detail-route eco fin
 $(addprefix top1200-,$(TOP1200_STAGES)): top1200-%: eco-tree
 	$(MAKE) --no-print-directory top-$* $(TOP1200_OVERRIDES)
 
+# partition's fast view with the scan inputs held to their shift budget
+.PHONY: top1200-scan-hold-view
+top1200-scan-hold-view:
+	@$(STAGE) --name top1200-scan-hold-view --stamp $(TOP1200_BUILD)/stamps/scan-hold-view \
+	  --inputs $(BUILD)/bank1200/views/cmb_bank_fast.lib $(BUILD)/bank1200/views/cmb_bank_fast.mean \
+	    flow/top1200/scan_hold_view.py flow/top/budget_views.py signoff/cmb_bank_1200mhz.toml signoff/cmb_bank_1200mhz.limits.toml \
+	  --outputs $(TOP1200_SCAN_VIEW) -- \
+	  $(PYTHON) flow/top1200/scan_hold_view.py --views $(BUILD)/bank1200/views --config signoff/cmb_bank_1200mhz.toml \
+	    --out $(TOP1200_BUILD)/budget_views
+
 # every stage in order, on the grade's partition views
 top1200-layout: bank1200-views
 	$(MAKE) --no-print-directory top1200-budget-views
+	$(MAKE) --no-print-directory top1200-scan-hold-view
 	$(MAKE) --no-print-directory top1200-finish
