@@ -584,7 +584,8 @@ locked limits. The first review recomputed the grade's budgets against release 1
      - none. The grade's own runs replace these figures.
    * - DR-43
      - The grade's locked host budget is 333 ps, where the requirements give 400 ps at 1.0 GHz. At 400 ps the
-       grade's top (run G7) would miss ``host1_req_op`` by about 12 ps, with +54.7 ps at 333 ps.
+       grade's top (run G7) would miss ``host1_req_op`` by about 12 ps, with +54.7 ps at 333 ps. Flat timing
+       of run G12 at 400 ps misses by 37.6 ps, on host 1's output buffer head and ``host0_req_ready``.
      - low
      - The grade keeps the locked 333 ps, whose reason is that the adjacent transaction layers run at the same
        grade. The requirements state 400 ps only for the 1.0 GHz product. The item is listed as open until

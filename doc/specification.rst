@@ -1032,11 +1032,19 @@ routed partition held 2,175 SLVT cells of 19,465 (11.2%, grade run G3). The limi
 level and over the whole design, which ``make check-slvt`` measures. The flops stay mostly RVT (58 of 6,195
 are SLVT in the partition), and the shift paths keep their hold repair at the fast corner as in release 1.0.
 
+Synthesis gives every flop the first threshold named, and the layout's repair does not resize scan flops, so
+the top's hook after the tree (``flow/top1200/cts_finish.tcl``) gives its SLVT twin to every register on a
+path of the fetch port, the registers that capture its inputs and those that launch its outputs (494 in
+grade run G12). The twin has the same footprint. At the slow corner it saves about 30 ps of clock to output
+and 14 ps of setup, which the fetch port's 333 ps inside the block needs once the flat run counts from the
+mean over both levels.
+
 The top's repairs buffer with SLVT cells, which took its share to 30.9% in grade run G7. After the ECO on
 the routed top, the grade's recovery (``flow/top1200/slvt_recovery.tcl``) gives SLVT cells with more than
 60 ps of setup slack their LVT twin, most slack first, until 25% of the cells are SLVT, and then puts SLVT
-back on every path under 10 ps and on the loads of its nets. The clock tree is left as it is. In run G10 the
-top held 25.1% SLVT and the whole design 16.1%.
+back on every path under 10 ps and on the loads of its nets. The clock tree and the flops are left as they
+are, since a flop's output slack says nothing of the paths that it captures. In run G12 the top held 25.0%
+SLVT (15,633 of 62,534 cells) after the recovery, from 33.1% before it.
 
 Clock plan
 ~~~~~~~~~~
@@ -1052,6 +1060,19 @@ tree, the grade's hook (``flow/top1200/cts_finish.tcl``) finds every register th
 25 ps at the slow corner, before the repair that follows the tree. The head's launch to the response
 outputs pays for it. Sign-off keeps these registers within 41.7 ps of the mean.
 
+Scan inputs of the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition's scan input must not change before the partition's mean clock arrival in ``shift`` at the fast
+corner (its budget's minimum of 0), and the flat run measures it at the top's driver. The partition's own
+timing view allows less, because its hold check ends at the first scan flop, which the partition's hold
+repair has already delayed, so the top's hold repair left four scan inputs short of the budget in grade run
+G10 (worst 6.7 ps). The grade's top therefore times the partitions at the fast corner by a copy of the fast
+view whose hold checks on ``scan_in`` are raised to the mean clock arrival plus the budget's minimum
+(``flow/top1200/scan_hold_view.py``, 135.5 ps in run G12). The functional inputs keep the view's own checks,
+because delay cells there would sit on the paths that setup binds. Sign-off and the hand-off read the
+partition's own views.
+
 Floorplan
 ~~~~~~~~~
 
@@ -1066,6 +1087,7 @@ Order of the levers
 1. SLVT cells on the critical cones, chosen by synthesis at 833 ps.
 2. SLVT buffers in both clock trees, which shorten the derate loss of every port path.
 3. Sizing, buffering and rebuilding of logic by the layout's repair at 833 ps.
-4. Useful skew at port registers, within 20 ps.
-5. RTL restructuring inside a stage, within the cycle bound, where a placed report shows a path that the
+4. SLVT twins for the registers on the fetch port's paths.
+5. Useful skew at port registers, within 20 ps.
+6. RTL restructuring inside a stage, within the cycle bound, where a placed report shows a path that the
    other levers cannot close.

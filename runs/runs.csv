@@ -77,3 +77,5 @@ cmb_bank_1200mhz,G9,1.2 GHz grade,sign-off,+36.6,0,+12.0,,0,3628.4,"outputs at 5
 cmb_top_1200mhz,G9,1.2 GHz grade,ECO route,-22.7,-1029,+10.7,,,,"on the G9 partition; fetch output buffer pointers and count miss; top 25.0% SLVT"
 cmb_top_1200mhz,G10,1.2 GHz grade,sign-off timing,met,0,met,,,,"skew on all 149 registers of fetch_rsp_ready; flow -1.9 ps with the 10 ps input margin; flat -7.6 ps on fetch_rsp_rdata[116]; top 25.1% SLVT"
 both,G10,1.2 GHz grade,sign-off,+3.0,0,+7.7,,0,8072.5,"SIGNOFF PASS cmb_bank_1200mhz (G9 partition) and cmb_top_1200mhz, recorded; own checks pass but flat timing: func setup -12.7 ps (fetch_rsp_rdata[116]), shift hold budgets 4 pins, worst -6.7 ps; IR 0.44% and 1.81%; 223.1 mW"
+cmb_top_1200mhz,G12,1.2 GHz grade,ECO route,+8.8,0,+3.5,,,,"SLVT twins for the 494 registers on fetch port paths; partition scan inputs held to their shift budget at the fast corner; top 25.0% SLVT; flat func setup +0.3 ps, every partition pin within its budget in both modes"
+both,G12,1.2 GHz grade,sign-off,+15.1,0,+1.7,,0,7843.2,"SIGNOFF PASS cmb_top_1200mhz (G9 partition, recorded); all seven own checks pass: flat func setup +0.3 ps, every partition pin within its budget in both modes; top 25.0% SLVT, whole design 16.1%; IR 0.44% and 1.81%; 222.9 mW"

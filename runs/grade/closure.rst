@@ -312,6 +312,62 @@ timed the handed-over constraints in sign-off's timer:
 Not run for the grade: a build from a clean clone with an empty build folder, ``signoff run --release``,
 and ``make signoff-1200`` as one command (its steps were run one by one in the working build).
 
+SLVT registers on the fetch port and scan hold floors (run G12)
+----------------------------------------------------------------
+
+Reading G10's flat paths again showed where the last picoseconds of the fetch port went. The worst path
+started at an RVT head register:
+
+.. code-block:: text
+
+   467.9  467.9   clock network delay (propagated)
+    95.8  563.7 v gen_response[2].u_output.rsp_response[128]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_R)
+    ...
+    42.9  721.2 ^ fetch_rsp_rdata[116] (out)
+          -12.7   slack (VIOLATED)
+
+Synthesis gives every flop the first threshold named, and the layout's repair never resizes a scan flop,
+so every register of the top was RVT or LVT, while the SLVT ``SDFHx1`` has about 30 ps less clock to
+output and 14 ps less setup at the slow corner. The grade's hook after the tree now gives the SLVT twin to
+every register on a fetch port path (494: the port register, the output buffer's head, its pointers and
+its count, and the valid and ready logic), before the skew buffers of G10 go in. The SLVT recovery now
+leaves flops alone, since a flop's output slack says nothing of the paths that it captures.
+
+The four shift misses of G10 were scan inputs driven from the top's scan ports through one buffer. The
+partition's view checks hold at its first scan flop, which the partition had already delayed, and allowed
+the top an arrival about 65 ps before the budget. The top's layout now times the partitions at the fast
+corner by a copy of that view whose ``scan_in`` hold checks stand at the mean clock arrival, 135.5 ps
+(``flow/top1200/scan_hold_view.py``).
+
+The top ended at +8.8 ps and hold +3.5 ps in the flow, with 1,565 hold buffers at global route against 984
+in G10. The recovery found 33.1% SLVT before it and left 25.0% (15,633 of 62,534 cells). Flat timing on
+sign-off's extraction of the top then passed in both modes:
+
+.. code-block:: text
+
+   PASS flat func slow setup: WNS 0.3 ps, TNS 0.0 ps
+   PASS flat func slow partition budgets: 0 of 5904 pins miss, worst 29.9 ps at u_bank6/rsp_grant[2]
+   PASS flat func fast hold: WNS 12.0 ps, TNS 0.0 ps
+   PASS flat shift fast partition budgets: 0 of 5904 pins miss, worst 14.4 ps at u_bank4/req1_wdata[37]
+   PASS flat: 4 of 4 runs timed, 0 misses
+
+The worst flat path is now the ready input into the head (``rsp_response[4]``), 0.3 ps to spare, and the
+response outputs keep more than that. The sign-off command then passed on the top, and its figures were
+recorded:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=7843.2 ... power_mw=222.85 period_ns=0.833 setup_slack_ns=0.015147 hold_slack_ns=0.001672
+   SIGNOFF PASS cmb_top_1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``make check-own-1200`` passed all seven own checks on G12 with the G9 partition (SLVT 12.6%, 25.0% and
+16.1% overall, IR 2.26% per rail at most). Sign-off's hold at the top is +1.7 ps, on a fetch input into
+the port register, whose SLVT flop needs about 3 ps more hold than the RVT one.
+
+The locked host budget of 333 ps differs from the 400 ps that the requirements give at 1.0 GHz (DR-43). The
+same flat timing with the host ports at 400 ps misses by 37.6 ps on host 1's output buffer head and on
+``host0_req_ready``, so G12 meets the locked figure and not the other.
+
 Releases 1.0 and 1.1 were not rebuilt. The grade changed no file that their layout stages read: the make
 rules of both levels take their new settings from variables whose defaults expand as before, so every stage
 of both releases stayed up to date in the working build, and their four final DEFs (both levels of each
