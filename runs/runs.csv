@@ -78,4 +78,5 @@ cmb_top_1200mhz,G9,1.2 GHz grade,ECO route,-22.7,-1029,+10.7,,,,"on the G9 parti
 cmb_top_1200mhz,G10,1.2 GHz grade,sign-off timing,met,0,met,,,,"skew on all 149 registers of fetch_rsp_ready; flow -1.9 ps with the 10 ps input margin; flat -7.6 ps on fetch_rsp_rdata[116]; top 25.1% SLVT"
 both,G10,1.2 GHz grade,sign-off,+3.0,0,+7.7,,0,8072.5,"SIGNOFF PASS cmb_bank_1200mhz (G9 partition) and cmb_top_1200mhz, recorded; own checks pass but flat timing: func setup -12.7 ps (fetch_rsp_rdata[116]), shift hold budgets 4 pins, worst -6.7 ps; IR 0.44% and 1.81%; 223.1 mW"
 cmb_top_1200mhz,G12,1.2 GHz grade,ECO route,+8.8,0,+3.5,,,,"SLVT twins for the 494 registers on fetch port paths; partition scan inputs held to their shift budget at the fast corner; top 25.0% SLVT; flat func setup +0.3 ps, every partition pin within its budget in both modes"
-both,G12,1.2 GHz grade,sign-off,+15.1,0,+1.7,,0,7843.2,"SIGNOFF PASS cmb_top_1200mhz (G9 partition, recorded); all seven own checks pass: flat func setup +0.3 ps, every partition pin within its budget in both modes; top 25.0% SLVT, whole design 16.1%; IR 0.44% and 1.81%; 222.9 mW"
+both,G12,1.2 GHz grade,sign-off,+15.1,0,+1.7,,0,7843.2,"SIGNOFF PASS cmb_top_1200mhz (G9 partition, recorded); all seven own checks pass: flat func setup +0.3 ps, every partition pin within its budget in both modes; top 25.0% SLVT, whole design 16.1%; IR 0.44% and 1.81%; 222.8 mW"
+both,G13,Release 2.0,sign-off,+15.1,0,+1.7,,0,7843.2,"release run from a clean clone of 96b5819: SIGNOFF PASS cmb_bank_1200mhz (+36.6 ps, +12.0 ps) and cmb_top_1200mhz, and with --release on both; all seven own checks pass; final DEFs equal G9's and G12's; hand-off constraints checked 8 of 8"

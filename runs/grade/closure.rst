@@ -361,8 +361,9 @@ recorded:
    SIGNOFF PASS cmb_top_1200mhz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 ``make check-own-1200`` passed all seven own checks on G12 with the G9 partition (SLVT 12.6%, 25.0% and
-16.1% overall, IR 2.26% per rail at most). Sign-off's hold at the top is +1.7 ps, on a fetch input into
-the port register, whose SLVT flop needs about 3 ps more hold than the RVT one.
+16.1% overall, IR 2.26% per rail at most). Sign-off's hold at the top is +1.7 ps, from
+``fetch_req_wdata[39]`` into the port register's skid entry (``skid_data[67]``), one of the registers made
+SLVT.
 
 The locked host budget of 333 ps differs from the 400 ps that the requirements give at 1.0 GHz (DR-43). The
 same flat timing with the host ports at 400 ps misses by 37.6 ps on host 1's output buffer head and on
@@ -373,3 +374,6 @@ rules of both levels take their new settings from variables whose defaults expan
 of both releases stayed up to date in the working build, and their four final DEFs (both levels of each
 release) are byte for byte run T's. Their hand-off constraints are now written in sign-off's timer, which
 run U checked on both releases (8 of 8 runs each).
+
+Run G13, the release run, repeated G9's partition and G12's top from a clean clone and gave SIGNOFF PASS on
+both levels, with and without ``--release`` (run record *Release 2.0*).
