@@ -293,13 +293,13 @@ output buffer's ``write_pointer[1]`` at -6.3 ps. Flat timing counts the port bud
 levels' registers, which in G10 lies 13.6 ps before the top's own mean, and it takes the reference
 register's early arrival for an output, where sign-off takes its late one. The head registers both capture
 the ready input and launch the response outputs, so no skew closes both in flat timing. Restructuring the
-output buffer, so that ``fetch_rsp_ready`` only selects between two values computed ahead of it, is the lever
-left (*Makiling-CMB specification*, 1.2 GHz grade). The shift misses are hold budgets at four partition scan
-inputs, whose wires the top repaired against its own mean.
+output buffer, so that ``fetch_rsp_ready`` only selects between two values computed ahead of it, looked like
+the lever left at this point. The shift misses are hold budgets at four partition scan inputs, driven from
+the top's scan ports through one buffer.
 
-The grade is therefore not signed off. Three different attempts at the fetch port after G5 (skew on the head
-in G7, on every register of the ready input in G10, and the fetch nets on M6 and M7 in G11) left the flat
-miss, and it stays listed with this figure and cause.
+With G10 the grade was not signed off. Three different attempts at the fetch port after G5 (skew on the
+head in G7, on every register of the ready input in G10, and the fetch nets on M6 and M7 in G11) left the
+flat miss. Run G12 (below) then found a cause that none of them had touched, the threshold of the flops.
 
 ``make handoff-1200`` built the grade's 40 views and their manifest, and ``make handoff-sdc-check-1200``
 timed the handed-over constraints in sign-off's timer:
