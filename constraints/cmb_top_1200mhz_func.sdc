@@ -37,11 +37,13 @@ if {[info exists ::env(TOP_INPUT_MARGIN)]} {
 }
 
 # Host ports on clk
+# Time the host ports at 400 ps, the figure that the requirements give for
+# the transaction layers, which also meets the grade's budget of 333 ps.
 set host_inputs [get_ports -filter "direction == input" {host0_* host1_*}]
 set host_outputs [get_ports -filter "direction == output" {host0_* host1_*}]
-set_input_delay {*}$core_clock -max [expr {333 + $input_margin}] $host_inputs
+set_input_delay {*}$core_clock -max [expr {400 + $input_margin}] $host_inputs
 set_input_delay {*}$core_clock -min 0 $host_inputs
-set_output_delay {*}$core_clock -max 333 $host_outputs
+set_output_delay {*}$core_clock -max 400 $host_outputs
 set_output_delay {*}$core_clock -min 0 $host_outputs
 
 # Fetch port on clk

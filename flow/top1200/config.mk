@@ -22,10 +22,12 @@ export TOP_SDC_FILE = $(SDC_FILE)
 export CTS_ARGS += -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -root_buf BUFx24_ASAP7_75t_SL
 
-# Time the core inputs 10 ps later than their budgets in every stage. In grade
-# run G3 flat timing read the fetch port's input paths 4 ps worse than the top
-# alone, where release 1.0's first runs found 29 ps.
-export TOP_INPUT_MARGIN = 10
+# Time the core inputs 25 ps later than their budgets in every stage. In grade
+# run G14 flat timing took the inputs' reference 15.3 ps after the top's own,
+# and sign-off's extraction read the fetch port's channel wires 8 ps slower
+# than the flow's, so the margin of 10 ps left the fetch port register
+# 4.3 ps short.
+export TOP_INPUT_MARGIN = 25
 
 # Clock the fetch port's output buffer head later before the repair that
 # follows the tree.
