@@ -484,7 +484,8 @@ locked limits. The first review recomputed the grade's budgets against release 1
        misses 833 ps by 83 ps at integration.
      - medium
      - The fetch budget stays 500 ps in and out, and 333 ps of the period is inside the block. The host
-       budget keeps its 40% share (333 ps), since the adjacent transaction layers run at the same grade.
+       budget keeps its 40% share (333 ps), since the adjacent transaction layers run at the same grade,
+       and the grade's constraints time the host ports at the requirements' 400 ps (DR-43).
      - sign-off of ``cmb_top_1200mhz`` and the flat timing at the grade, whose constraints carry these
        budgets (*Makiling-CMB specification*, 1.2 GHz grade), both passing in the release run G13. Covered.
    * - DR-G2
@@ -590,7 +591,9 @@ locked limits. The first review recomputed the grade's budgets against release 1
        grade's top (run G7) would miss ``host1_req_op`` by about 12 ps, with +54.7 ps at 333 ps. Flat timing
        of run G12 at 400 ps misses by 37.6 ps, on host 1's output buffer head and ``host0_req_ready``.
      - low
-     - The grade keeps the locked 333 ps, whose reason is that the adjacent transaction layers run at the same
-       grade. The requirements state 400 ps only for the 1.0 GHz product. The item is listed as open until
-       the customer confirms the figure for the grade.
-     - none. Listed in ``signoff/pending`` under the project's own key ``grade-host-budget``.
+     - The grade's constraints time the host ports at 400 ps. The locked figure bounds only how little the
+       constraints may allow outside the block, so 400 ps meets both. Every register on a host port path
+       gets its SLVT twin after the tree, and the registers that capture each host's ``rsp_ready`` are
+       clocked one buffer later, as the fetch port's are (run G14).
+     - sign-off of ``cmb_top_1200mhz`` and flat timing at 400 ps in run G15 (host ports +37.9 ps in and
+       +56.9 ps out) and in the release run G16. Covered.

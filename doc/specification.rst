@@ -873,7 +873,9 @@ The grade is signed off as ``cmb_bank_1200mhz`` and ``cmb_top_1200mhz``, whose l
 1.0's in three ways. The period of ``clk`` in ``func`` is 833 ps with the same uncertainty. The host ports
 keep 40% of the period outside the block (333 ps in and out), because the adjacent transaction layers run at
 the same grade, while the fetch port keeps its 500 ps, because the fabric crossing is a wire that does not
-speed up with the clock, so that only 333 ps of the period is inside the block there. The SRAMs' power count
+speed up with the clock, so that only 333 ps of the period is inside the block there. The requirements give
+the host ports 400 ps, and the limits bound only how little the constraints may allow outside, so the
+grade's constraints time the host ports at 400 ps and meet both figures. The SRAMs' power count
 scales with the clock, to 3.6 mW per ``fakeram_256x128`` and 1.2 mW per ``fakeram7_256x32``, so the drop
 split of 1% and 2% holds on a higher current. APB and scan shift stay at 100 MHz.
 
@@ -952,6 +954,10 @@ also sit off the mean (86.5 ps of 625.5 ps on release 1.1's top). At 833 ps that
 paths keep only 333 ps inside the block. Both levels therefore build their clock trees from SLVT buffers,
 which shortened the partition's mean insertion delay from 292 to 213 ps at the slow corner (grade runs G1 and
 G3, run record *1.2 GHz grade*), and the top's from 648 to 395 ps (grade runs G2 and G5).
+
+The grade's layout times the host and fetch inputs 25 ps later than their budgets (``TOP_INPUT_MARGIN`` in
+``flow/top1200/config.mk``), because flat timing took their reference 15.3 ps after the top's own mean in
+grade run G14, and sign-off's extraction read the fetch port's channel wires 8 ps slower than the layout's.
 
 Partition port budgets at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1034,17 +1040,17 @@ are SLVT in the partition), and the shift paths keep their hold repair at the fa
 
 Synthesis gives every flop the first threshold named, and the layout's repair does not resize scan flops, so
 the top's hook after the tree (``flow/top1200/cts_finish.tcl``) gives its SLVT twin to every register on a
-path of the fetch port, the registers that capture its inputs and those that launch its outputs (494 in
-grade run G12). The twin has the same footprint. At the slow corner it saves about 30 ps of clock to output
-and 14 ps of setup, which the fetch port's 333 ps inside the block needs once the flat run counts from the
-mean over both levels.
+path of a host port or the fetch port, the registers that capture their inputs and those that launch their
+outputs (1,535 in grade run G15). The twin has the same footprint. At the slow corner it saves about 30 ps
+of clock to output and 14 ps of setup, which the fetch port's 333 ps inside the block needs once the flat
+run counts from the mean over both levels, and the host ports' response ready at 400 ps.
 
 The top's repairs buffer with SLVT cells, which took its share to 30.9% in grade run G7. After the ECO on
 the routed top, the grade's recovery (``flow/top1200/slvt_recovery.tcl``) gives SLVT cells with more than
 60 ps of setup slack their LVT twin, most slack first, until 25% of the cells are SLVT, and then puts SLVT
 back on every path under 10 ps and on the loads of its nets. The clock tree and the flops are left as they
-are, since a flop's output slack says nothing of the paths that it captures. In run G12 the top held 25.0%
-SLVT (15,633 of 62,534 cells) after the recovery, from 33.1% before it.
+are, since a flop's output slack says nothing of the paths that it captures. In run G15 the top held 25.3%
+SLVT (15,779 of 62,440 cells) after the recovery, from 34.1% before it.
 
 Clock plan
 ~~~~~~~~~~
@@ -1053,12 +1059,13 @@ The trees are built as in release 1.1, from SLVT buffers (``CTS_ARGS`` in the gr
 keeps its SRAM clock pins off the tree until it stands. The top's tree balances the partitions' clock pins
 against its own registers by the partition's mean insertion delay, which the budget view states.
 
-One place takes useful skew. The fetch port's ready input crosses the 100 um east channel, which holds no
-rows, and fans out to every bit of the output buffer's head, so it is the top's tightest input. After the
-tree, the grade's hook (``flow/top1200/cts_finish.tcl``) finds every register that captures
-``fetch_rsp_ready`` (149: the head, its pointers and its count) and clocks it one SLVT buffer later, about
-25 ps at the slow corner, before the repair that follows the tree. The head's launch to the response
-outputs pays for it. Sign-off keeps these registers within 41.7 ps of the mean.
+Three places take useful skew, one for each port's response ready. The input crosses a 100 um channel,
+which holds no rows, and fans out to every bit of the output buffer's head, so it is the port's tightest
+input. After the tree, the grade's hook (``flow/top1200/cts_finish.tcl``) finds every register that
+captures ``fetch_rsp_ready``, ``host0_rsp_ready`` or ``host1_rsp_ready`` (149 a port: the head, its
+pointers and its count) and clocks it one SLVT buffer later, about 25 ps at the slow corner, before the
+repair that follows the tree. The head's launch to the response outputs pays for it. Sign-off keeps these
+registers within 41.7 ps of the mean.
 
 Scan inputs of the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

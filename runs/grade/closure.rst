@@ -377,3 +377,63 @@ run U checked on both releases (8 of 8 runs each).
 
 Run G13, the release run, repeated G9's partition and G12's top from a clean clone and gave SIGNOFF PASS on
 both levels, with and without ``--release`` (run record *Release 2.0*).
+
+Host ports at 400 ps (runs G14 and G15)
+---------------------------------------
+
+The requirements give the host ports 400 ps outside the block, and the grade's limits 333 ps. The locked
+figure is a lower bound on the constraints' delay, so constraints at 400 ps meet both. G12's layout, timed
+flat at 400 ps, missed by 37.6 ps with a TNS of -1,469.0 ps. Most failing ends were the host response ready
+into the output buffer's head, where the fetch port had needed the same two fixes, and the rest were
+``host0_req_ready`` and ``host1_req_ready``:
+
+.. code-block:: text
+
+   Startpoint: host1_rsp_ready (input port clocked by clk)
+   Endpoint: gen_response[1].u_output.rsp_response[31]$_DFFE_PP_
+    458.5  458.5   clock network delay (propagated)
+    400.0  858.5 v input external delay
+    ...
+     46.3 1199.2 v remap19257/Y (AO32x1_ASAP7_75t_R)
+    378.2 1211.2   clock network delay (propagated)
+          -37.6   slack (VIOLATED)
+
+Run G14 timed the host ports at 400 ps in the grade's constraints. The hook after the tree gave the SLVT
+twin to every register on a host or fetch port path (1,535, against 494 on the fetch port alone), and
+clocked the 149 registers that capture each host's ``rsp_ready`` one buffer later, as the fetch port's.
+The flow ended at +8.4 ps and hold +11.1 ps, and the recovery took the top from 29.4% to 25.0% SLVT
+(14,558 of 58,235 cells). Sign-off passed every check of the top but the record (setup +10.6 ps, hold
++9.0 ps, cell area 7,453.4 um2 against the recorded 7,843.2 um2), and the host ports met 400 ps in flat
+timing (worst input +9.6 ps at ``u_host1_port``'s port register, worst output +20.4 ps at
+``host1_req_ready``). Flat timing missed elsewhere, on two fetch inputs into the port register:
+
+.. code-block:: text
+
+   FAIL flat func slow setup: WNS -4.3 ps, TNS -6.6 ps
+   u_fetch_port.u_port_register.out_data[28]$_DFF_P_/D (SDFHx1_ASAP7_75t_SL) 1171.72 1175.99   -4.27 (VIOLATED)
+   u_fetch_port.u_port_register.out_data[105]$_DFF_P_/D (SDFHx1_ASAP7_75t_SL) 1161.68 1164.02   -2.34 (VIOLATED)
+
+The flow had that path at +10.8 ps. Flat timing took the inputs' reference 15.3 ps later than the top's
+own mean (466.5 against 451.2 ps, late), while the layout's input margin was 10 ps, and sign-off's
+extraction read the channel wire from ``fetch_req_wdata[0]`` and its two buffers 8 ps slower than the
+flow's. Hold was not the bound there: the same end kept +35.4 ps at the fast corner. The grade's input
+margin is now 25 ps.
+
+Run G15 repeated G14 with that margin. The flow ended at -3.6 ps against the 25 ps input margin, which
+sign-off and flat timing do not carry, and hold +10.0 ps, and the recovery took the top from 34.1% to 25.3%
+SLVT (15,779 of 62,440 cells). Sign-off passed the top and was recorded, and all seven own checks passed:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=7725.8 ... power_mw=223.11 period_ns=0.833 setup_slack_ns=0.012343 hold_slack_ns=0.018029
+   SIGNOFF PASS cmb_top_1200mhz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS flat func slow setup: WNS 5.8 ps, TNS 0.0 ps
+   PASS flat func slow partition budgets: 0 of 5904 pins miss, worst 45.1 ps at u_bank7/rsp_grant[0]
+   PASS flat func fast hold: WNS 12.0 ps, TNS 0.0 ps
+   PASS flat shift fast partition budgets: 0 of 5904 pins miss, worst 17.1 ps at u_bank3/req2_wdata[105]
+   PASS check-own: 7 checks
+
+In the flat run the host ports keep +37.9 ps on their inputs (``u_host1_port``'s port register) and
++56.9 ps on their outputs (``host0_rsp_rdata[3]``) at 400 ps. The worst flat path is again the fetch port's
+ready into its output buffer's head (+5.8 ps), and the top's hold rose from +1.7 to +18.0 ps. Sign-off's
+power reads 223.1 mW, 0.3 mW over G12's, for the SLVT port registers. The partition is G9's, unchanged.
