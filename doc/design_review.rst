@@ -487,7 +487,7 @@ locked limits. The first review recomputed the grade's budgets against release 1
        budget keeps its 40% share (333 ps), since the adjacent transaction layers run at the same grade,
        and the grade's constraints time the host ports at the requirements' 400 ps (DR-43).
      - sign-off of ``cmb_top_1200mhz`` and the flat timing at the grade, whose constraints carry these
-       budgets (*Makiling-CMB specification*, 1.2 GHz grade), both passing in the release run G13. Covered.
+       budgets (*Makiling-CMB specification*, 1.2 GHz grade), both passing in the release run G16. Covered.
    * - DR-G2
      - 56% of the partition's 5,605.1 um2 of placeable area is 3,138.9 um2, and release 1.x's netlist is
        3,136.3 um2. One added stage on a 157-bit queue entry (57.2 um2) starts at 57.0%, and keeping 56%
@@ -512,8 +512,8 @@ locked limits. The first review recomputed the grade's budgets against release 1
        run's port reference with it.
      - medium
      - Useful skew counts at about 20 ps at most, after threshold swaps and register placement.
-     - sign-off's clock check and port skew figures of both grade levels (20.4 ps and 26.7 ps from the mean
-       in the release run G13), and the flat timing at both corners (hold +12.0 ps). Covered.
+     - sign-off's clock check and port skew figures of both grade levels (20.4 ps and 26.9 ps from the mean
+       in the release run G16), and the flat timing at both corners (hold +12.0 ps). Covered.
    * - DR-G5
      - In the 1.0 flat run ``u_bank7/req1_valid`` arrives at 397.9 ps and the partition's valid and grant
        cones need about 510 ps, 908 ps in all. Keeping 1.0's budgets leaves the partition 383 ps (-127 ps),
@@ -522,7 +522,7 @@ locked limits. The first review recomputed the grade's budgets against release 1
      - The grade's boundary budgets are derived again from release 1.1's measured arrivals before the
        partition is closed alone, and the missing time is found on both sides.
      - the partition's sign-off at its budgets (``cmb_bank_1200mhz``, run G3) and the flat timing's partition
-       pin check at the grade (every pin in the release run G13). Covered.
+       pin check at the grade (every pin in the release run G16). Covered.
    * - DR-35
      - The output budget of 490 ps outside was read from the flat check's slack at ``cfg_busy`` (600 less
        101.4 ps), which measures the partition's own side. Re-timed at 833 ps, release 1.1's top needs 678 to
@@ -545,7 +545,7 @@ locked limits. The first review recomputed the grade's budgets against release 1
        both levels' registers, also needed the SLVT twins of every register on a fetch port path (run G12).
        Restructuring the output buffer stays in reserve.
      - sign-off's timing and clock checks of the top and the flat timing at the grade (runs G5, G7 and G12,
-       and the release run G13, flat func setup +0.3 ps). Covered.
+       and the release run G16, flat func setup +5.8 ps). Covered.
    * - DR-37
      - The payload row named ``reqN_wdata`` as worst, but 1.1's partition spends 402.0 ps inside on
        ``reqN_epoch``, which misses by 19.0 ps at 450 ps (``reqN_private`` by 17.6, ``reqN_write`` by 9.7).

@@ -82,5 +82,6 @@ both,G12,1.2 GHz grade,sign-off,+15.1,0,+1.7,,0,7843.2,"SIGNOFF PASS cmb_top_120
 both,G13,Release 2.0,sign-off,+15.1,0,+1.7,,0,7843.2,"release run from a clean clone of 96b5819: SIGNOFF PASS cmb_bank_1200mhz (+36.6 ps, +12.0 ps) and cmb_top_1200mhz, and with --release on both; all seven own checks pass; final DEFs equal G9's and G12's; hand-off constraints checked 8 of 8"
 cmb_top_1200mhz,G14,1.2 GHz grade,ECO route,+8.4,0,+11.1,,,,"host ports at 400 ps; SLVT twins for the 1535 registers on host and fetch port paths; the registers of host0_rsp_ready and host1_rsp_ready clocked one buffer later; top 25.0% SLVT"
 both,G14,1.2 GHz grade,sign-off,+10.6,0,+9.0,,0,7453.4,"every check of cmb_top_1200mhz passes but the record (cell area); flat func setup -4.3 ps on fetch_req_wdata[0] into the fetch port register; host ports met at 400 ps in flat timing (+9.6 ps in, +20.4 ps out)"
-cmb_top_1200mhz,G15,1.2 GHz grade,ECO route,-3.6,-36.3,+10.0,,,,"input margin 25 ps, which the flow's figures include; top 25.3% SLVT"
+cmb_top_1200mhz,G15,1.2 GHz grade,ECO route,-3.5,-36.2,+10.0,,,,"input margin 25 ps, which the flow's figures include; top 25.3% SLVT"
 both,G15,1.2 GHz grade,sign-off,+12.3,0,+18.0,,0,7725.8,"SIGNOFF PASS cmb_top_1200mhz (G9 partition, recorded); all seven own checks pass: flat func setup +5.8 ps, hold +12.0 ps, host ports +37.9 ps in and +56.9 ps out at 400 ps; IR 0.44% and 1.81%; 223.1 mW"
+both,G16,Release 2.0,sign-off,+12.3,0,+18.0,,0,7725.8,"release run from a clean clone of e9bf8a4: SIGNOFF PASS cmb_bank_1200mhz (+36.6 ps, +12.0 ps) and cmb_top_1200mhz with the host ports at 400 ps, and with --release on both; all seven own checks pass; final DEFs equal G9's and G15's; hand-off constraints checked 8 of 8"

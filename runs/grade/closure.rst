@@ -419,7 +419,7 @@ extraction read the channel wire from ``fetch_req_wdata[0]`` and its two buffers
 flow's. Hold was not the bound there: the same end kept +35.4 ps at the fast corner. The grade's input
 margin is now 25 ps.
 
-Run G15 repeated G14 with that margin. The flow ended at -3.6 ps against the 25 ps input margin, which
+Run G15 repeated G14 with that margin. The flow ended at -3.5 ps against the 25 ps input margin, which
 sign-off and flat timing do not carry, and hold +10.0 ps, and the recovery took the top from 34.1% to 25.3%
 SLVT (15,779 of 62,440 cells). Sign-off passed the top and was recorded, and all seven own checks passed:
 
@@ -437,3 +437,7 @@ In the flat run the host ports keep +37.9 ps on their inputs (``u_host1_port``'s
 +56.9 ps on their outputs (``host0_rsp_rdata[3]``) at 400 ps. The worst flat path is again the fetch port's
 ready into its output buffer's head (+5.8 ps), and the top's hold rose from +1.7 to +18.0 ps. Sign-off's
 power reads 223.1 mW, 0.3 mW over G12's, for the SLVT port registers. The partition is G9's, unchanged.
+
+Run G16, the release run, repeated G9's partition and G15's top from a clean clone of ``e9bf8a4`` and gave
+SIGNOFF PASS on both levels, with and without ``--release`` (run record *Release 2.0*). Releases 1.0 and
+1.1 stayed up to date in the working build, and their four final DEFs are still run T's.

@@ -61,7 +61,8 @@ in the same die and partition outlines. Its limits are locked as `signoff/cmb_ba
 `signoff/cmb_top_1200mhz.limits.toml`, and its configurations are `signoff/cmb_bank_1200mhz.toml` and
 `signoff/cmb_top_1200mhz.toml`. What differs from release 1.1, and why:
 
-- `clk` runs at 833 ps. The host ports keep 40% of the period outside (333 ps), the fetch port keeps its
+- `clk` runs at 833 ps. The grade's limits give the host ports 40% of the period outside (333 ps), and
+  its constraints time them at the 400 ps of the requirements, which meets both. The fetch port keeps its
   500 ps across the fabric, and APB and scan shift stay at 100 MHz.
 - Both levels are synthesized from RVT, LVT and SLVT cells. The SLVT twin has the same footprint, so the
   partition's synthesized area did not grow (3,130.0 um2 against 3,136.3 um2) and the outlines stay.
@@ -69,48 +70,48 @@ in the same die and partition outlines. Its limits are locked as `signoff/cmb_ba
   arrival and the derates cost a port path about a seventh of the insertion delay.
 - The partition's boundary budgets are derived again at 833 ps (inputs at 370 and 450 ps, outputs with
   560 ps outside).
-- The top's layout repairs at the layout tool's high effort, gives every register on a fetch port path its
-  SLVT twin, clocks the fetch port's output buffer one buffer later, and gives cells with spare slack their
-  LVT twin after its ECO, to stay under 28% SLVT. It times the partitions' scan inputs at the fast corner
-  against their shift budget, which the flat run checks.
+- The top's layout repairs at the layout tool's high effort, gives every register on a host or fetch port
+  path its SLVT twin, clocks the registers that capture each port's response ready one buffer later, and
+  gives cells with spare slack their LVT twin after its ECO, to stay under 28% SLVT. It times the
+  partitions' scan inputs at the fast corner against their shift budget, which the flat run checks.
 - The RTL, the testbench and the cycle timing at the ports are release 1.1's, unchanged.
 
 `make bank1200-gds` and `make top1200-layout` build the grade's levels in `build/bank1200` and
 `build/top1200` from release 1.1's patched copy of the sources, and `make signoff-1200` builds both, runs
 the sign-off command on each, the own checks (`make check-own-1200`) and the hand-off views in
 `build/grade/handoff`. The specification's section *1.2 GHz grade* gives the budgets, and the run record
-*1.2 GHz grade* (`runs/grade/closure.rst`) the runs G1 to G12 that closed it.
+*1.2 GHz grade* (`runs/grade/closure.rst`) the runs G1 to G15 that closed it.
 
-**Release 2.0 is commit `96b5819`, and it is signed off at the locked limits.** Run G13, its release run,
-was one `make signoff-1200` from a clean clone of that commit with an empty build folder. It built both
-grade levels to GDS and gave SIGNOFF PASS for `cmb_bank_1200mhz` (29 checks, setup +36.6 ps, hold +12.0 ps)
-and for `cmb_top_1200mhz` (30 checks, setup +15.1 ps, hold +1.7 ps, the partitions by their views). Every
-own check passed on the grade, flat timing of both levels included (func setup +0.3 ps, every partition pin
-within its budget in both modes), the hand-off built its 40 views, and its constraint check timed them
-clean. `signoff run --release` then gave SIGNOFF PASS for both configurations. One question on the limits
-stays open: the locked host budget is 333 ps, and the requirements give 400 ps for the 1.0 GHz product, at
-which the grade misses by 37.6 ps (DR-43). Releases 1.0 and 1.1 still build, and their final DEFs are run
-T's (run record *Release 2.0*, `runs/release-2.0.rst`).
+**Release 2.0 is commit `e9bf8a4`, and it is signed off.** Run G16, its release run, was one
+`make signoff-1200` from a clean clone of that commit with an empty build folder. It built both grade
+levels to GDS and gave SIGNOFF PASS for `cmb_bank_1200mhz` (29 checks, setup +36.6 ps, hold +12.0 ps) and
+for `cmb_top_1200mhz` (30 checks, setup +12.3 ps, hold +18.0 ps, the partitions by their views). Every own
+check passed on the grade, flat timing of both levels included (func setup +5.8 ps, every partition pin
+within its budget in both modes, the host ports at 400 ps), the hand-off built its 40 views, and its
+constraint check timed them clean. `signoff run --release` then gave SIGNOFF PASS for both configurations.
+Releases 1.0 and 1.1 still build, and their final DEFs are run T's (run record *Release 2.0*,
+`runs/release-2.0.rst`). An earlier release run (G13, commit `96b5819`) timed the host ports at the locked
+333 ps and is superseded.
 
-![Routed top level of the 1.2 GHz grade (run G12, whose layout run G13 repeated exactly): the partitions, the spine's logic cells, its regions and the port entries](runs/grade/cmb_top_1200mhz.png)
+![Routed top level of the 1.2 GHz grade (run G15, whose layout run G16 repeated exactly): the partitions, the spine's logic cells, its regions and the port entries](runs/grade/cmb_top_1200mhz.png)
 
-Every figure below comes from run G13 on commit `96b5819`.
+Every figure below comes from run G16 on commit `e9bf8a4`.
 
 | Target | Required | Measured | Check |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, each level | 1.2 GHz (833 ps) | partition +36.6 ps; top +15.1 ps, partitions by their views | sign-off of each level |
-| Hold at FF, each level | met | partition +12.0 ps; top +1.7 ps | sign-off of each level |
-| Flat timing of both levels, extracted | met in both modes at both corners | func setup +0.3 ps, hold +12.0 ps; shift setup +704.5 ps, hold +12.0 ps | `make check-own-1200` |
-| Partition port budgets in the flat run | every pin | every pin in both modes at both corners, worst +14.4 ps (`u_bank4/req1_wdata[37]`, hold) | `make check-own-1200` |
-| Host port budgets | 333 ps locked (400 ps in the requirements at 1.0 GHz) | met at 333 ps; -37.6 ps at 400 ps | sign-off of the top, flat timing |
+| Core clock, setup at SS 0.63 V 100 C, each level | 1.2 GHz (833 ps) | partition +36.6 ps; top +12.3 ps, partitions by their views | sign-off of each level |
+| Hold at FF, each level | met | partition +12.0 ps; top +18.0 ps | sign-off of each level |
+| Flat timing of both levels, extracted | met in both modes at both corners | func setup +5.8 ps, hold +12.0 ps; shift setup +716.7 ps, hold +12.0 ps | `make check-own-1200` |
+| Partition port budgets in the flat run | every pin | every pin in both modes at both corners, worst +17.1 ps (`u_bank3/req2_wdata[105]`, hold) | `make check-own-1200` |
+| Host port budgets | 400 ps (requirements), at least 333 ps (grade's limits) | met at 400 ps, flat +37.9 ps in and +56.9 ps out | sign-off of the top, flat timing |
 | Sustained port rate, ports on different banks | 100% | 100% | testbench workload run at 833 ps |
 | Read latency, uncontended, port to port | at most 12 cycles | 9 | testbench workload run at 833 ps |
 | Partition starting utilization | 56% | 55.8% of the placeable area, outline held | partition floorplan |
 | Outline | release 1.x's | 256.61 x 514.08 um, 131,917 um2 | `make check-outline` |
-| SLVT share | at most 28% of cells | partition 12.6%, top 25.0%, whole design 16.1% | `make check-slvt` |
+| SLVT share | at most 28% of cells | partition 12.6%, top 25.3%, whole design 16.2% | `make check-slvt` |
 | Static IR drop | 1% partition, 2% top, 3% per rail | partition 0.44%; top 1.81%; 2.26% per rail at most | sign-off, `make check-ir-split` |
 | Scan chains | at most 500 flops | partition 14 of 442 to 443, top as release 1.x; all 132 shift as stitched | `make check-scan` |
-| Power at the workload | (estimate) | 222.8 mW with the partitions | sign-off of the top |
+| Power at the workload | (estimate) | 223.1 mW with the partitions | sign-off of the top |
 | DRC and LVS | clean | clean at both levels | sign-off of each level |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | as release 1.1: partition 100% and 100%, 29 of 30 and 19 of 20; top 100% and 99.7%, 28 of 30 and 20 of 20 | sign-off of each level |
 
@@ -141,15 +142,13 @@ figures include the SRAMs, so they are estimates in that sense.
 
 ## Open items
 
-Nothing is on the sign-off command's open list. `signoff/pending` holds one row of the project's own, the
-1.2 GHz grade's host budget. The following gaps are known and stay listed.
+Nothing is on the sign-off command's open list, and `signoff/pending` is empty. The following gaps are
+known and stay listed.
 
 | Item | Figure | Cause |
 |---|---|---|
 | Mutant survivors | partition 1 of 30 and 1 of 20, top 2 of 30, in releases 1.0, 1.1 and 2.0 alike | an error kind toggled while no error is reported, the fetch queue's ready held high during the reset sweep, an inverted clock-gate clock that a zero-delay simulation cannot show, and host 1's return picked with host 0's round-robin mask; only the last can be seen at the ports, as a response order that the interface leaves free (`doc/verification.rst`) |
-| 1.2 GHz grade, host budget | 333 ps locked and met; -37.6 ps in flat timing at the 400 ps that the requirements give for 1.0 GHz | open until the customer confirms the figure for the grade (DR-43) |
-| Flat setup margin | +0.5 ps in 1.0, +11.4 ps in 1.1, +0.3 ps in 2.0 (func, slow corner) | met; the 10.9 ps between 1.0 and 1.1 is a change of the register that the port budgets count from (`runs/release-1.1-timing.rst`); 2.0's worst path is `fetch_rsp_ready` into the fetch output buffer's head |
-| Top hold margin in 2.0 | +1.7 ps at sign-off | met; `fetch_req_wdata[39]` into the port register's SLVT skid entry |
+| Flat setup margin | +0.5 ps in 1.0, +11.4 ps in 1.1, +5.8 ps in 2.0 (func, slow corner) | met; the 10.9 ps between 1.0 and 1.1 is a change of the register that the port budgets count from (`runs/release-1.1-timing.rst`); 2.0's worst path is `fetch_rsp_ready` into the fetch output buffer's head |
 
 
 ## Layout of the repository
