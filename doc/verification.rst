@@ -199,9 +199,9 @@ listed below.
 What is not covered
 -------------------
 
-The mutant draws leave four survivors, two at each level. Sign-off's reports of release 1.0 and of release
-1.1 (run record *Release 1.1*) list the same four under the same numbers, since the change of 1.1 touches
-none of their logic. The table says whether each can be seen at the top's ports and which case would catch
+The mutant draws leave four survivors, two at each level. Sign-off's reports of release 1.0, of release
+1.1 (run record *Release 1.1*) and of release 2.0 (run G16) list the same four under the same numbers, since
+neither the change of 1.1 nor the grade touches their logic. The table says whether each can be seen at the top's ports and which case would catch
 it. None of these cases is in the bench yet.
 
 .. list-table::
@@ -316,7 +316,8 @@ each check on a bad input, where it must fail. The scripts are in ``signoff/chec
      - the placed partition, before its tree
    * - ``check-flat-timing``
      - timing of the top with all eight partitions from both levels' extracted parasitics, with WNS and TNS
-       per mode and corner and each partition pin's slack against its budget
+       per mode and corner, each partition pin's slack against its budget, and the worst slack of each
+       group of the top's ports (host 0, host 1, fetch, APB, in and out)
      - missing parasitics, and a tightened clock
    * - ``check-ir-split``
      - the static IR drop of the partition (at most 1%) and of the top (at most 2%) on each rail, and their

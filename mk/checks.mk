@@ -75,6 +75,9 @@ check-own-cases: bank-def
 	$(CHECKS_EXPECT) --status 1 flat-tight-clock $(CHECKS_BUILD)/cases/flat_clock.log \
 	  $(PYTHON) signoff/checks/flat_timing.py --mutate-sdc $(CHECKS_CASES)/flat_tight_clock.sed \
 	  --timer "$(CHECKS_TIMER)" --out $(CHECKS_BUILD)/cases/flat_clock || status=1; \
+	$(CHECKS_EXPECT) --status 1 flat-missing-port-group $(CHECKS_BUILD)/cases/flat_groups.log \
+	  $(PYTHON) signoff/checks/flat_timing.py --modes func --port-groups host0 host1 host2 fetch apb \
+	  --timer "$(CHECKS_TIMER)" --out $(CHECKS_BUILD)/cases/flat_groups || status=1; \
 	$(CHECKS_EXPECT) --status 1 ir-partition-over $(CHECKS_BUILD)/cases/ir.log \
 	  $(PYTHON) signoff/checks/ir_split.py --bank $(CHECKS_CASES)/ir_report_partition_over.json \
 	  --top $(CHECKS_CASES)/ir_report_top_within.json || status=1; \

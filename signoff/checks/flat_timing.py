@@ -17,6 +17,7 @@ MODES = ("func", "shift")
 RUNS = [("slow", "max"), ("fast", "min")]
 PARTITION_CONFIG = levels.LEVELS["bank"]["config"]
 PARTITION_CLOCK = "clk"
+PORT_GROUPS = ("host0", "host1", "fetch", "apb")
 
 
 def load_config(path):
@@ -57,7 +58,7 @@ def run_session(mode, corner, check, inputs, args):
     environment = dict(os.environ, FLAT_LIBS=" ".join(libraries), FLAT_TOP_NETLIST=inputs["top_netlist"],
                        FLAT_PARTITION_NETLIST=inputs["partition_netlist"], FLAT_TOP_SPEF=inputs[f"top_{corner}"],
                        FLAT_PARTITION_SPEF=inputs[f"partition_{corner}"], FLAT_INSTANCES=" ".join(INSTANCES),
-                       FLAT_SDC=inputs[f"sdc_{mode}"], FLAT_CHECK=check)
+                       FLAT_SDC=inputs[f"sdc_{mode}"], FLAT_CHECK=check, FLAT_PORT_GROUPS=" ".join(args.port_groups))
     absent = levels.missing(libraries)
     if absent:
         print(f"FAIL flat {mode} {corner}: missing {', '.join(absent)}")
@@ -71,7 +72,7 @@ def run_session(mode, corner, check, inputs, args):
     except (OSError, subprocess.SubprocessError) as error:
         print(f"FAIL flat {mode} {corner}: the timer did not run: {error}")
         return None
-    figures, means, ports = {}, {}, []
+    figures, means, ports, groups = {}, {}, [], []
     done = False
     with open(log_path) as log:
         for line in log:
@@ -80,6 +81,8 @@ def run_session(mode, corner, check, inputs, args):
                 figures[words[1]] = float(words[2])
             elif line.startswith("MEAN") and len(words) == 4:
                 means[words[1]] = float(words[2])
+            elif line.startswith("PORTGROUP") and len(words) == 5:
+                groups.append((words[1], words[2], words[3], int(words[4])))
             elif line.startswith("PORT") and len(words) == 5:
                 ports.append((words[1], words[2], words[3], words[4]))
             elif line.startswith("flat:") or line.startswith("Found"):
@@ -88,7 +91,12 @@ def run_session(mode, corner, check, inputs, args):
     if result.returncode != 0 or not done or "wns_ps" not in figures or len(means) != len(INSTANCES):
         print(f"FAIL flat {mode} {corner}: the timer ended with exit {result.returncode} before its last figure")
         return None
-    return figures, means, ports
+    empty = sorted({group for group, _, _, count in groups if not count})
+    if len(groups) != 2 * len(args.port_groups) or empty:
+        print(f"FAIL flat {mode} {corner}: {len(groups)} of {2 * len(args.port_groups)} port groups timed, "
+              f"none of the top's ports in {', '.join(empty) or 'none'}")
+        return None
+    return figures, means, ports, groups
 
 
 def judge_ports(mode, check, means, ports, config):
@@ -132,6 +140,7 @@ def main():
     parser.add_argument("--out", default="build/checks/flat")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--show", type=int, default=5, help="worst partition pins listed per run")
+    parser.add_argument("--port-groups", nargs="+", default=list(PORT_GROUPS), help="port prefixes timed as groups")
     args = parser.parse_args()
     if not args.timer:
         print("FAIL flat: no timer command given")
@@ -178,7 +187,7 @@ def main():
             if result is None:
                 misses += 1
                 continue
-            figures, means, ports = result
+            figures, means, ports, port_groups = result
             try:
                 slacks, unclocked = judge_ports(mode, check, means, ports, config)
             except ValueError as error:
@@ -203,6 +212,10 @@ def main():
                 print(f"  {len(unclocked)} pins carry no clocked path and are not judged: {', '.join(groups)}")
             for slack, name, kind in slacks[:args.show]:
                 print(f"  {slack:9.1f} ps  {name} ({kind})")
+            print(f"  worst slack at the top's ports ({analysis}):")
+            for group, direction, slack, count in port_groups:
+                shown = "no clocked path" if slack == "INF" else f"{float(slack):.1f} ps"
+                print(f"  {group:6} {direction:6} {count:4} ports  {shown}")
 
     # summary table
     print("| mode | corner | check | WNS ps | TNS ps | partition pins | missing budget | worst pin slack |")

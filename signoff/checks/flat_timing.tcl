@@ -36,6 +36,26 @@ puts "FIGURE tns_ps [total_negative_slack -$check]"
 report_checks -path_delay $check -group_path_count 5 -format end
 report_checks -path_delay $check -digits 1
 
+# worst slack at each group of the top's ports
+foreach group $::env(FLAT_PORT_GROUPS) {
+  foreach {direction option} {input -from output -to} {
+    set ports {}
+    foreach port [get_ports -quiet -filter "direction == $direction" ${group}_*] {
+      if {[get_full_name $port] ni {clk apb_pclk}} {
+        lappend ports $port
+      }
+    }
+    set slack INF
+    if {[llength $ports]} {
+      set paths [find_timing_paths $option $ports -path_delay $check -group_path_count 1 -sort_by_slack]
+      if {[llength $paths]} {
+        set slack [get_property [lindex $paths 0] slack]
+      }
+    }
+    puts "PORTGROUP $group $direction $slack [llength $ports]"
+  }
+}
+
 # Take an input's late arrival at the partition's own loads, so that the top's
 # wire up to the pin counts, and its early arrival at the top's driver. Take
 # an output's arrival at the partition's driver.
