@@ -507,7 +507,7 @@ locked limits. The first review recomputed the grade's budgets against release 1
        sign-off runs). Covered.
    * - DR-G4
      - Sign-off keeps port registers within 5% of the period of their mean (41.7 ps at 833 ps), and release
-       1.x used 21.7 ps at the top and 17.4 ps in the partition. The fast corner halves skew that the slow
+       1.0 used 21.7 ps at the top and 17.4 ps in the partition (run O). The fast corner halves skew that the slow
        corner added, against a flat hold margin of 10.1 ps, and moving the partitions' clock moves the flat
        run's port reference with it.
      - medium
@@ -532,7 +532,8 @@ locked limits. The first review recomputed the grade's budgets against release 1
      - The output budget comes from the top's return path instead. The top closed on partition outputs that
        reach the edge at most 240.4 ps after the mean (runs G3 and G7), so every output now leaves the top
        560 ps and must arrive within 243 ps.
-     - the partition's sign-off at 560 ps and the flat timing at the grade (run record *1.2 GHz grade*).
+     - the partition's sign-off at 560 ps (runs G9 and G16) and the flat timing at the grade, every
+       partition pin within its budget (runs G12, G15 and G16). Covered.
    * - DR-36
      - The fetch output buffer's head registers capture ``fetch_rsp_ready`` and launch ``fetch_rsp_rdata``,
        so moving their clock only moves slack between the two. On release 1.1's top at 833 ps all 141 sums of

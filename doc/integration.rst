@@ -116,6 +116,12 @@ budgets are the grade's own (``cmb_bank_budgets.toml`` in that hand-off): inputs
 grant, reset and scan) or 450 ps (request payload and settings), and outputs leave 560 ps outside. About a
 quarter of the top's cells are SLVT, so its leakage is higher than release 1.x's.
 
+Both clock trees of the grade are built from SLVT buffers. In run G16 the mean arrival of ``clk`` at the
+slow corner is 230.2 ps in ``cmb_bank`` and 393.4 ps in ``cmb_top``, the skew between registers 35.7 ps and
+43.9 ps, and the port registers lie within 20.4 ps and 26.9 ps of their mean. In the flat timing of run V,
+on run G16's layout, the host ports keep +37.9 ps on their inputs and +56.9 ps on their outputs at 400 ps,
+and the fetch port +5.8 ps and +15.5 ps at 500 ps.
+
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -166,7 +172,7 @@ Clocks and resets
    * - Pin
      - What the chip must provide
    * - ``clk``
-     - 1.0 GHz in functional mode, 100 MHz in scan shift
+     - 1.0 GHz in functional mode (1.2 GHz in release 2.0), 100 MHz in scan shift
    * - ``apb_pclk``
      - 100 MHz, with no phase relation to ``clk`` required, and 100 MHz in scan shift
    * - ``rst_n``
@@ -293,7 +299,8 @@ What was not checked
 --------------------
 
 * The partitions' register arrivals in the top's own sign-off come from their timing views, and only the
-  project's flat timing reads both levels together. Its setup margin in run O is +0.5 ps, the smallest of any check.
+  project's flat timing reads both levels together. Its setup margin is the smallest of any check: +0.5 ps
+  in release 1.0 (run O), +11.4 ps in release 1.1 (run T) and +5.8 ps in release 2.0 (run G16).
 * Metal fill was not inserted and density was not checked, because the flow defines no fill for its ASAP7 platform.
 * Antenna rules were not checked, since the kit has none (sign-off marks the check not applicable).
 * Dynamic IR drop and electromigration were not analysed. The static drop counts the macros' fixed power.

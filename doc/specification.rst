@@ -907,8 +907,8 @@ Bounds
      - No register is added on a path that the ports can see. Logic may be restructured inside a stage,
        a register copied for fan-out, or logic moved across a register without a change at the ports.
    * - Skew
-     - Registers on port paths must lie within 5% of the period of their mean (41.7 ps). Release 1.x used
-       21.7 ps at the top and 17.4 ps in the partition.
+     - Registers on port paths must lie within 5% of the period of their mean (41.7 ps). Release 1.0 used
+       21.7 ps at the top and 17.4 ps in the partition (run O), and release 1.1 21.8 ps and 17.4 ps (run T).
      - Useful skew at port registers is worth about 20 ps at most, and moving the partitions' clock also
        moves the flat run's port reference.
 
@@ -1033,10 +1033,11 @@ Thresholds
 Both levels are synthesized from RVT, LVT and SLVT cells together. Synthesis prices a cell's leakier twin as
 slightly larger, so it takes SLVT only on cones that need the speed, and the SLVT twin has the footprint of
 the RVT cell, so the area and the utilization do not move. The partition synthesized at 833 ps came out at
-3,130.0 um2 with 869 SLVT cells of 13,779 (6.3%), against 3,136.3 um2 and none for release 1.x, and the
-routed partition held 2,175 SLVT cells of 19,465 (11.2%, grade run G3). The limit is 28% of the cells at each
-level and over the whole design, which ``make check-slvt`` measures. The flops stay mostly RVT (58 of 6,195
-are SLVT in the partition), and the shift paths keep their hold repair at the fast corner as in release 1.0.
+3,130.0 um2 with 869 SLVT cells of 13,779 (6.3%, grade runs G1 and G16), against 3,136.3 um2 and none for
+release 1.x (run T), and the routed partition held 2,175 SLVT cells of 19,465 (11.2%, grade run G3). The
+limit is 28% of the cells at each level and over the whole design, which ``make check-slvt`` measures. The
+flops stay mostly RVT (58 of 6,195 are SLVT in the partition), and the shift paths keep their hold repair at
+the fast corner as in release 1.0.
 
 Synthesis gives every flop the first threshold named, and the layout's repair does not resize scan flops, so
 the top's hook after the tree (``flow/top1200/cts_finish.tcl``) gives its SLVT twin to every register on a

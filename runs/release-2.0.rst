@@ -89,6 +89,9 @@ testbench's workload run, and with the SRAMs' power count it is an estimate.
    * - flat shift setup, hold
      - +713.9 ps, +10.1 ps
      - +716.7 ps, +12.0 ps
+   * - worst flat setup slack at the ports, func: host in, host out, fetch in, fetch out (run V)
+     - +50.9, +35.7, +11.9, +11.4 ps
+     - +37.9, +56.9, +5.8, +15.5 ps
    * - worst partition pin against its budget, flat
      - +4.8 ps (``u_bank6/scan_in[6]``, shift hold)
      - +17.1 ps (``u_bank3/req2_wdata[105]``, hold)
@@ -130,7 +133,9 @@ Releases 1.0 and 1.1
 
 The grade changes no file that release 1.0's or 1.1's layout stages read. In the working build every stage
 of both releases, both levels and both changes, stayed up to date after the grade's last commit, and their
-four final DEFs are byte for byte run T's.
+four final DEFs are byte for byte run T's. With run V, ``make bank-gds top-layout bank-eco11 top-eco11
+bank1200-gds top1200-layout`` in the working build printed "up to date" on each of its 45 stage lines and
+ran nothing, and the six final DEFs equal run T's and run G16's.
 
 What failed or went unchecked
 -----------------------------
@@ -143,3 +148,6 @@ What failed or went unchecked
 - The four mutant survivors of release 1.1 survive again (``doc/verification.rst``), and the locked bench
   gets no new case until the lock is lifted.
 - Releases 1.0 and 1.1 were not rebuilt from a clean clone in this run, since none of their inputs changed.
+- The port figures that the flat check prints since run V judge nothing of their own, since WNS covers
+  every port. A session that prints fewer groups, or a group that matches no port, fails the check, which
+  the bad-input case ``flat-missing-port-group`` showed once on the grade's build (a group ``host2``).

@@ -78,6 +78,7 @@ cmb_top_1200mhz,G9,1.2 GHz grade,ECO route,-22.7,-1029,+10.7,,,,"on the G9 parti
 cmb_top_1200mhz,G10,1.2 GHz grade,sign-off timing,met,0,met,,,,"skew on all 149 registers of fetch_rsp_ready; flow -1.9 ps with the 10 ps input margin; flat -7.6 ps on fetch_rsp_rdata[116]; top 25.1% SLVT"
 both,G10,1.2 GHz grade,sign-off,+3.0,0,+7.7,,0,8072.5,"SIGNOFF PASS cmb_bank_1200mhz (G9 partition) and cmb_top_1200mhz, recorded; own checks pass but flat timing: func setup -12.7 ps (fetch_rsp_rdata[116]), shift hold budgets 4 pins, worst -6.7 ps; IR 0.44% and 1.81%; 223.1 mW"
 cmb_top_1200mhz,G12,1.2 GHz grade,ECO route,+8.8,0,+3.5,,,,"SLVT twins for the 494 registers on fetch port paths; partition scan inputs held to their shift budget at the fast corner; top 25.0% SLVT; flat func setup +0.3 ps, every partition pin within its budget in both modes"
+cmb_top_1200mhz,G11,1.2 GHz grade,ECO route,-55.7,-5751,+7.8,,,,"every fetch_* net routed on M6 and M7 only, in a build folder of its own; +6.2 ps after the tree, but the extraction found 676 shorts and opens and the finish stage failed; setting taken out"
 both,G12,1.2 GHz grade,sign-off,+15.1,0,+1.7,,0,7843.2,"SIGNOFF PASS cmb_top_1200mhz (G9 partition, recorded); all seven own checks pass: flat func setup +0.3 ps, every partition pin within its budget in both modes; top 25.0% SLVT, whole design 16.1%; IR 0.44% and 1.81%; 222.8 mW"
 both,G13,Release 2.0,sign-off,+15.1,0,+1.7,,0,7843.2,"release run from a clean clone of 96b5819: SIGNOFF PASS cmb_bank_1200mhz (+36.6 ps, +12.0 ps) and cmb_top_1200mhz, and with --release on both; all seven own checks pass; final DEFs equal G9's and G12's; hand-off constraints checked 8 of 8"
 cmb_top_1200mhz,G14,1.2 GHz grade,ECO route,+8.4,0,+11.1,,,,"host ports at 400 ps; SLVT twins for the 1535 registers on host and fetch port paths; the registers of host0_rsp_ready and host1_rsp_ready clocked one buffer later; top 25.0% SLVT"
@@ -85,3 +86,4 @@ both,G14,1.2 GHz grade,sign-off,+10.6,0,+9.0,,0,7453.4,"every check of cmb_top_1
 cmb_top_1200mhz,G15,1.2 GHz grade,ECO route,-3.5,-36.2,+10.0,,,,"input margin 25 ps, which the flow's figures include; top 25.3% SLVT"
 both,G15,1.2 GHz grade,sign-off,+12.3,0,+18.0,,0,7725.8,"SIGNOFF PASS cmb_top_1200mhz (G9 partition, recorded); all seven own checks pass: flat func setup +5.8 ps, hold +12.0 ps, host ports +37.9 ps in and +56.9 ps out at 400 ps; IR 0.44% and 1.81%; 223.1 mW"
 both,G16,Release 2.0,sign-off,+12.3,0,+18.0,,0,7725.8,"release run from a clean clone of e9bf8a4: SIGNOFF PASS cmb_bank_1200mhz (+36.6 ps, +12.0 ps) and cmb_top_1200mhz with the host ports at 400 ps, and with --release on both; all seven own checks pass; final DEFs equal G9's and G15's; hand-off constraints checked 8 of 8"
+both,V,1.2 GHz grade,flat check,+5.8,0,+12.0,,,,"no level rebuilt; the flat check with the worst slack of each group of the top's ports, on the final layouts of releases 1.0 and 1.1 (working build, equal to run T) and 2.0 (run G16's build); func setup at the host ports +37.9 ps in and +56.9 ps out at 400 ps, fetch +5.8 ps in and +15.5 ps out; releases 1.0 and 1.1 +0.5 and +11.4 ps, as before"

@@ -309,8 +309,9 @@ timed the handed-over constraints in sign-off's timer:
    PASS handoff cmb_top func slow setup: own WNS 2.97 ps TNS 0.00 ps, hand-off WNS 2.97 ps TNS 0.00 ps
    PASS handoff: 8 of 8 runs timed, 0 with the two sets more than 0.1 ps apart, 0 with a negative WNS, 0 not timed
 
-Not run for the grade: a build from a clean clone with an empty build folder, ``signoff run --release``,
-and ``make signoff-1200`` as one command (its steps were run one by one in the working build).
+Not run for the grade at G10: a build from a clean clone with an empty build folder, ``signoff run
+--release``, and ``make signoff-1200`` as one command (its steps were run one by one in the working build).
+The release runs G13 and G16 later ran all three.
 
 SLVT registers on the fetch port and scan hold floors (run G12)
 ----------------------------------------------------------------
@@ -375,8 +376,9 @@ of both releases stayed up to date in the working build, and their four final DE
 release) are byte for byte run T's. Their hand-off constraints are now written in sign-off's timer, which
 run U checked on both releases (8 of 8 runs each).
 
-Run G13, the release run, repeated G9's partition and G12's top from a clean clone and gave SIGNOFF PASS on
-both levels, with and without ``--release`` (run record *Release 2.0*).
+Run G13, the first release run, repeated G9's partition and G12's top from a clean clone and gave SIGNOFF
+PASS on both levels, with and without ``--release`` (run record *Release 2.0*). Run G16 superseded it
+(below).
 
 Host ports at 400 ps (runs G14 and G15)
 ---------------------------------------
@@ -405,7 +407,9 @@ The flow ended at +8.4 ps and hold +11.1 ps, and the recovery took the top from 
 (14,558 of 58,235 cells). Sign-off passed every check of the top but the record (setup +10.6 ps, hold
 +9.0 ps, cell area 7,453.4 um2 against the recorded 7,843.2 um2), and the host ports met 400 ps in flat
 timing (worst input +9.6 ps at ``u_host1_port``'s port register, worst output +20.4 ps at
-``host1_req_ready``). Flat timing missed elsewhere, on two fetch inputs into the port register:
+``host1_req_ready``, read from path reports of the host ports on the flat check's inputs, since the check
+then gave no figure for each group of ports). Flat timing missed elsewhere, on two fetch inputs into the
+port register:
 
 .. code-block:: text
 
@@ -433,11 +437,65 @@ SLVT (15,779 of 62,440 cells). Sign-off passed the top and was recorded, and all
    PASS flat shift fast partition budgets: 0 of 5904 pins miss, worst 17.1 ps at u_bank3/req2_wdata[105]
    PASS check-own: 7 checks
 
-In the flat run the host ports keep +37.9 ps on their inputs (``u_host1_port``'s port register) and
-+56.9 ps on their outputs (``host0_rsp_rdata[3]``) at 400 ps. The worst flat path is again the fetch port's
+Path reports of the host ports on the same inputs gave +37.9 ps on their inputs (``u_host1_port``'s port
+register) and +56.9 ps on their outputs (``host0_rsp_rdata[3]``) at 400 ps, and run V's flat check later
+gave the same figures on G16's build. The worst flat path is again the fetch port's
 ready into its output buffer's head (+5.8 ps), and the top's hold rose from +1.7 to +18.0 ps. Sign-off's
 power reads 223.1 mW, 0.3 mW over G12's, for the SLVT port registers. The partition is G9's, unchanged.
 
 Run G16, the release run, repeated G9's partition and G15's top from a clean clone of ``e9bf8a4`` and gave
 SIGNOFF PASS on both levels, with and without ``--release`` (run record *Release 2.0*). Releases 1.0 and
 1.1 stayed up to date in the working build, and their four final DEFs are still run T's.
+
+Port figures in the flat check (run V)
+--------------------------------------
+
+The flat check now prints the worst slack of each group of the top's ports (host 0, host 1, fetch and APB,
+in and out) for each mode and corner, so that the host figures above come from a committed check rather
+than from path reports. Run V ran it on the final layouts of all three releases, with nothing rebuilt:
+releases 1.0 and 1.1 in the working build, whose DEFs equal run T's, and release 2.0 in run G16's own build
+folder, whose run gave the same figures as the working build's. Every run passed as before, with the same
+WNS, TNS and partition pins. In ``func`` at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Worst setup slack
+     - Release 1.0 (1,000 ps)
+     - Release 1.1 (1,000 ps)
+     - Release 2.0 (833 ps)
+   * - host inputs (400 ps)
+     - +50.6 ps (host 0)
+     - +50.9 ps (host 0)
+     - +37.9 ps (host 1)
+   * - host outputs (400 ps)
+     - +24.7 ps (host 0)
+     - +35.7 ps (host 0)
+     - +56.9 ps (host 0)
+   * - fetch inputs (500 ps)
+     - +11.5 ps
+     - +11.9 ps
+     - +5.8 ps
+   * - fetch outputs (500 ps)
+     - +0.5 ps
+     - +11.4 ps
+     - +15.5 ps
+
+.. code-block:: text
+
+   PASS flat func slow setup: WNS 5.8 ps, TNS 0.0 ps
+     worst slack at the top's ports (setup):
+     host0  input   190 ports  41.0 ps
+     host0  output  142 ports  56.9 ps
+     host1  input   190 ports  37.9 ps
+     host1  output  142 ports  58.1 ps
+     fetch  input   176 ports  5.8 ps
+     fetch  output  142 ports  15.5 ps
+   PASS flat: 4 of 4 runs timed, 0 misses
+
+In all three releases the worst flat path is a fetch port path, an output in 1.0 and 1.1 and an input in
+2.0. The grade's SLVT port registers and SLVT trees gave the outputs back what the shorter period took, and
+the ready input into the output buffer's head stays the tightest path. G16's own flat check, which ran
+before the port lines were added, gave the same WNS, TNS and partition pins. At the fast corner every
+group keeps at least +23.4 ps of hold at the host and fetch ports in release 2.0.

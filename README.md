@@ -65,7 +65,8 @@ in the same die and partition outlines. Its limits are locked as `signoff/cmb_ba
   its constraints time them at the 400 ps of the requirements, which meets both. The fetch port keeps its
   500 ps across the fabric, and APB and scan shift stay at 100 MHz.
 - Both levels are synthesized from RVT, LVT and SLVT cells. The SLVT twin has the same footprint, so the
-  partition's synthesized area did not grow (3,130.0 um2 against 3,136.3 um2) and the outlines stay.
+  partition's synthesized area did not grow (3,130.0 um2 in run G16 against 3,136.3 um2 in run T) and the
+  outlines stay.
 - Both clock trees are built from SLVT buffers, because every port budget counts from the mean clock
   arrival and the derates cost a port path about a seventh of the insertion delay.
 - The partition's boundary budgets are derived again at 833 ps (inputs at 370 and 450 ps, outputs with
@@ -80,7 +81,7 @@ in the same die and partition outlines. Its limits are locked as `signoff/cmb_ba
 `build/top1200` from release 1.1's patched copy of the sources, and `make signoff-1200` builds both, runs
 the sign-off command on each, the own checks (`make check-own-1200`) and the hand-off views in
 `build/grade/handoff`. The specification's section *1.2 GHz grade* gives the budgets, and the run record
-*1.2 GHz grade* (`runs/grade/closure.rst`) the runs G1 to G15 that closed it.
+*1.2 GHz grade* (`runs/grade/closure.rst`) the runs G1 to G16 that closed it.
 
 **Release 2.0 is commit `e9bf8a4`, and it is signed off.** Run G16, its release run, was one
 `make signoff-1200` from a clean clone of that commit with an empty build folder. It built both grade
@@ -95,7 +96,8 @@ Releases 1.0 and 1.1 still build, and their final DEFs are run T's (run record *
 
 ![Routed top level of the 1.2 GHz grade (run G15, whose layout run G16 repeated exactly): the partitions, the spine's logic cells, its regions and the port entries](runs/grade/cmb_top_1200mhz.png)
 
-Every figure below comes from run G16 on commit `e9bf8a4`.
+Every figure below comes from run G16 on commit `e9bf8a4`, except the flat slack at the host ports, which the
+flat check gave on G16's build in run V, once it reported each group of ports.
 
 | Target | Required | Measured | Check |
 |---|---|---|---|
@@ -103,7 +105,7 @@ Every figure below comes from run G16 on commit `e9bf8a4`.
 | Hold at FF, each level | met | partition +12.0 ps; top +18.0 ps | sign-off of each level |
 | Flat timing of both levels, extracted | met in both modes at both corners | func setup +5.8 ps, hold +12.0 ps; shift setup +716.7 ps, hold +12.0 ps | `make check-own-1200` |
 | Partition port budgets in the flat run | every pin | every pin in both modes at both corners, worst +17.1 ps (`u_bank3/req2_wdata[105]`, hold) | `make check-own-1200` |
-| Host port budgets | 400 ps (requirements), at least 333 ps (grade's limits) | met at 400 ps, flat +37.9 ps in and +56.9 ps out | sign-off of the top, flat timing |
+| Host port budgets | 400 ps (requirements), at least 333 ps (grade's limits) | met at 400 ps, flat +37.9 ps in and +56.9 ps out (run V) | sign-off of the top, flat timing |
 | Sustained port rate, ports on different banks | 100% | 100% | testbench workload run at 833 ps |
 | Read latency, uncontended, port to port | at most 12 cycles | 9 | testbench workload run at 833 ps |
 | Partition starting utilization | 56% | 55.8% of the placeable area, outline held | partition floorplan |
