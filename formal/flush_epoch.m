@@ -62,7 +62,7 @@ var
   report: array [bank_t] of array [host_t] of array [epoch_t] of array [0..REPORT_LATENCY-1] of boolean;
   round_robin: array [bank_t] of host_t;
 
--- FIFO helpers
+-- FIFO procedures
 
 procedure stage_push(var s: stage_t; m: message_t);
 begin

@@ -135,7 +135,9 @@ The grade changes no file that release 1.0's or 1.1's layout stages read. In the
 of both releases, both levels and both changes, stayed up to date after the grade's last commit, and their
 four final DEFs are byte for byte run T's. With run V, ``make bank-gds top-layout bank-eco11 top-eco11
 bank1200-gds top1200-layout`` in the working build printed "up to date" on each of its 45 stage lines and
-ran nothing, and the six final DEFs equal run T's and run G16's.
+ran nothing, and the six final DEFs equal run T's and run G16's. After the commit of run V's check, whose
+bad-input case changed a file in ``tests/``, the same command copied release 1.1's sources again and left
+every layout stage of the three releases up to date.
 
 What failed or went unchecked
 -----------------------------
