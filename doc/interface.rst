@@ -159,6 +159,21 @@ one request per cycle. When ports meet on a bank, the bank shares its cycles by 
 partial write counts twice. A port whose ``rsp_ready`` stays low stops only its own responses, and later its
 own requests once its reads fill a bank queue.
 
+Response order
+~~~~~~~~~~~~~~
+
+Responses do not follow the order of the requests, but a port takes them from their sources in turn. A
+port's sources are the eight banks, in the order bank 0 to bank 7, then the responses that the top makes
+itself (denied reads and reserved operations), then its flush completion. A read's response waits at its
+bank once the bank has read the SRAM for it, and each bank returns one port's responses in the order in
+which it read them. In each cycle in which the port can take a response, it takes one from the first
+source after the last one it took, going round in the order above, that has a response waiting and offers
+it to this port. A bank with responses waiting for several ports offers them one port per cycle, in turn.
+
+While no other port reads the same banks, a waiting response is therefore passed over at most once by each
+other source, and responses that wait in two banks come from the two banks alternately. Each port keeps its
+own turn, so a port's order does not depend on where another port last took a response.
+
 Address map
 -----------
 
@@ -490,8 +505,8 @@ on a word or a resource.
      - the bank grants by weighted round robin, each port's share set by WEIGHTS, a partial write costing
        two grants
    * - several banks returning to one port
-     - the allocator takes one bank per port per cycle, round robin, and the port's order of responses is
-       free
+     - the port takes one response per cycle, from its sources in turn (`Response order`_), and the order
+       of its responses against its requests is free
 
 Same-word hazards inside a bank follow two rules, whatever the ports involved. A read granted while a
 write-back to its word is pending returns the newest merged word. A write granted while a write-back to its

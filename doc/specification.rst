@@ -125,6 +125,10 @@ port reads one bank back to back, the queue holds one entry and three reads are 
 the rule needs more free entries than that, so the depth is five. With five entries a single port reading a
 single bank is granted every cycle.
 
+The return register (``rsp_data``, ``rsp_tag`` and ``rsp_status``) loads the head of the granted port's queue
+at an edge with that port's ``rsp_grant`` bit high, and zero at every other edge, so that the top can combine
+the banks' returns by OR. The top grants at most one port of a bank per cycle.
+
 Epoch counters and retirement
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -145,6 +149,11 @@ read or write that takes a pending merged word instead of the SRAM data never re
 the write that merged the word already did. A partial write that reads an uncorrectable lane writes that lane
 back poisoned (two check bits flipped), even when the write replaces every byte of the lane, and only a full
 write clears it.
+
+An event is reported at the partition's pins for one cycle with ``err_valid`` high, and ``err_kind`` (0
+corrected, 1 uncorrectable, 2 isolated read, 3 isolated write), ``err_source`` and ``err_word`` change at the
+same edge. Between events the three hold their values, and a core reset clears them to zero. The top reads
+them only together with ``err_valid``.
 
 An injection is armed by a ``cfg_inject_arm`` pulse, which also latches the two bit positions and the
 two-bit flag, so later changes of ``cfg_inject_*`` do not move an armed injection. It applies to the next full
@@ -180,6 +189,9 @@ The return allocator near the spine centre keeps, for each port and bank, the co
 the bank's response queue or on their way, from the ``rsp_read`` pulse that the bank sends when it reads the
 SRAM for a read. Every cycle it matches at most one bank to each port and one port to each bank, round
 robin, and only for a port whose output buffer has more free entries than grants to that port in flight.
+Each bank keeps a pointer over the three ports and each port a pointer over its sources (the eight banks,
+its local responses and its flush completion), and a grant moves both past the one granted. The order that
+this gives a port is stated in *Makiling-CMB interface* (Response order).
 The grant is registered and reaches the bank as ``rsp_grant``. Because a port takes at most one bank per
 cycle, the return buses of each half's four banks are combined for each port by AND and OR with that port's
 registered grant, in a module of its own (``cmb_half_combine``) that is placed beside its half, so one
@@ -251,7 +263,13 @@ none, because no ASAP7 scan flop has an asynchronous one.
 
 The macros power up with random contents. Every core reset therefore starts a sweep that writes every word
 of every bank in parallel with zero data, valid check bits, owner 0 and shared (512 cycles). No request port
-is ready until the sweep ends. A reset of the APB domain alone leaves the core registers and traffic
+is ready until the sweep ends.
+
+A partition is a hardened block with pins of its own, and it keeps the same rule there. Its ``reqN_ready``
+outputs are low from the edge after the first edge at which it samples ``rst_n`` low until the edge after
+``cfg_busy`` falls at the end of its sweep, and ``cfg_busy`` is high from that first reset edge until the
+sweep's last write is granted. A transfer at the first reset edge itself is lost with the reset, as a
+request accepted before the reset is at the top. A reset of the APB domain alone leaves the core registers and traffic
 untouched.
 
 Test
