@@ -93,8 +93,11 @@ def pattern(offset, salt=0):
 
 
 def encode(command, port=0, op=0, func=0, private=0, tag=0, be=0, status=0, alt_status=0,
-           flags=0, arg0=0, arg1=0, wdata=0, data=0, alt_data=0):
-    header = (command << 120 | port << 116 | op << 112 | func << 108 | private << 104
+           flags=0, arg0=0, arg1=0, wdata=0, data=0, alt_data=0, turn_bank=None):
+    # A read whose response order the bench checks carries its bank in the
+    # spare bits above the function and private fields.
+    turn = 0 if turn_bank is None else 1 << 111 | (turn_bank & 7) << 105
+    header = (command << 120 | port << 116 | op << 112 | func << 108 | private << 104 | turn
               | tag << 92 | be << 76 | status << 72 | alt_status << 68 | flags << 60
               | (arg0 & 0xFFFFFFFF) << 28 | (arg1 & 0xFFFFFFF))
     value = header << 384 | wdata << 256 | data << 128 | alt_data
@@ -152,7 +155,8 @@ class Case:
         return tag
 
     def request(self, port, op, address, wdata=0, be=FULL_BE, func=None, private=0, at=0,
-                measure=False, latency=False, first=False, alternative=None, expect=True):
+                measure=False, latency=False, first=False, alternative=None, expect=True,
+                turn_bank=None):
         """Apply a request to the model and add it to the script; returns its tag."""
         if func is None:
             func = port if port != FETCH else 0
@@ -183,9 +187,13 @@ class Case:
         if response is not None:
             comment += f" -> status {status}"
         self.request_lines[port][tag] = len(self.lines)
+        if turn_bank is not None:
+            if response is None:
+                raise ValueError("turn order checked on a request without a response")
+            comment += f", bank {turn_bank} in turn"
         self.emit(comment, command=CMD_REQ, port=port, op=op, func=func, private=private, tag=tag,
                   be=be, status=status, alt_status=alt_status, flags=flags, arg0=address,
-                  arg1=at, wdata=wdata & DATA_MASK, data=data, alt_data=alt_data)
+                  arg1=at, wdata=wdata & DATA_MASK, data=data, alt_data=alt_data, turn_bank=turn_bank)
         return tag
 
     def read(self, port, address, **options):

@@ -1035,6 +1035,23 @@ def case_stalls(case):
     case.apb_read(REG_OUTSTANDING0)
     case.apb_read(REG_OUTSTANDING1)
 
+    # A port takes its waiting responses from the banks in turn. Eight reads
+    # of bank 4 come first and fill the port's output buffer while rsp_ready
+    # is low, so every read of banks 1 and 0 behind them has its response
+    # waiting in its bank when rsp_ready rises.
+    case.say("responses waiting in two banks, taken in turn")
+    for port in PORTS:
+        case.rsp_ready(port, READY_LOW)
+        case.sync()
+        for index in range(8):
+            case.read(port, address(port, offset_of(4, 32 + index)), at=1 if index == 0 else 0)
+        for index in range(4):
+            case.read(port, address(port, offset_of(1, 32 + index)), turn_bank=1)
+            case.read(port, address(port, offset_of(0, 32 + index)), turn_bank=0)
+        case.wait(60)
+        case.rsp_ready(port, READY_HIGH)
+        case.sync()
+
 
 # failover with region clear
 def case_failover(case):
