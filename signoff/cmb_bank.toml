@@ -54,6 +54,14 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# The partition's own bench drives its pins directly, for the rules that hold
+# at the partition's edge: no request port ready in reset or during the
+# sweep, and an error report that holds between events.
+[[extra_bench]]
+top = "cmb_bank_tb"
+files = ["tb/cmb_bank_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

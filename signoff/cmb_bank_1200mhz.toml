@@ -54,6 +54,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
+# the partition's own bench, from the patched copy, as in release 1.0
+[[extra_bench]]
+top = "cmb_bank_tb"
+files = ["build/eco/tree/tb/cmb_bank_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
