@@ -8,14 +8,27 @@ CHECKS_ICG_MODEL = $(CHECKS_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 CHECKS_CASES = tests/cases/checks
 CHECKS_EXPECT = sh signoff/checks/expect_failure.sh
 SCAN_LEVELS ?= bank top
-OWN_CHECKS = check-fourstate check-scan check-slvt check-layout-figures check-flat-timing check-ir-split check-outline
+OWN_CHECKS = check-fourstate check-clock-gates check-scan check-slvt check-layout-figures check-flat-timing check-ir-split check-outline
 
-.PHONY: check-own check-own-cases $(OWN_CHECKS)
+.PHONY: check-own check-own-cases check-clock-gates-case $(OWN_CHECKS)
 
 # four-state reset simulation of both levels' RTL
 check-fourstate:
 	$(PYTHON) signoff/checks/fourstate.py --simulator "$(CHECKS_SIMULATOR)" --cell-models $(CHECKS_ICG_MODEL) \
 	  --out $(CHECKS_BUILD)/fourstate
+
+# top bench runs with every gated clock held to rise with clk
+CLOCK_GATE_RUNS ?= stalls workload
+check-clock-gates:
+	$(PYTHON) signoff/checks/clock_gates.py --simulator "$(CHECKS_SIMULATOR)" --cell-models $(CHECKS_ICG_MODEL) \
+	  --runs $(CLOCK_GATE_RUNS) --out $(CHECKS_BUILD)/clock_gates
+
+# the same check on a copy of the RTL that clocks entry 3 of every FIFO on the falling edge
+check-clock-gates-case:
+	$(CHECKS_EXPECT) --status 1 clock-gate-inverted $(CHECKS_BUILD)/cases/clock_gates.log \
+	  $(PYTHON) signoff/checks/clock_gates.py --simulator "$(CHECKS_SIMULATOR)" --cell-models $(CHECKS_ICG_MODEL) \
+	  --runs stalls --out $(CHECKS_BUILD)/cases/clock_gates \
+	  --mutate rtl/bank/cmb_fifo.sv=$(CHECKS_CASES)/clock_gate_inverted.sed
 
 # shift simulation through every scan chain
 check-scan:
@@ -59,6 +72,7 @@ check-own-cases: bank-def
 	  $(PYTHON) signoff/checks/fourstate.py --level bank --simulator "$(CHECKS_SIMULATOR)" \
 	  --cell-models $(CHECKS_ICG_MODEL) --out $(CHECKS_BUILD)/cases/fourstate \
 	  --mutate rtl/bank/cmb_request_queue.sv=$(CHECKS_CASES)/fourstate_ready_reset.sed || status=1; \
+	$(MAKE) --no-print-directory check-clock-gates-case || status=1; \
 	$(CHECKS_EXPECT) --status 1 scan-cut-link $(CHECKS_BUILD)/cases/scan.log \
 	  $(PYTHON) signoff/checks/scan_shift.py --level bank --netlist $(bank_BUILD)/placed.v --cells $(CHECKS_CELLS) \
 	  --simulator "$(CHECKS_SIMULATOR)" --out $(CHECKS_BUILD)/cases/scan --mutate $(CHECKS_CASES)/scan_cut_link.sed || status=1; \
