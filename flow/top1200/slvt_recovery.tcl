@@ -89,6 +89,7 @@ puts "slvt recovery: [dict size $swapped] cells with over $least_slack ps of set
 # swapped, and a swapped load changes the slew of the net it hangs on.
 set margin 10
 set restored 0
+set settled 0
 for {set round 1} {$round <= 20} {incr round} {
   set again 0
   foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
@@ -123,8 +124,15 @@ for {set round 1} {$round <= 20} {incr round} {
   incr restored $again
   puts "slvt recovery: round $round made $again cells SLVT again"
   if {$again == 0} {
+    set settled 1
     break
   }
+}
+
+# Stop the stage when the last round still found swapped cells, because
+# the paths under the margin are then not known to be restored.
+if {!$settled} {
+  error "slvt recovery: round 20 still made cells SLVT again, so paths under $margin ps may keep LVT cells"
 }
 puts "slvt recovery: $restored cells made SLVT again on paths under $margin ps"
 puts "slvt recovery: $slvt of $cells cells SLVT after, [format %.1f [expr {100.0 * $slvt / $cells}]]%"
