@@ -927,8 +927,8 @@ Bounds
    * - Skew
      - Registers on port paths must lie within 5% of the period of their mean (41.7 ps). Release 1.0 used
        21.7 ps at the top and 17.4 ps in the partition (run O), and release 1.1 21.8 ps and 17.4 ps (run T).
-     - Useful skew at port registers is worth about 20 ps at most, and moving the partitions' clock also
-       moves the flat run's port reference.
+     - Port registers are held to 41.7 ps from their mean. Useful skew there is spent from what release 1.x
+       left, and moving the partitions' clock also moves the flat run's port reference.
 
 Period budget
 ~~~~~~~~~~~~~
@@ -1083,8 +1083,9 @@ which holds no rows, and fans out to every bit of the output buffer's head, so i
 input. After the tree, the grade's hook (``flow/top1200/cts_finish.tcl``) finds every register that
 captures ``fetch_rsp_ready``, ``host0_rsp_ready`` or ``host1_rsp_ready`` (149 a port: the head, its
 pointers and its count) and clocks it one SLVT buffer later, about 25 ps at the slow corner, before the
-repair that follows the tree. The head's launch to the response outputs pays for it. Sign-off keeps these
-registers within 41.7 ps of the mean.
+repair that follows the tree. The head's launch to the response outputs pays for it. Sign-off holds every
+port register within 41.7 ps (5% of the period) of the mean, and in run G16 the top's port registers lay
+within 26.9 ps of it and the partition's within 20.4 ps.
 
 Scan inputs of the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1114,6 +1115,7 @@ Order of the levers
 2. SLVT buffers in both clock trees, which shorten the derate loss of every port path.
 3. Sizing, buffering and rebuilding of logic by the layout's repair at 833 ps.
 4. SLVT twins for the registers on the fetch port's paths.
-5. Useful skew at port registers, within 20 ps.
+5. Useful skew at port registers: one SLVT buffer on each port's response ready registers, which left the
+   top's port registers 26.9 ps from their mean in run G16, within the 41.7 ps that sign-off allows.
 6. RTL restructuring inside a stage, within the cycle bound, where a placed report shows a path that the
    other levers cannot close.
