@@ -3,8 +3,9 @@ Makiling-CMB verification
 
 Makiling-CMB is verified at the top level. One self-checking testbench, ``cmb_tb``, drives ``cmb_top`` with
 all eight partitions through its three request ports and its APB port, and checks every response and
-register against a reference model. The partition has no bench of its own. Its sign-off configuration runs
-the same bench with the partition instance named, so every copy of ``cmb_bank`` is exercised in place. The
+register against a reference model. The partition's sign-off configuration runs the same bench with the
+partition instance named, so every copy of ``cmb_bank`` is exercised in place. A second, smaller bench,
+``cmb_bank_tb``, drives one partition at its own pins for the rules that hold at the partition's edge. The
 flush protocol and the bank pipeline are also model-checked, and the project's own scripts cover what the
 sign-off command does not measure.
 
@@ -39,6 +40,11 @@ run:
   marked as the first after a reset is taken in the first cycle that its port is ready
 - every APB transfer completes within 200 ``apb_pclk`` cycles with the expected ``apb_pslverr`` and read data
 - no port control output is unknown once the power-up reset has acted
+
+The bench also checks the turn order of a port's responses where a case marks reads with their bank. A
+marked response must not come from the same bank as the port's previous marked response while another
+marked bank still has responses outstanding. The case makes every marked response wait in its bank before
+``rsp_ready`` rises, so the rule of *Makiling-CMB interface* (Response order) allows nothing else.
 
 A watchdog ends a run that stops making progress. The last line of a run is ``BENCH PASS`` or ``BENCH FAIL``,
 and the bench prints each case title, each measurement and each failure as it goes.
@@ -98,7 +104,9 @@ Runs
      -
    * - stalls
      - each port reading one bank with ``rsp_ready`` low, one host stalled while the other keeps full rate,
-       every bank and port stalled and then toggled, and random ``rsp_ready`` on all ports
+       every bank and port stalled and then toggled, random ``rsp_ready`` on all ports, and on each port
+       four reads each of banks 1 and 0 queued behind eight reads of bank 4 with ``rsp_ready`` low, whose
+       responses must then come from banks 1 and 0 alternately (*Makiling-CMB interface*, Response order)
      - DR-02
    * - failover
      - a host stalled with a write queued, the handover procedure with a region clear, the new owner reading
@@ -120,6 +128,32 @@ Runs
 
 Every run holds both resets low at power-up and releases the APB reset first, except the windows run, which
 releases the core reset first, so both orders of *Makiling-CMB interface* (Power-up) are run.
+
+Partition bench
+~~~~~~~~~~~~~~~
+
+``tb/cmb_bank_tb.sv`` instantiates ``cmb_bank`` alone and acts as the top around it. It presents requests on
+the three request ports, counts the ``rsp_read`` pulses and grants each port's responses three cycles after
+its pulse at the earliest, one port per cycle and round robin, holding grants back at random in some
+phases. A reference of every word's data, owner, private bit and poisoning gives the response that each read
+must return and the error event that each access must report. Each run goes through these phases:
+
+- a power-up reset and its sweep, with a read presented on every port before the sweep ends
+- full and partial writes from all three ports to words of their own, read back with 40% of grants held
+- one injected bit (corrected), two injected bits in one lane (uncorrectable), and a word private to
+  function 1 read and partly written by function 0 from the host and fetch sources
+- a core reset of three cycles with the request and response queues full, its sweep with a read presented
+  on every port, and reads of the swept words
+
+At every falling edge of ``clk`` it checks the partition's pins against *Makiling-CMB specification* (Bank
+partition and Resets): no ``reqN_ready`` high from the edge after the first reset edge until the edge after
+``cfg_busy`` falls, each port's first request taken at its first ready edge, ``err_kind``, ``err_source`` and
+``err_word`` unchanged between events and zero after a reset, every ``err_valid`` event as expected, and a
+return bus of zero in every cycle without a grant. The bench fails when its pin checks sample fewer than 512
+cycles of reset and sweep or fewer than 1,000 cycles between error events.
+
+The partition's three sign-off configurations run it as an extra bench (``+seed=1`` and ``+seed=2``), so it
+counts for their coverage and mutants. The sign-off command does not count an extra bench at a release.
 
 Figures
 ~~~~~~~
@@ -168,7 +202,7 @@ Coverage and mutants
 
 The sign-off command measures line and branch coverage of the RTL over all runs, and draws mutants (one
 operator, condition, constant or register changed) that the runs must catch. The partition is measured
-through the top-level bench.
+through the top-level bench and its own bench together.
 
 .. list-table::
    :header-rows: 1
@@ -184,14 +218,15 @@ through the top-level bench.
      - 100% (108 of 108)
      - 99.7% (290 of 291)
    * - mutants, all logic
+     - 30 of 30 caught (29 by the top-level bench alone)
      - 29 of 30 caught
-     - 28 of 30 caught
    * - mutants, control logic
-     - 19 of 20 caught
+     - 20 of 20 caught (19 by the top-level bench alone)
      - 20 of 20 caught
 
-The figures come from the sign-off runs of both levels in the clean run N (run record *Outline at 2:1, spare
-cells and the ECO stage*), which passed. On the RTL alone you run the same checks with
+The figures come from run W (run record *Mutant survivors*), in which all six configurations passed, and
+releases 1.0, 1.1 and 2.0 gave the same figures. A release run (``signoff run --release``) counts the
+top-level bench alone, so the partition's figures there are the bracketed ones. On the RTL alone you run the same checks with
 ``signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants``. The branch of ``cmb_top`` that
 the runs do not reach is a saturated error counter (``cmb_error_log``). The survivors of both draws are
 listed below.
@@ -199,62 +234,59 @@ listed below.
 What is not covered
 -------------------
 
-The mutant draws leave four survivors, two at each level. Sign-off's reports of release 1.0, of release
-1.1 (run record *Release 1.1*) and of release 2.0 (run G16) list the same four under the same numbers, since
-neither the change of 1.1 nor the grade touches their logic. The table says whether each can be seen at the top's ports and which case would catch
-it. None of these cases is in the bench yet.
+Release 1.0's, 1.1's and 2.0's sign-off runs left four survivors under the same numbers: partition 30,
+partition 96, top 10 and top 18. Run W (run record *Mutant survivors*) ran every configuration again with
+the checks below and no layout stage run again. The table gives each survivor, the rule that it breaks, the
+check that now catches it and that check's result on the mutant.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 38 26
+   :widths: 22 30 28 20
 
    * - Survivor
-     - Seen at the top's ports
-     - Why
-     - Case that would catch it
+     - Rule it breaks
+     - Check
+     - Result
    * - partition 30, ``cmb_access_pipeline.sv:426``, ``err_kind[0]`` inverted where the error register
        holds its value
-     - no
-     - The kind bit toggles only in cycles without an error event. The error log reads a bank's kind only
-       together with its ``err_valid``, for the counters and for the capture, and nothing else in the top
-       reads it.
-     - None at the top's ports. A check at the partition's ports that the kind holds between events would
-       catch it, but the specification does not ask for that.
+     - the partition's error report holds between events (*Makiling-CMB specification*, Errors seen by the
+       bank)
+     - the partition bench's pin check
+     - caught by ``cmb_bank_tb`` in all three releases
    * - partition 96, ``cmb_request_queue.sv:51``, ``!sweep`` stuck at 1 in the fetch queue's ready
-     - no
-     - The fetch queue is ready during the reset sweep. The register file opens the ports three edges after
-       every bank has shown idle, and every stage in front of the banks resets with the core, so no request
-       reaches a bank during its sweep. By the time one can, the queue's ready is what it would be without
-       the mutant.
-     - None at the top's ports. It takes a check of each partition's ``req2_ready`` during its sweep, in a
-       bench or a property of the partition, because the top's bench may not reach inside the design.
+     - a partition's request ports stay low through its reset and sweep (*Makiling-CMB specification*,
+       Resets)
+     - the partition bench's pin check
+     - caught by ``cmb_bank_tb`` in all three releases
    * - top 10, ``cmb_clock_gate.sv:9``, clock inverted at the gate of bank 0's fetch response entry 3
-     - not in a zero-delay simulation
-     - The entry loads at the falling edge of ``clk`` instead of the next rising edge, with the same enable
-       and data. An entry is read one edge after it is written at the earliest, so without delays every
-       response is the same. In silicon the response data would have half a cycle to reach the entry.
-     - None at zero delay. Static timing of a netlist with the mutant would report the half-cycle path, and
-       a gate-level simulation with the layout's delays of a run that loads the entry (the workload run
-       does) could show corrupted fetch read data.
+     - every gated register is a rising-edge register of ``clk``
+     - ``make check-clock-gates`` (own check)
+     - survives the sign-off command's draw, fails the own check
    * - top 18, ``cmb_return_allocator.sv:79``, host 1's return picked with host 0's round-robin mask
-     - yes, as the order of host 1's responses
-     - Host 1 still gets every response, but its choice among banks, local responses and its flush
-       completion follows host 0's pointer, so while host 0 is idle the lowest-numbered bank goes first.
-       *Makiling-CMB interface* (Requests that meet) leaves the order of one port's responses free, and the
-       bench matches responses by tag, so every run passes.
-     - Host 0 idle and host 1 reading banks 0 and 1 in turn with ``rsp_ready`` low, then ``rsp_ready`` high,
-       with the banks expected to take turns once both have responses waiting. The bench needs a check of
-       response order for it.
+     - a port takes its waiting responses from its sources in turn (*Makiling-CMB interface*, Response
+       order)
+     - the turn order check of ``cmb_tb``
+     - caught by the stalls run in all three releases
 
-A probe checked these readings. It is not part of the project's tests and is not kept. It applied each mutant
-by hand to a copy of the RTL of each release, ran the twelve runs of that release's bench under Verilator and
-recorded every output of ``cmb_top`` at every ``clk`` edge and the APB outputs at every ``apb_pclk`` edge. For
-survivors 30, 96 and 10 every output matched the unchanged RTL at every edge of every run in both releases.
-The mutants did act. The fetch queue was ready through each sweep, the kind bit changed more than 1,600 times
-without an event in each run, and entry 3 was loaded in eight runs. For survivor 18 the outputs differed in
-the stalls and random runs, and all twelve runs still passed. A scratch case of the probe on release 1.1, with
-24 reads of host 1 waiting in banks 0 and 1, returned them from the two banks in turn on the unchanged RTL and
-returned bank 0's waiting responses first with the mutant, and it passed on both.
+The top's bench cannot see survivors 30 and 96. The top opens its ports three edges after every bank has
+shown idle and resets every stage in front of the banks, so no request reaches a bank during its sweep, and
+the error log reads a bank's kind only with its ``err_valid``. A partition is a hardened block with pins of
+its own, so the partition bench checks the rules at those pins. The sign-off command counts that bench for
+coverage and mutants, but not at a release, so ``signoff run --release`` on a partition configuration still
+counts 29 of 30 and 19 of 20.
+
+Survivor 10 loads one FIFO entry at the falling edge of ``clk`` instead of the next rising edge, with the
+same enable and data. The entry is read one edge after it is written at the earliest, and its enable and
+data come only from registers of ``clk``, so at zero delay no output changes for any input timing. A
+checker bound to the clock gate cells shows it, but the sign-off command fails a bench that binds anything
+inside the design (``bench/inside``), and it simulates mutants without the RTL's assertions. The checker
+therefore runs in the own check ``make check-clock-gates``, which runs the top bench's stalls and workload
+runs in the four-state simulator with ``tb/cmb_clock_gate_check.sv`` bound to every ``ICGx1_ASAP7_75t_R``.
+It passes on the RTL of all three releases. It fails on its bad input, a copy of ``cmb_fifo.sv`` that
+clocks entry 3 of every FIFO with the inverted ``clk``, on which the bench's own checks still pass. In run W
+a probe outside the project's tests also compiled the sign-off command's mutated design with that checker
+and ran the stalls run: the checker failed at ``u_bank0.g_response[2].u_queue.u_fifo.g_entry[3]`` with
+mutant 10 on and passed with no mutant on. Survivor 10 stays in the command's figures.
 
 The capture order of several errors in one cycle is judged at the ports. Which cycle each error reaches the
 error log was seen once by a copy of the bench that looked inside the design, which is not kept.
@@ -303,6 +335,10 @@ each check on a bad input, where it must fail. The scripts are in ``signoff/chec
      - a four-state simulation of the RTL of each level through reset and the sweep, which fails when a
        control output is unknown after reset has acted
      - the request queue's ready register without its reset
+   * - ``check-clock-gates``
+     - the top bench's stalls and workload runs in the four-state simulator with a checker bound to every
+       clock gate cell, which fails when a gated clock rises while ``clk`` is low
+     - a copy of ``cmb_fifo.sv`` that clocks entry 3 of every FIFO with the inverted ``clk``
    * - ``check-scan``
      - a shift simulation of the stitched netlist of each level, in which a random pattern must leave every
        chain after exactly its length, with the expected number of scan ports and every scan flop on a chain

@@ -87,3 +87,4 @@ cmb_top_1200mhz,G15,1.2 GHz grade,ECO route,-3.5,-36.2,+10.0,,,,"input margin 25
 both,G15,1.2 GHz grade,sign-off,+12.3,0,+18.0,,0,7725.8,"SIGNOFF PASS cmb_top_1200mhz (G9 partition, recorded); all seven own checks pass: flat func setup +5.8 ps, hold +12.0 ps, host ports +37.9 ps in and +56.9 ps out at 400 ps; IR 0.44% and 1.81%; 223.1 mW"
 both,G16,Release 2.0,sign-off,+12.3,0,+18.0,,0,7725.8,"release run from a clean clone of e9bf8a4: SIGNOFF PASS cmb_bank_1200mhz (+36.6 ps, +12.0 ps) and cmb_top_1200mhz with the host ports at 400 ps, and with --release on both; all seven own checks pass; final DEFs equal G9's and G15's; hand-off constraints checked 8 of 8"
 both,V,1.2 GHz grade,flat check,+5.8,0,+12.0,,,,"no level rebuilt; the flat check with the worst slack of each group of the top's ports, on the final layouts of releases 1.0 and 1.1 (working build, equal to run T) and 2.0 (run G16's build); func setup at the host ports +37.9 ps in and +56.9 ps out at 400 ps, fetch +5.8 ps in and +15.5 ps out; releases 1.0 and 1.1 +0.5 and +11.4 ps, as before"
+both,W,Mutant survivors,sign-off,+12.3,0,+18.0,,0,,"no layout stage run; the sign-off command on all six configurations with the new checks, on the final layouts of runs T and G16: SIGNOFF PASS each; partition mutants 30 of 30 and 20 of 20 with its own bench, top 29 of 30 and 20 of 20 (survivor 10 left to the own clock gate check); all eight own checks pass on each release; slacks of 1.0 and 1.1 as runs O and T (top +29.9 and +29.1 ps setup)"
