@@ -369,4 +369,5 @@ scan targets: utilization of the placeable area, keep-outs, pin side and layers,
 of at most 500 flops, and routing layers.
 
 In the clean run N (run record *Outline at 2:1, spare cells and the ECO stage*) every own check passed on the
-routed levels, and ``make check-own`` passed all seven.
+routed levels, and ``make check-own`` passed all seven. In run W (run record *Mutant survivors*) all eight,
+with the clock gate check, passed on each of the three releases.
