@@ -1,21 +1,41 @@
 # 1.2 GHz grade: design descriptions and sign-off of both levels
 
+GRADE_TREE = $(BUILD)/grade/tree
+GRADE_PATCHES = grade/rtl.patch grade/model.patch grade/bench.patch
+GRADE_SOURCES = $(BUILD)/grade/sources
 GRADE_DESIGNS = $(BUILD)/grade/designs
 GRADE_PERIOD_NS = 0.833
 
-.PHONY: grade-designs signoff-bank1200 signoff-top1200 signoff-function-bank1200 signoff-function-top1200
+.PHONY: grade-tree grade-model-tests grade-designs signoff-bank1200 signoff-top1200 signoff-function-bank1200 signoff-function-top1200
 
-# Take release 1.1's descriptions, whose sources and bench are the patched
-# copy, and set the grade's clock and layout settings.
-grade-designs: eco-tree
+# Take release 1.1's patched copy and apply the grade's repairs to a copy of
+# it, so that releases 1.0 and 1.1 keep their sources.
+grade-tree: eco-tree
+	@$(STAGE) --name grade-tree --stamp $(BUILD)/grade/stamps/tree \
+	  --inputs $(ECO_PATCHES) $(GRADE_PATCHES) eco/design_json.py designs/cmb_bank.json designs/cmb_top.json \
+	    $(ECO_COPIED) \
+	  --outputs $(GRADE_SOURCES)/cmb_bank.json $(GRADE_SOURCES)/cmb_top.json -- \
+	  sh -c 'set -e; rm -rf $(GRADE_TREE); mkdir -p $(BUILD)/grade; cp -r $(ECO_TREE) $(GRADE_TREE); \
+	    for patch in $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_TREE) < $$patch; echo "grade-tree: applied $$patch"; done; \
+	    for level in cmb_bank cmb_top; do \
+	      $(PYTHON) eco/design_json.py --design designs/$$level.json --tree $(GRADE_TREE) --out $(GRADE_SOURCES)/$$level.json; \
+	    done'
+
+# model self-tests of the grade
+grade-model-tests: grade-tree
+	cd $(GRADE_TREE) && $(PYTHON) -m unittest discover -s model -p "test_*.py" -v
+
+# Take the repaired descriptions and set the grade's clock and layout
+# settings.
+grade-designs: grade-tree
 	@$(STAGE) --name grade-designs --stamp $(BUILD)/grade/stamps/designs \
-	  --inputs $(ECO_DESIGNS)/cmb_bank.json $(ECO_DESIGNS)/cmb_top.json grade/design_json.py \
+	  --inputs $(GRADE_SOURCES)/cmb_bank.json $(GRADE_SOURCES)/cmb_top.json grade/design_json.py \
 	    flow/bank1200/config.mk flow/top1200/config.mk $(bank1200_SDC) $(TOP1200_SDC) \
 	  --outputs $(GRADE_DESIGNS)/cmb_bank.json $(GRADE_DESIGNS)/cmb_top.json -- \
 	  sh -c 'set -e; \
-	    $(PYTHON) grade/design_json.py --design $(ECO_DESIGNS)/cmb_bank.json --period-ns $(GRADE_PERIOD_NS) \
+	    $(PYTHON) grade/design_json.py --design $(GRADE_SOURCES)/cmb_bank.json --period-ns $(GRADE_PERIOD_NS) \
 	      --config flow/bank1200/config.mk --sdc $(bank1200_SDC) --out $(GRADE_DESIGNS)/cmb_bank.json; \
-	    $(PYTHON) grade/design_json.py --design $(ECO_DESIGNS)/cmb_top.json --period-ns $(GRADE_PERIOD_NS) \
+	    $(PYTHON) grade/design_json.py --design $(GRADE_SOURCES)/cmb_top.json --period-ns $(GRADE_PERIOD_NS) \
 	      --config flow/top1200/config.mk --sdc $(TOP1200_SDC) --out $(GRADE_DESIGNS)/cmb_top.json'
 
 # function checks of the grade on its RTL

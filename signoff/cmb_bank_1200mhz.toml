@@ -57,7 +57,7 @@ load_ff = 10.0
 # the partition's own bench, from the patched copy, as in release 1.0
 [[extra_bench]]
 top = "cmb_bank_tb"
-files = ["build/eco/tree/tb/cmb_bank_tb.sv"]
+files = ["build/grade/tree/tb/cmb_bank_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
 [[inserted]]
