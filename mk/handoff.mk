@@ -45,9 +45,9 @@ top_HANDOFF_VIEWS = \
 
 # flat timing reports of both levels, from make check-flat-timing
 FLAT_REPORTS = $(BUILD)/checks/flat
-flat_HANDOFF_VIEWS = $(foreach mode,func shift,$(foreach corner,slow fast, \
-  $(mode)_$(corner).log:check-flat-timing:yes:$(FLAT_REPORTS)/$(mode)/$(corner).log \
-  $(mode)_$(corner)_budgets.tsv:check-flat-timing:yes:$(FLAT_REPORTS)/$(mode)/$(corner)_budgets.tsv))
+flat_HANDOFF_VIEWS = $(foreach mode,func shift,$(foreach run,slow_setup fast_hold slow_hold fast_setup, \
+  $(mode)_$(run).log:check-flat-timing:yes:$(FLAT_REPORTS)/$(mode)/$(run).log \
+  $(mode)_$(run)_budgets.tsv:check-flat-timing:yes:$(FLAT_REPORTS)/$(mode)/$(run)_budgets.tsv))
 
 # Constraints are written from the routed layout rather than copied, since
 # the project's own count the port budgets from the mean clock arrival
@@ -127,10 +127,10 @@ handoff-top: bank-views top-layout top-views $(call signoff_spef,cmb_top,SS)
 
 # Run the flat timing where its reports are missing or older than either
 # level's parasitics.
-$(FLAT_REPORTS)/func/slow.log: $(call signoff_spef,cmb_bank,SS) $(call signoff_spef,cmb_top,SS)
+$(FLAT_REPORTS)/func/slow_setup.log: $(call signoff_spef,cmb_bank,SS) $(call signoff_spef,cmb_top,SS)
 	$(MAKE) --no-print-directory check-flat-timing
 
-handoff-flat: handoff-bank handoff-top $(FLAT_REPORTS)/func/slow.log
+handoff-flat: handoff-bank handoff-top $(FLAT_REPORTS)/func/slow_setup.log
 	$(call copy_views,flat_timing,$(flat_HANDOFF_VIEWS))
 
 # One row for each view: $(1) is the hand-off folder, $(2) the build

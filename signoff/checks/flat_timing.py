@@ -14,7 +14,8 @@ import levels
 
 INSTANCES = [f"u_bank{index}" for index in range(8)]
 MODES = ("func", "shift")
-RUNS = [("slow", "max"), ("fast", "min")]
+RUNS = [("slow", "max"), ("fast", "min"), ("slow", "min"), ("fast", "max")]
+ANALYSES = {"max": "setup", "min": "hold"}
 PARTITION_CONFIG = levels.LEVELS["bank"]["config"]
 PARTITION_CLOCK = "clk"
 PORT_GROUPS = ("host0", "host1", "fetch", "apb")
@@ -63,8 +64,8 @@ def run_session(mode, corner, check, inputs, args):
     if absent:
         print(f"FAIL flat {mode} {corner}: missing {', '.join(absent)}")
         return None
-    log_path = os.path.join(folder, f"{corner}.log")
-    print(f"flat: {mode} mode at the {corner} corner ({'setup' if check == 'max' else 'hold'}), log in {log_path}")
+    log_path = os.path.join(folder, f"{corner}_{ANALYSES[check]}.log")
+    print(f"flat: {mode} mode at the {corner} corner ({ANALYSES[check]}), log in {log_path}")
     try:
         with open(log_path, "w") as log:
             result = subprocess.run(args.timer.split() + ["signoff/checks/flat_timing.tcl"], env=environment,
@@ -178,7 +179,7 @@ def main():
     config = load_config(PARTITION_CONFIG)
     print(f"flat: {inputs['top_netlist']} with {len(INSTANCES)} copies of {inputs['partition_netlist']}")
 
-    # one session for each mode and corner
+    # one session for each mode, corner and analysis
     misses = 0
     table = []
     for mode in args.modes:
@@ -194,8 +195,8 @@ def main():
                 print(f"FAIL flat {mode} {corner}: {error}")
                 misses += 1
                 continue
-            analysis = "setup" if check == "max" else "hold"
-            with open(os.path.join(args.out, mode, f"{corner}_budgets.tsv"), "w") as table_file:
+            analysis = ANALYSES[check]
+            with open(os.path.join(args.out, mode, f"{corner}_{analysis}_budgets.tsv"), "w") as table_file:
                 table_file.write("pin\tdirection\tslack_ps\n")
                 table_file.writelines(f"{name}\t{kind}\t{slack:.1f}\n" for slack, name, kind in slacks)
             wns, tns = figures["wns_ps"], figures["tns_ps"]
@@ -221,8 +222,8 @@ def main():
     print("| mode | corner | check | WNS ps | TNS ps | partition pins | missing budget | worst pin slack |")
     for row in table:
         print("| {} | {} | {} | {:.1f} | {:.1f} | {} | {} | {} |".format(*row))
-    passed = not misses and len(table) == 2 * len(args.modes)
-    print(f"{'PASS' if passed else 'FAIL'} flat: {len(table)} of {2 * len(args.modes)} runs timed, {misses} misses")
+    passed = not misses and len(table) == len(RUNS) * len(args.modes)
+    print(f"{'PASS' if passed else 'FAIL'} flat: {len(table)} of {len(RUNS) * len(args.modes)} runs timed, {misses} misses")
     return 0 if passed else 1
 
 
