@@ -561,9 +561,11 @@ When the count reads 0, every request of the old host has retired, so none can r
 ECC injection
 -------------
 
-Writing INJECT with bit 31 set arms the bank in bits 26:24. The next full write that the bank grants from a
-request queue after the transfer completes has bit ``first`` of its stored codeword flipped, and bit
-``second`` too when bit 16 is set. The bank then disarms. A full write converted by hazard rule 2 counts.
+Writing INJECT with bit 31 set arms the bank in bits 26:24. The bank is armed while the transfer is under
+way, two to four ``apb_pclk`` cycles before ``apb_pready``, so a full write that the bank grants before the
+transfer completes can take the injection. The first full write that the bank grants from a request queue
+once it is armed has bit ``first`` of its stored codeword flipped, and bit ``second`` too when bit 16 is set.
+The bank then disarms. A full write converted by hazard rule 2 counts.
 Partial writes, clear writes and the reset sweep do not.
 
 .. list-table::
