@@ -152,8 +152,8 @@ with the request's tag. Responses on one port can return in any order, so keep t
 outstanding requests if you need to match them. The block does not check tags.
 
 A read with no contention takes 9 cycles on a host port and 8 on the fetch port, from the accepting edge to
-the first edge with ``rsp_valid`` high (12 at most). A denied read or a reserved operation is answered after
-5 cycles. A port streams one request per cycle as long as the bank at the head of its stream has room.
+the first edge with ``rsp_valid`` high (12 at most). A denied read, a reserved operation or a fetch flush is
+answered after 5 cycles. A port streams one request per cycle as long as the bank at the head of its stream has room.
 Three ports that stream consecutive words starting on different banks never meet on a bank and all run at
 one request per cycle. When ports meet on a bank, the bank shares its cycles by the weights in WEIGHTS, and a
 partial write counts twice. A port whose ``rsp_ready`` stays low stops only its own responses, and later its
