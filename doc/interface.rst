@@ -153,20 +153,24 @@ outstanding requests if you need to match them. The block does not check tags.
 
 A read with no contention takes 9 cycles on a host port and 8 on the fetch port, from the accepting edge to
 the first edge with ``rsp_valid`` high (12 at most). A denied read, a reserved operation or a fetch flush is
-answered after 5 cycles. A port streams one request per cycle as long as the bank at the head of its stream has room.
-Three ports that stream consecutive words starting on different banks never meet on a bank and all run at
-one request per cycle. When ports meet on a bank, the bank shares its cycles by the weights in WEIGHTS, and a
-partial write counts twice. A port whose ``rsp_ready`` stays low stops only its own responses, and later its
-own requests once its reads fill a bank queue.
+answered after 5 cycles. A port streams one request per cycle as long as the bank at the head of its stream
+has room and fewer than three of the port's responses made at the top wait. While three wait, a host port
+holds every request and the fetch port its reserved operations and flushes. The port takes these responses
+once per round over its sources (`Response order`_), so a stream that mixes them with reads can run below
+one request per cycle. Three ports that stream consecutive words starting on different banks never meet on a
+bank and all run at one request per cycle. When ports meet on a bank, the bank shares its cycles by the
+weights in WEIGHTS, and a partial write counts twice. A port whose ``rsp_ready`` stays low stops only its own
+responses, and later its own requests once its reads fill a bank queue or three of its denied reads, reserved
+operations or fetch flushes wait for their responses.
 
 Response order
 ~~~~~~~~~~~~~~
 
 Responses do not follow the order of the requests, but a port takes them from their sources in turn. A
 port's sources are the eight banks, in the order bank 0 to bank 7, then the responses that the top makes
-itself (denied reads and reserved operations), then its flush completion. A read's response waits at its
-bank once the bank has read the SRAM for it, and each bank returns one port's responses in the order in
-which it read them. In each cycle in which the port can take a response, it takes one from the first
+itself (denied reads, reserved operations and fetch flushes), then its flush completion. A read's response
+waits at its bank once the bank has read the SRAM for it, and each bank returns one port's responses in the
+order in which it read them. In each cycle in which the port can take a response, it takes one from the first
 source after the last one it took, going round in the order above, that has a response waiting and offers
 it to this port. A bank with responses waiting for several ports offers them one port per cycle, in turn.
 
