@@ -610,8 +610,8 @@ reset.
        at which the logic behind the port is in reset. Every request in flight is lost, and ``rsp_valid``
        falls, withdrawing a response not yet transferred.
    * - ``rst_n`` held low
-     - every core register holds its reset value and every APB transfer ends with ``apb_pslverr`` high, no
-       effect and zero read data
+     - every core register holds its reset value, and every APB transfer started while ``rst_n`` is low ends
+       with ``apb_pslverr`` high, no effect and zero read data
    * - ``rst_n`` released
      - the banks sweep every word (512 cycles), STATUS[0] rises and every ``req_ready`` rises when the sweep
        ends. Every window is disabled, so every host read and write is denied until you program one.
@@ -620,10 +620,12 @@ reset.
        effect. Core registers, counters and traffic are untouched, and a transfer started after the release
        completes normally, with wait states until the slave answers again (see below).
 
-An APB transfer that is waiting for the core when ``rst_n`` is asserted ends with ``apb_pslverr`` high,
-however short the reset. It never takes effect after the reset: if the core performed it before the reset
-took effect, the reset clears it. After every core reset the core's register port stays closed until the APB
-side has seen the reset through its synchronizer and dropped its request.
+An APB transfer in progress when ``rst_n`` is asserted never takes effect after the reset. If the core has
+not performed it, it ends with ``apb_pslverr`` high, however short the reset. If the core has performed it,
+it can end with or without ``apb_pslverr``, even while ``rst_n`` is still low. The reset clears its write as
+it clears every earlier one, and a read that ends without ``apb_pslverr`` returns the value read before the
+reset. After every core reset the core's register port stays closed until the APB side has seen the reset
+through its synchronizer and dropped its request.
 
 After ``rst_n`` is released, APB transfers therefore end with ``apb_pslverr`` until the reset has crossed
 into the APB domain and the release has crossed back, up to five ``apb_pclk`` cycles. After ``apb_presetn`` is released, the slave waits
