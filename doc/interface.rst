@@ -596,7 +596,8 @@ Resets
 ------
 
 Each reset is synchronized on assertion and on release inside the block, and the clocks must run during
-reset.
+reset. A reset takes effect once one rising edge of its clock samples it low, and a shorter pulse may be
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -605,16 +606,17 @@ reset.
    * - Event
      - Outcome
    * - ``rst_n`` asserted
-     - every ``req_ready`` is low from the fourth rising edge of ``clk`` after the assertion at the latest.
-       A request accepted before that can be lost without a response, and no request is accepted at an edge
-       at which the logic behind the port is in reset. Every request in flight is lost, and ``rsp_valid``
-       falls, withdrawing a response not yet transferred.
+     - every ``req_ready`` is low from the fourth rising edge of ``clk`` after the assertion at the latest,
+       and every ``rsp_valid`` from the fifth, which withdraws a response not yet transferred. A request
+       accepted before that can be lost without a response, and no request is accepted at an edge at which
+       the logic behind the port is in reset. Every request in flight is lost.
    * - ``rst_n`` held low
      - every core register holds its reset value, and every APB transfer started while ``rst_n`` is low ends
        with ``apb_pslverr`` high, no effect and zero read data
    * - ``rst_n`` released
-     - the banks sweep every word (512 cycles), STATUS[0] rises and every ``req_ready`` rises when the sweep
-       ends. Every window is disabled, so every host read and write is denied until you program one.
+     - the banks sweep every word (512 cycles), STATUS[0] rises, and every ``req_ready`` is first sampled
+       high at the 518th rising edge of ``clk`` after the first edge that samples ``rst_n`` high. Every
+       window is disabled, so every host read and write is denied until you program one.
    * - ``apb_presetn`` alone
      - the APB slave resets. A transfer in progress is abandoned, and a write in it may or may not take
        effect. Core registers, counters and traffic are untouched, and a transfer started after the release
@@ -628,9 +630,9 @@ reset. After every core reset the core's register port stays closed until the AP
 through its synchronizer and dropped its request.
 
 After ``rst_n`` is released, APB transfers therefore end with ``apb_pslverr`` until the reset has crossed
-into the APB domain and the release has crossed back, up to five ``apb_pclk`` cycles. After ``apb_presetn`` is released, the slave waits
-for its own reset synchronizer (three ``apb_pclk`` cycles) and then two more cycles, in which the core's reset
-state passes its synchronizer, before it answers a transfer. A transfer started in that time gets wait
+into the APB domain and the release has crossed back, up to five ``apb_pclk`` cycles. After ``apb_presetn``
+is released, the slave waits for its own reset synchronizer (three ``apb_pclk`` cycles) and then two more
+cycles, in which the core's reset state passes its synchronizer, before it answers a transfer. A transfer started in that time gets wait
 states and then completes normally.
 
 Power-up
