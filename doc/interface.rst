@@ -410,10 +410,11 @@ The slave follows the APB protocol with wait states. Every register access cross
 and back, so ``apb_pready`` rises a few ``apb_pclk`` cycles after the access phase starts. The number of wait
 states depends on the phase of the two clocks and is not fixed. ``apb_pslverr`` is valid with ``apb_pready``.
 
-A write to CONTROL, WEIGHTS or a window register takes effect for every request accepted after the transfer
-completes. A request accepted during the transfer can see the old or the new value, and a request accepted
-before it started sees the old value. A request that has passed its window check keeps its translation
-whatever the window becomes later.
+A write to a window register or to an enable bit in CONTROL takes effect for every request accepted after
+the transfer completes. A request accepted during the transfer can see the old or the new value, and a
+request accepted before it started sees the old value. A discard bit acts on responses and takes effect
+before the transfer completes, on every response not yet transferred, including those already waiting. A
+write to WEIGHTS sets the shares of every bank grant made after the transfer completes.
 
 Outstanding count, enable and discard
 -------------------------------------
