@@ -414,7 +414,8 @@ A write to a window register or to an enable bit in CONTROL takes effect for eve
 the transfer completes. A request accepted during the transfer can see the old or the new value, and a
 request accepted before it started sees the old value. A discard bit acts on responses and takes effect
 before the transfer completes, on every response not yet transferred, including those already waiting. A
-write to WEIGHTS sets the shares of every bank grant made after the transfer completes.
+write to WEIGHTS acts on the banks' grants, not on requests, and every turn that a bank's arbiter starts
+after the transfer completes takes the new weight.
 
 Outstanding count, enable and discard
 -------------------------------------
