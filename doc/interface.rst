@@ -20,7 +20,7 @@ Ports
    * - ``clk``
      - in
      - 1
-     - core clock, 1.0 GHz
+     - core clock, 1.2 GHz (1.0 GHz in release 1.x)
    * - ``rst_n``
      - in
      - 1

@@ -6,7 +6,8 @@ one per host, and the controller's submission-queue fetch engine share 64 KB of 
 eight banks of 8 KB, and each bank is a hardened partition (``cmb_bank``, instances ``u_bank0`` to
 ``u_bank7``) with its own request queues, arbiter, error correction and write-epoch counters. The top level
 (``cmb_top``) holds the host address windows, the request and response crossbar, the flush logic and the
-APB registers. The block is built in ASAP7 and runs at 1.0 GHz.
+APB registers. The block is built in ASAP7 and runs at 1.2 GHz in release 2.0 (`1.2 GHz grade`_) and at
+1.0 GHz in release 1.x.
 
 What you see at the ports and registers is specified in *Makiling-CMB interface*. The findings of the
 design review with their fixes are in *Makiling-CMB design review*, the model checking of the flush protocol
