@@ -110,8 +110,8 @@ Release 2.0
 Release 2.0 is the 1.2 GHz grade, with the same outline, pins, bump plan and scan ports. ``make
 handoff-1200`` builds the same views in ``build/grade/handoff/``, and ``make handoff-sdc-check-1200`` checks
 its constraints. Its ``clk`` runs at 833 ps in ``func``, and the fetch port keeps 500 ps. The host ports
-take 400 ps outside the block in and out, as in release 1.x, so your transaction layer may use 400 ps,
-although the grade's limits ask only for 333 ps (*Makiling-CMB design review*, DR-43). The partition's
+take 400 ps outside the block in and out, as in release 1.x, and the grade's limits hold them to 400 ps, so
+your transaction layer may use 400 ps. The partition's
 budgets are the grade's own (``cmb_bank_budgets.toml`` in that hand-off): inputs arrive by 370 ps (valid,
 grant, reset and scan) or 450 ps (request payload and settings), and outputs leave 560 ps outside. About a
 quarter of the top's cells are SLVT, so its leakage is higher than release 1.x's.
