@@ -891,11 +891,11 @@ the sign-off rules are those of release 1.1, and levels, modes, clocks and port 
 The grade is signed off as ``cmb_bank_1200mhz`` and ``cmb_top_1200mhz``, whose limits differ from release
 1.0's in two ways. The period of ``clk`` in ``func`` is 833 ps with the same uncertainty. The SRAMs' power
 count scales with the clock, to 3.6 mW per ``fakeram_256x128`` and 1.2 mW per ``fakeram7_256x32``, so the
-drop split of 1% and 2% holds on a higher current. The port budgets are release 1.0's. The host ports keep
-400 ps outside the block in and out, the figure that the requirements give for the adjacent transaction
-layers, and the grade's constraints time them at 400 ps. The fetch port keeps its 500 ps, because the
-fabric crossing is a wire that does not speed up with the clock, so that only 333 ps of the period is inside
-the block there. APB and scan shift stay at 100 MHz.
+drop split of 1% and 2% holds on a higher current. The host ports keep 400 ps outside the block in and out,
+as in release 1.x, the figure that the requirements give for the adjacent transaction layers, and the
+grade's constraints time them at 400 ps. The fetch port keeps its 500 ps, because the fabric crossing is a
+wire that does not speed up with the clock, so that only 333 ps of the period is inside the block there. APB
+and scan shift stay at 100 MHz.
 
 You build the grade from release 1.1's patched copy of the sources (``make eco-tree``) with its own
 constraints (``constraints/cmb_bank_1200mhz_func.sdc``, ``constraints/cmb_top_1200mhz_func.sdc``; the shift
