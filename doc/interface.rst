@@ -314,7 +314,9 @@ resets with the core domain (``rst_n``) to zero, except CONTROL, which resets to
      - STATUS
      - RO
      - [0] sweep done in every bank, [1] sweep or region clear busy in any bank, [2] host 0 open epoch, [3]
-       host 1 open epoch, [4] host 0 flush pending, [5] host 1 flush pending
+       host 1 open epoch, [4] host 0 flush pending, [5] host 1 flush pending. A flush is pending from the
+       time it leaves the port register and closes the epoch until its completion is passed to the output
+       buffer. A second flush held in the port register is not yet pending.
    * - 0x004
      - CONTROL
      - RW
