@@ -356,7 +356,8 @@ resets with the core domain (``rst_n``) to zero, except CONTROL, which resets to
    * - 0x034
      - FIRST_ERROR_INFO
      - RW
-     - [0] valid (write 1 clears it), [3:1] kind, [5:4] source
+     - [0] valid (write 1 clears it), [3:1] kind, [5:4] source. Kind and source ignore writes, and clearing
+       valid leaves them and FIRST_ERROR_ADDRESS as they were until the next capture.
    * - 0x040
      - INJECT
      - RW
