@@ -477,9 +477,11 @@ Requests that meet
 ------------------
 
 Requests from one port to one 16-byte word take effect in the order in which the port accepted them. Between
-ports the order is free, except after a flush response. Every access sees a word as it was before or after
-each single write, never part of one write. The table gives the outcome in each case where requests can meet
-on a word or a resource.
+ports the order is free, with two exceptions. A flush response orders the host's earlier shared writes
+(`Flush`_), and a write is seen by every port once a later read of the same word from the same port has
+returned its response. The second is the fetch port's only fence, because it has no flush and no outstanding
+count. Every access sees a word as it was before or after each single write, never part of one write. The
+table gives the outcome in each case where requests can meet on a word or a resource.
 
 .. list-table::
    :header-rows: 1
