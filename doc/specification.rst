@@ -116,7 +116,7 @@ round robin of *A Survey of Cluster Based Multi-Processor system design with IP-
 weights added per source.
 
 A read is eligible only while its port's response queue has more free entries than reads of that port in
-flight. A full write needs no credit, and every head is ineligible in a reserved write-back slot.
+flight. A write, full or partial, needs no credit, and every head is ineligible in a reserved write-back slot.
 
 Response queues
 ^^^^^^^^^^^^^^^
