@@ -176,9 +176,11 @@ Clocks and resets
    * - ``apb_pclk``
      - 100 MHz, with no phase relation to ``clk`` required, and 100 MHz in scan shift
    * - ``rst_n``
-     - active low, asserted and released at any time, with ``clk`` running
+     - active low, asserted and released at any time, with ``clk`` running, and low across at least one
+       rising edge of ``clk`` (a shorter pulse may be ignored)
    * - ``apb_presetn``
-     - active low, asserted and released at any time, with ``apb_pclk`` running
+     - active low, asserted and released at any time, with ``apb_pclk`` running, and low across at least one
+       rising edge of ``apb_pclk``
    * - ``scan_en``
      - 0 in functional mode, 1 during shift
 
@@ -234,12 +236,13 @@ either clock. Each reset alone does the following at the ports (*Makiling-CMB in
      - At the ports
    * - ``rst_n`` asserted
      - every ``req_ready`` is low from the fourth rising edge of ``clk`` after the assertion at the latest, a
-       request accepted before that may be lost without a response, and ``rsp_valid`` falls. APB transfers
-       end with ``apb_pslverr`` high and no effect while the core is in reset.
+       request accepted before that may be lost without a response, and ``rsp_valid`` falls. An APB
+       transfer started while ``rst_n`` is low ends with ``apb_pslverr`` high and no effect, and one in
+       progress at the assertion ends with or without it and never takes effect after the reset.
    * - ``rst_n`` released
-     - the banks sweep their SRAM for 512 cycles and the request ports stay not ready for about 520 ``clk``
-       cycles. Every window is disabled, so host requests are denied until firmware programs one. APB
-       transfers end with ``apb_pslverr`` for up to five ``apb_pclk`` cycles.
+     - the banks sweep their SRAM for 512 cycles, and the request ports become ready at the edge given in
+       *Makiling-CMB interface* (Resets). Every window is disabled, so host requests are denied until
+       firmware programs one. APB transfers end with ``apb_pslverr`` for up to five ``apb_pclk`` cycles.
    * - ``apb_presetn`` alone
      - the APB slave resets and a transfer in progress is abandoned. Core registers and traffic are
        untouched, and a transfer started after the release gets wait states and then completes.
