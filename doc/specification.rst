@@ -258,9 +258,14 @@ Resets
 
 The block has two reset domains, ``rst_n`` for the core and ``apb_presetn`` for the APB slave. Each is
 synchronized on assertion and on release by ``cmb_reset_sync`` (three stages), and the clocks run during
-reset. The request ports' ready signals fall from the second stage and the logic resets from the third, so
-no port accepts a transfer while the logic behind it is in reset. Every flop has a synchronous reset or
-none, because no ASAP7 scan flop has an asynchronous one.
+reset. The logic resets from the third stage. The synchronizer also gives an early output, which is low
+while its second or its third stage is low. Every ``req_ready`` (host 0, host 1 and fetch) is gated by the
+core's early output, so it falls with the second stage, and no request is ever accepted at an edge at which
+the logic behind the port resets. The APB slave resets from the early output of its own synchronizer and
+drops a waiting transfer from the second stage on. A transfer that the master starts after a reset that one
+``apb_pclk`` edge samples gets wait states and then completes normally. Its write takes effect, and its read
+returns the register's own value. Every flop has a synchronous reset or none, because no ASAP7 scan flop has
+an asynchronous one.
 
 The macros power up with random contents. Every core reset therefore starts a sweep that writes every word
 of every bank in parallel with zero data, valid check bits, owner 0 and shared (512 cycles). No request port
@@ -270,8 +275,8 @@ A partition is a hardened block with pins of its own, and it keeps the same rule
 outputs are low from the edge after the first edge at which it samples ``rst_n`` low until the edge after
 ``cfg_busy`` falls at the end of its sweep, and ``cfg_busy`` is high from that first reset edge until the
 sweep's last write is granted. A transfer at the first reset edge itself is lost with the reset, as a
-request accepted before the reset is at the top. A reset of the APB domain alone leaves the core registers and traffic
-untouched.
+request accepted before the reset is at the top. A reset of the APB domain alone leaves the core registers
+and traffic untouched.
 
 Test
 ~~~~
