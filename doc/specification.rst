@@ -173,13 +173,15 @@ Top level
 ~~~~~~~~~
 
 Each port has a port register (a two-entry skid buffer) in the spine where its row channel meets it. For a
-host, the window check and translation work on the port register's head and are registered in a translation
-register, which sits between the port register and the half stages. The fetch port has no translation
-register, so its requests reach the half stages one cycle earlier. Each function has eight windows with base,
-limit, target and enable, read, write and private bits. The lowest-numbered enabled window that contains the
-address and permits the operation is used. A host read or write that no window permits is denied at the top
-and never reaches a bank. A host write with no byte enable is dropped before the window check, so it is never
-denied. The fetch port is trusted. It gives the buffer offset directly and names the function on whose behalf
+host, the window lookup of each request is taken in the cycle after the port accepts it, and its outcome
+(match, buffer offset and private bit) is kept with the request while it waits in the port register. Every
+request is therefore checked against the windows as they were when it was accepted. The translation is
+registered in a translation register, which sits between the port register and the half stages. The fetch
+port has no translation register, so its requests reach the half stages one cycle earlier. Each function has
+eight windows with base, limit, target and enable, read, write and private bits. The lowest-numbered enabled
+window that contains the address and permits the operation is used. A host read or write that no window
+permits is denied at the top and never reaches a bank. A host write with no byte enable is dropped before the
+window check, so it is never denied. The fetch port is trusted. It gives the buffer offset directly and names the function on whose behalf
 it acts and the private bit of its writes.
 
 Each port then has one half stage (a two-entry skid buffer) in each spine half, which broadcasts to that
