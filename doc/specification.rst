@@ -729,7 +729,7 @@ Crossings
      - acknowledge level through ``cmb_sync``. Read data are held stable in the core domain until the next
        request, and ``apb_pready`` follows the synchronized acknowledge.
    * - core reset state into ``apb_pclk``
-     - level through ``cmb_sync``, so that transfers during a core reset end with ``apb_pslverr``
+     - level through ``cmb_sync``, so that transfers started during a core reset end with ``apb_pslverr``
    * - ``rst_n``, ``apb_presetn`` pins
      - asynchronous, into ``cmb_reset_sync`` of their own domain
 
