@@ -639,8 +639,8 @@ through its synchronizer and dropped its request.
 After ``rst_n`` is released, APB transfers therefore end with ``apb_pslverr`` until the reset has crossed
 into the APB domain and the release has crossed back, up to five ``apb_pclk`` cycles. After ``apb_presetn``
 is released, the slave waits for its own reset synchronizer (three ``apb_pclk`` cycles) and then two more
-cycles, in which the core's reset state passes its synchronizer, before it answers a transfer. A transfer started in that time gets wait
-states and then completes normally.
+cycles, in which the core's reset state passes its synchronizer, before it answers a transfer. A transfer
+started in that time gets wait states and then completes normally.
 
 Power-up
 ~~~~~~~~

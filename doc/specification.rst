@@ -181,8 +181,8 @@ port has no translation register, so its requests reach the half stages one cycl
 eight windows with base, limit, target and enable, read, write and private bits. The lowest-numbered enabled
 window that contains the address and permits the operation is used. A host read or write that no window
 permits is denied at the top and never reaches a bank. A host write with no byte enable is dropped before the
-window check, so it is never denied. The fetch port is trusted. It gives the buffer offset directly and names the function on whose behalf
-it acts and the private bit of its writes.
+window check, so it is never denied. The fetch port is trusted. It gives the buffer offset directly and
+names the function on whose behalf it acts and the private bit of its writes.
 
 Each port then has one half stage (a two-entry skid buffer) in each spine half, which broadcasts to that
 half's four banks with one valid per bank. A port accepts requests in order, so it waits while the bank at
