@@ -36,10 +36,15 @@ run:
   and no other response appears
 - a response holds its payload until ``rsp_ready``, except where a reset or the discard control may withdraw
   it
-- no port accepts a request from the fourth ``clk`` edge of a core reset until the sweep ends, and a request
-  marked as the first after a reset is taken in the first cycle that its port is ready
+- no port accepts a request, and no ``req_ready`` is high, from the fourth ``clk`` edge after a core reset
+  is asserted until the sweep ends, and a request marked as the first after a reset is taken in the first
+  cycle that its port is ready
 - every APB transfer completes within 200 ``apb_pclk`` cycles with the expected ``apb_pslverr`` and read data
 - no port control output is unknown once the power-up reset has acted
+
+The grade's bench (``grade/bench.patch``) applies the reset rule after every assertion, a pulse that one
+edge samples included. Release 1.x's bench applies it only while the reset is held for four edges or more,
+and between the release and the end of the sweep.
 
 The bench also checks the turn order of a port's responses where a case marks reads with their bank. A
 marked response must not come from the same bank as the port's previous marked response while another
@@ -100,7 +105,9 @@ Runs
    * - windows
      - register reset values, writable fields and unused bits, unmapped addresses, window hits, limits and
        permissions, first error capture and its re-arming, reserved operations and a fetch flush, read-only
-       registers, writes with no byte enable, a window change during traffic and the port enable
+       registers, writes with no byte enable, a window change during traffic and the port enable. The
+       grade's sources add three window changes (window disabled, window enabled, target moved) while two
+       requests wait in host 0's port register behind a full path
      -
    * - stalls
      - each port reading one bank with ``rsp_ready`` low, one host stalled while the other keeps full rate,
@@ -118,7 +125,10 @@ Runs
        every port in the first ready cycle after the sweep, words reading zero after the sweep, an APB reset of
        40 and of 400 cycles in traffic, the first transfer after it, the core keeping its settings, and twelve
        APB writes each crossed by a core reset pulse of one to three cycles at a different point of the
-       crossing, with the register read back after the sweep
+       crossing, with the register read back after the sweep. The grade's sources add a core reset that one
+       edge samples, in traffic on all three ports, and APB resets that one edge samples while a write or a
+       read of CLEAR_FIRST waits 0 to 3 cycles in its access phase, each followed at once by a write or a
+       read of WEIGHTS
      - DR-04, DR-06, DR-16, DR-18
    * - random (``+seed=1``)
      - ten segments of 200 random reads, writes and flushes on all ports, with random ``rsp_ready`` (70%
