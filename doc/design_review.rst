@@ -592,8 +592,8 @@ locked limits. The first review recomputed the grade's budgets against release 1
        grade's top (run G7) would miss ``host1_req_op`` by about 12 ps, with +54.7 ps at 333 ps. Flat timing
        of run G12 at 400 ps misses by 37.6 ps, on host 1's output buffer head and ``host0_req_ready``.
      - low
-     - The grade's constraints time the host ports at 400 ps. The locked figure bounds only how little the
-       constraints may allow outside the block, so 400 ps meets both. Every register on a host port path
+     - The grade's constraints time the host ports at 400 ps, and the locked limits now give 400 ps as well.
+       Every register on a host port path
        gets its SLVT twin after the tree, and the registers that capture each host's ``rsp_ready`` are
        clocked one buffer later, as the fetch port's are (run G14).
      - sign-off of ``cmb_top_1200mhz`` and flat timing at 400 ps in run G15 (host ports +37.9 ps in and

@@ -6,7 +6,7 @@ one per host, and the controller's submission-queue fetch engine share 64 KB of 
 eight banks of 8 KB, and each bank is a hardened partition (``cmb_bank``, instances ``u_bank0`` to
 ``u_bank7``) with its own request queues, arbiter, error correction and write-epoch counters. The top level
 (``cmb_top``) holds the host address windows, the request and response crossbar, the flush logic and the
-APB registers. The block is built in ASAP7 and runs at 1.2 GHz in release 2.0 (`1.2 GHz grade`_) and at
+APB registers. The block is built in ASAP7 and runs at 1.2 GHz in releases 2.0 and 2.1 (`1.2 GHz grade`_) and at
 1.0 GHz in release 1.x.
 
 What you see at the ports and registers is specified in *Makiling-CMB interface*. The findings of the
@@ -203,7 +203,9 @@ combined bus per port crosses the spine centre.
 Responses that the top makes itself (denied reads and reserved operations) wait in a queue of four tags per
 port, and a flush completion waits in the flush control. Both are candidates of the allocator beside the
 eight banks, so at most one response enters each output buffer per cycle. The output buffer holds five
-responses, a head register that drives the port and four entries behind it.
+responses, a head register that drives the port and four entries behind it. In release 2.1 each of its
+registers takes one of two next values computed ahead of ``rsp_ready``, so that the port's late input only
+selects between them.
 
 Flush and epochs
 ~~~~~~~~~~~~~~~~
@@ -892,19 +894,22 @@ placement, and a shift simulation through every chain checks the stitching.
 1.2 GHz grade
 -------------
 
-Release 2.0 is release 1.1's function at 1.2 GHz (833 ps) at the slow corner. The die, the partition
+Release 2.0 is release 1.1's function at 1.2 GHz (833 ps) at the slow corner, and release 2.1 is the same
+grade with three repairs at the top's ports, laid out again: the early reset output of both synchronizers
+(`Resets`_), the window lookup kept with each waiting request (`Top level`_), and an output buffer whose next
+state ``rsp_ready`` only selects. The die, the partition
 outline, the eight placements of one partition master, the macros, the port edges, the read latency limit and
 the sign-off rules are those of release 1.1, and levels, modes, clocks and port prefixes keep their names.
 The grade is signed off as ``cmb_bank_1200mhz`` and ``cmb_top_1200mhz``, whose limits differ from release
 1.0's in two ways. The period of ``clk`` in ``func`` is 833 ps with the same uncertainty. The SRAMs' power
 count scales with the clock, to 3.6 mW per ``fakeram_256x128`` and 1.2 mW per ``fakeram7_256x32``, so the
-drop split of 1% and 2% holds on a higher current. The host ports keep 400 ps outside the block in and out,
-as in release 1.x, the figure that the requirements give for the adjacent transaction layers, and the
-grade's constraints time them at 400 ps. The fetch port keeps its 500 ps, because the fabric crossing is a
+drop split of 1% and 2% holds on a higher current. The host ports keep 400 ps outside the block in and out, as in release 1.x, because the adjacent
+transaction layers take that much, and the grade's limits and constraints both give 400 ps. The fetch port keeps its 500 ps, because the fabric crossing is a
 wire that does not speed up with the clock, so that only 333 ps of the period is inside the block there. APB
 and scan shift stay at 100 MHz.
 
-You build the grade from release 1.1's patched copy of the sources (``make eco-tree``) with its own
+You build the grade from release 1.1's patched copy of the sources with the grade's own patches in
+``grade/`` applied to a further copy (``make grade-tree``), with its own
 constraints (``constraints/cmb_bank_1200mhz_func.sdc``, ``constraints/cmb_top_1200mhz_func.sdc``; the shift
 constraints are release 1.0's), its own layout settings (``flow/bank1200``, ``flow/top1200``, which include
 release 1.0's and change what the grade needs), and the make levels ``bank1200`` and ``top1200``
@@ -1070,6 +1075,10 @@ path of a host port or the fetch port, the registers that capture their inputs a
 outputs (1,535 in grade run G15). The twin has the same footprint. At the slow corner it saves about 30 ps
 of clock to output and 14 ps of setup, which the fetch port's 333 ps inside the block needs once the flat
 run counts from the mean over both levels, and the host ports' response ready at 400 ps.
+
+The ECO on the routed top reads the grade's constraints again before it repairs, so that the port budgets
+count from the routed tree's mean arrival as sign-off's do. The routed database otherwise keeps the
+reference register chosen on the placed tree, which stood about 35 ps after the routed mean in grade run G17.
 
 The top's repairs buffer with SLVT cells, which took its share to 30.9% in grade run G7. After the ECO on
 the routed top, the grade's recovery (``flow/top1200/slvt_recovery.tcl``) gives SLVT cells with more than
