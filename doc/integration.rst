@@ -104,10 +104,12 @@ The SPEF of each corner is the extraction that sign-off and the flat timing read
 serves every corner, so the three files are equal. The layout flow's own extraction is not handed over,
 because it times the top's worst setup path about 39 ps worse (-9.2 ps on ``fetch_rsp_rdata[114]`` in run N).
 
-Release 2.0
-~~~~~~~~~~~
+Releases 2.0 and 2.1
+~~~~~~~~~~~~~~~~~~~~
 
-Release 2.0 is the 1.2 GHz grade, with the same outline, pins, bump plan and scan ports. ``make
+Releases 2.0 and 2.1 are the 1.2 GHz grade, with the same outline, pins, bump plan and scan ports. Release
+2.1 repairs three faults at the ports (*Makiling-CMB specification*, 1.2 GHz grade), so take it in place of
+2.0. Its partition is release 2.0's, and its top is laid out again. ``make
 handoff-1200`` builds the same views in ``build/grade/handoff/``, and ``make handoff-sdc-check-1200`` checks
 its constraints. Its ``clk`` runs at 833 ps in ``func``, and the fetch port keeps 500 ps. The host ports
 take 400 ps outside the block in and out, as in release 1.x, and the grade's limits hold them to 400 ps, so
@@ -116,11 +118,11 @@ budgets are the grade's own (``cmb_bank_budgets.toml`` in that hand-off): inputs
 grant, reset and scan) or 450 ps (request payload and settings), and outputs leave 560 ps outside. About a
 quarter of the top's cells are SLVT, so its leakage is higher than release 1.x's.
 
-Both clock trees of the grade are built from SLVT buffers. In run G16 the mean arrival of ``clk`` at the
-slow corner is 230.2 ps in ``cmb_bank`` and 393.4 ps in ``cmb_top``, the skew between registers 35.7 ps and
-43.9 ps, and the port registers lie within 20.4 ps and 26.9 ps of their mean. In the flat timing of run V,
-on run G16's layout, the host ports keep +37.9 ps on their inputs and +56.9 ps on their outputs at 400 ps,
-and the fetch port +5.8 ps and +15.5 ps at 500 ps.
+Both clock trees of the grade are built from SLVT buffers. In release 2.1's run G20 the mean arrival of
+``clk`` at the port registers at the slow corner is 230.2 ps in ``cmb_bank`` and 383.6 ps in ``cmb_top``,
+and the port registers lie within 20.4 ps and 27.3 ps of their mean. In the flat timing of run G20 the
+host ports keep +25.2 ps on their inputs and +38.3 ps on their outputs at 400 ps, and the fetch port
++21.6 ps and +20.5 ps at 500 ps.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -172,7 +174,7 @@ Clocks and resets
    * - Pin
      - What the chip must provide
    * - ``clk``
-     - 1.0 GHz in functional mode (1.2 GHz in release 2.0), 100 MHz in scan shift
+     - 1.0 GHz in functional mode (1.2 GHz in releases 2.0 and 2.1), 100 MHz in scan shift
    * - ``apb_pclk``
      - 100 MHz, with no phase relation to ``clk`` required, and 100 MHz in scan shift
    * - ``rst_n``
@@ -303,7 +305,8 @@ What was not checked
 
 * The partitions' register arrivals in the top's own sign-off come from their timing views, and only the
   project's flat timing reads both levels together. Its setup margin is the smallest of any check: +0.5 ps
-  in release 1.0 (run O), +11.4 ps in release 1.1 (run T) and +5.8 ps in release 2.0 (run G16).
+  in release 1.0 (run O), +11.4 ps in release 1.1 (run T), +5.8 ps in release 2.0 (run G16) and +20.5 ps
+  in release 2.1 (run G20).
 * Metal fill was not inserted and density was not checked, because the flow defines no fill for its ASAP7 platform.
 * Antenna rules were not checked, since the kit has none (sign-off marks the check not applicable).
 * Dynamic IR drop and electromigration were not analysed. The static drop counts the macros' fixed power.
