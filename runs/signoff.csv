@@ -58,19 +58,19 @@ cmb_top,timed_endpoints,43060
 cmb_top,wire_length_um,1.0138e+06
 cmb_top_1200mhz,bench_port_rate_pct,100
 cmb_top_1200mhz,bench_read_latency_cycles,9
-cmb_top_1200mhz,cell_area_um2,7725.83
+cmb_top_1200mhz,cell_area_um2,8312.22
 cmb_top_1200mhz,core_area_um2,28815.2
 cmb_top_1200mhz,die_area_um2,131917
 cmb_top_1200mhz,excepted_endpoints,852
 cmb_top_1200mhz,exceptions,18
-cmb_top_1200mhz,hold_slack_ns,0.018029
+cmb_top_1200mhz,hold_slack_ns,0.012914
 cmb_top_1200mhz,max_delays_ns,1.833
 cmb_top_1200mhz,period_ns,0.833
-cmb_top_1200mhz,power_mw,223.111
-cmb_top_1200mhz,setup_slack_ns,0.012343
-cmb_top_1200mhz,synth_cells,26034
-cmb_top_1200mhz,timed_endpoints,43130
-cmb_top_1200mhz,wire_length_um,993958
+cmb_top_1200mhz,power_mw,223.365
+cmb_top_1200mhz,setup_slack_ns,0.029572
+cmb_top_1200mhz,synth_cells,26754
+cmb_top_1200mhz,timed_endpoints,43374
+cmb_top_1200mhz,wire_length_um,1.01166e+06
 cmb_top_eco,bench_port_rate_pct,100
 cmb_top_eco,bench_read_latency_cycles,9
 cmb_top_eco,cell_area_um2,7698.43
