@@ -12,4 +12,4 @@ views and are estimates.
    :header-rows: 1
 
 The records are in ``bank/`` for the partition and ``top/`` for the top level, each with a picture of the
-level's layout. ``release-1.0.rst`` records the release run, and ``release-1.1.rst`` the ECO of release 1.1 and its sign-off, and ``release-1.1-timing.rst`` how the port budgets' reference register moved its flat and hand-off timing, ``grade/closure.rst`` the runs of the 1.2 GHz grade, ``release-2.0.rst`` its release run and its figures against release 1.1, and ``survivors.rst`` the checks for the mutant survivors of the three releases and run W, their sign-off on the released layouts.
+level's layout. ``release-1.0.rst`` records the release run, and ``release-1.1.rst`` the ECO of release 1.1 and its sign-off, and ``release-1.1-timing.rst`` how the port budgets' reference register moved its flat and hand-off timing, ``grade/closure.rst`` the runs of the 1.2 GHz grade, ``release-2.0.rst`` its release run and its figures against release 1.1, ``release-2.1.rst`` the repairs of release 2.1, their runs G17 to G19, its release run G20 and run X, the flat check's new runs on releases 1.0 and 1.1, and ``survivors.rst`` the checks for the mutant survivors of the three releases and run W, their sign-off on the released layouts.

@@ -88,3 +88,8 @@ both,G15,1.2 GHz grade,sign-off,+12.3,0,+18.0,,0,7725.8,"SIGNOFF PASS cmb_top_12
 both,G16,Release 2.0,sign-off,+12.3,0,+18.0,,0,7725.8,"release run from a clean clone of e9bf8a4: SIGNOFF PASS cmb_bank_1200mhz (+36.6 ps, +12.0 ps) and cmb_top_1200mhz with the host ports at 400 ps, and with --release on both; all seven own checks pass; final DEFs equal G9's and G15's; hand-off constraints checked 8 of 8"
 both,V,1.2 GHz grade,flat check,+5.8,0,+12.0,,,,"no level rebuilt; the flat check with the worst slack of each group of the top's ports, on the final layouts of releases 1.0 and 1.1 (working build, equal to run T) and 2.0 (run G16's build); func setup at the host ports +37.9 ps in and +56.9 ps out at 400 ps, fetch +5.8 ps in and +15.5 ps out; releases 1.0 and 1.1 +0.5 and +11.4 ps, as before"
 both,W,Mutant survivors,sign-off,+12.3,0,+18.0,,0,,"no layout stage run; the sign-off command on all six configurations with the new checks, on the final layouts of runs T and G16: SIGNOFF PASS each; partition mutants 30 of 30 and 20 of 20 with its own bench, top 29 of 30 and 20 of 20 (survivor 10 left to the own clock gate check); all eight own checks pass on each release; slacks of 1.0 and 1.1 as runs O and T (top +29.9 and +29.1 ps setup)"
+cmb_top_1200mhz,G17,Release 2.1,ECO route,-24.6,-1770.7,+7.8,,,,"repaired sources (short resets, window lookup kept with waiting requests); partition equal to G9; timed again with the grade's constraints on the flow's extraction: fetch_rsp_rdata -39.5 ps, host0_req_ready -15.0 ps from the third reset stage's tree"
+cmb_top_1200mhz,G18,Release 2.1,sign-off,+8.1,0,+10.1,,0,7874.8,"copy of the third reset stage for the early output; the ECO reads the grade's constraints again; every check of cmb_top_1200mhz but levels (the partition's GDS rewritten after its sign-off); flat func setup -12.5 ps, fetch_rsp_ready into the fetch head; flat hold at the slow corner +34.1 ps"
+cmb_top_1200mhz,G19,Release 2.1,sign-off timing,+29.6,0,+12.9,,,,"output buffer's next state selected by rsp_ready alone; flow +23.1 ps with the 25 ps input margin; flat all eight runs met: func setup +20.5 ps slow and +113.3 ps fast, hold +12.0 ps fast and +34.1 ps slow"
+both,G20,Release 2.1,sign-off,+29.6,0,+12.9,,0,8312.2,"release run from a clean clone of 40dcae9: SIGNOFF PASS cmb_bank_1200mhz (+36.6 ps, +12.0 ps) and cmb_top_1200mhz, recorded, and with --release on both; all eight own checks pass, flat timing met in all eight runs (func setup +20.5 ps at SS); final DEFs equal G9's and G19's; hand-off 48 views, constraints checked 8 of 8"
+both,X,Release 2.1,flat check,+0.5,0,+10.1,,,,"releases 1.0 and 1.1 rebuilt and signed off again with their recorded figures (SIGNOFF PASS at all four configurations); flat hold at SS +25.2 and +25.5 ps and setup at FF +198.2 and +192.2 ps; func setup at SS +0.5 and +11.4 ps as before"
