@@ -362,7 +362,8 @@ each check on a bad input, where it must fail. The scripts are in ``signoff/chec
      - the placed partition, before its tree
    * - ``check-flat-timing``
      - timing of the top with all eight partitions from both levels' extracted parasitics, with WNS and TNS
-       per mode and corner, each partition pin's slack against its budget, and the worst slack of each
+       per mode for setup and hold at both the slow and the fast corner, each partition pin's slack against
+       its budget in each of these runs, and the worst slack of each
        group of the top's ports (host 0, host 1, fetch, APB, in and out)
      - missing parasitics, and a tightened clock
    * - ``check-ir-split``

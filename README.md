@@ -77,9 +77,10 @@ Nothing is on the sign-off command's open list, and `signoff/pending` is empty. 
 
 | Item | Figure | Cause and next step |
 |---|---|---|
-| Mutant survivor, top 10 | 1 of 30 in releases 1.0, 1.1 and 2.0 | the clock of one FIFO entry's gate inverted, so the entry loads on the falling edge with the same data; no port shows it at zero delay, and the sign-off command refuses a bench that binds a checker inside the design; the own check `make check-clock-gates` fails on that change (`doc/verification.rst`) |
+| Mutant survivor, top 10 | 1 of 30 in releases 1.0, 1.1, 2.0 and 2.1 | the clock of one FIFO entry's gate inverted, so the entry loads on the falling edge with the same data; no port shows it at zero delay, and the sign-off command refuses a bench that binds a checker inside the design; the own check `make check-clock-gates` fails on that change (`doc/verification.rst`) |
 | Partition mutants at a release | 29 of 30 and 19 of 20 with `--release` | the partition bench that catches survivors 30 and 96 is an extra bench, which the command does not count at a release; both are caught in every run without `--release` |
-| Release 2.0's faults | release 2.0 and releases 1.0 and 1.1 | the three port faults that release 2.1 repairs remain in the earlier releases, whose sources and layouts stay as they were released; their benches do not carry the new cases |
+| Faults of the earlier releases | releases 1.0, 1.1 and 2.0 | the three port faults that release 2.1 repairs remain in the earlier releases, whose sources and layouts stay as they were released; their benches do not carry the new cases |
+| Turn order with local responses and contention | not checked | the bench checks the response turn order over two banks with no other port reading them; turns with denied reads, flush completions and port contention are stated in the interface but unchecked |
 | Flat setup margin of release 1.0 | +0.5 ps (func, slow corner) | met; release 1.1 gives +11.4 ps through a change of the register that the port budgets count from (`runs/release-1.1-timing.rst`) |
 
 ## Layout of the repository
