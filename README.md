@@ -28,7 +28,7 @@ Release 2.1's figures come from run G20 on commit `40dcae9`. The last column giv
 (1.0 GHz) where they differ, from runs O and T, and the flat check's hold at SS and setup at FF from run X,
 which rebuilt both releases and signed them off again with their recorded figures.
 
-| Target | Required | Release 2.0 (1.2 GHz) | Releases 1.0 and 1.1 (1.0 GHz) | Check |
+| Target | Required | Release 2.1 (1.2 GHz) | Releases 1.0 and 1.1 (1.0 GHz) | Check |
 |---|---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C, each level | 833 ps (2.x), 1.0 ns (1.x) | partition +36.6 ps; top +29.6 ps, partitions by their views | partition +45.7 and +48.0 ps; top +29.9 and +29.1 ps | sign-off of each level |
 | Hold at FF, each level | met | partition +12.0 ps; top +12.9 ps | partition +8.4 ps; top +20.1 and +20.3 ps | sign-off of each level |
@@ -42,7 +42,7 @@ which rebuilt both releases and signed them off again with their recorded figure
 | Outline | about 2:1 | 256.61 x 514.08 um, 2.003:1, 131,917 um2 | the same | `make check-outline` |
 | SLVT share | at most 28% of cells | partition 12.6%, top 25.0%, whole design 16.2% | 0% | `make check-slvt` |
 | Static IR drop | 1% partition, 2% top, 3% per rail | partition 0.44%, top 1.81%, 2.26% per rail at most | partition 0.37%, top 1.51%, 1.88% per rail | sign-off, `make check-ir-split` |
-| Scan chains | at most 500 flops, one domain | partition 14 of 442 to 443, top 19 of 413 to 414 and one APB chain of 89, all 132 shift as stitched | the same | `make check-scan` |
+| Scan chains | at most 500 flops, one domain | partition 14 of 442 to 443, top 19 of 416 to 417 and one APB chain of 89, all 132 shift as stitched | partition the same, top 19 of 413 to 414 | `make check-scan` |
 | Power at the workload | (estimate) | 223.4 mW with the partitions | 185.6 mW | sign-off of the top |
 | DRC and LVS | clean | clean at both levels | clean | sign-off of each level |
 | Coverage | 90% of lines and branches | partition 100% and 100%; top 100% and 99.7% | the same | sign-off of each level |
