@@ -863,7 +863,7 @@ the clean run N (run record *Outline at 2:1, spare cells and the ECO stage*), so
 chains of 440 or 441 (run record *Partition placement at a queue depth of six*). A depth of 4 would have
 fitted 12. The top has 20 chains of its own (``TOP_SCAN_CHAINS``). In run N, 19 hold its 7,855 ``clk`` flops,
 413 or 414 each, and one holds the 89 flops of the APB slave on ``apb_pclk`` (the top's scan stitching in
-``make top-place``). Synthesis counts 12 more ``clk`` flops, bit 168 of both registers of the skid buffer in
+``make top-place``). Release 2.1's top has 416 or 417 in each of those 19. Synthesis counts 12 more ``clk`` flops, bit 168 of both registers of the skid buffer in
 each of the six half stages, which the layout removes as unused at the floorplan before the scan flops go in.
 
 .. list-table::
@@ -1100,8 +1100,8 @@ input. After the tree, the grade's hook (``flow/top1200/cts_finish.tcl``) finds 
 captures ``fetch_rsp_ready``, ``host0_rsp_ready`` or ``host1_rsp_ready`` (149 a port: the head, its
 pointers and its count) and clocks it one SLVT buffer later, about 25 ps at the slow corner, before the
 repair that follows the tree. The head's launch to the response outputs pays for it. Sign-off holds every
-port register within 41.7 ps (5% of the period) of the mean, and in run G16 the top's port registers lay
-within 26.9 ps of it and the partition's within 20.4 ps.
+port register within 41.7 ps (5% of the period) of the mean, and in release 2.1's run G20 the top's port
+registers lay within 27.3 ps of it and the partition's within 20.4 ps.
 
 Scan inputs of the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1132,6 +1132,6 @@ Order of the levers
 3. Sizing, buffering and rebuilding of logic by the layout's repair at 833 ps.
 4. SLVT twins for the registers on the fetch port's paths.
 5. Useful skew at port registers: one SLVT buffer on each port's response ready registers, which left the
-   top's port registers 26.9 ps from their mean in run G16, within the 41.7 ps that sign-off allows.
+   top's port registers 27.3 ps from their mean in run G20, within the 41.7 ps that sign-off allows.
 6. RTL restructuring inside a stage, within the cycle bound, where a placed report shows a path that the
-   other levers cannot close.
+   other levers cannot close. Release 2.1 used it once, for the output buffer's next state (run G19).
