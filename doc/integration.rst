@@ -5,9 +5,10 @@ Makiling-CMB is delivered as one hardened block, ``cmb_top``, 256.608 x 514.080 
 copies of the hardened partition ``cmb_bank``, 100.278 x 118.530 um. It sits in the slot between the two PCIe
 controllers on the west and the flash fabric on the east. This note lists what you need to place it in the
 chip. The ports and registers are specified in *Makiling-CMB interface*, and the floorplan and budgets are
-derived in *Makiling-CMB specification*. This note describes release 1.0, commit ``1a08124``. Every figure
-below comes from run O, the release run, a ``make signoff`` from a clean clone of that commit followed by
-``signoff run --release`` at both levels (run record *Release 1.0*), unless another run is named.
+derived in *Makiling-CMB specification*. The outline, pins, bump plan and scan ports are the
+same in every release. The figures below are release 1.0's (commit ``1a08124``, run O, a ``make signoff``
+from a clean clone of that commit followed by ``signoff run --release`` at both levels, run record *Release
+1.0*) unless another run is named, and section `Releases 2.0 and 2.1`_ gives the current release's.
 
 Outline and pins
 ----------------
